@@ -1,10 +1,14 @@
 include = "signoff/ramie.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a trial build elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [timing]
 max_fanout = 8
