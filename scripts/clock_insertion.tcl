@@ -43,8 +43,10 @@ if {[info exists ::env(CORNER)]} {
   set registers [lsort -real -stride 2 -index 0 $register_latency]
   set macros [lsort -real -stride 2 -index 0 $macro_latency]
 
-  # adc_clk from its pad's core-side pin
-  set source [late_arrivals [core_side_pin adc_clk]]
+  # adc_clk from its pin
+  # Each capture and launch register acts on its own edge at the pin, and the input pad
+  # passes a fall later than a rise, so the pad is part of every register's arrival.
+  set source [late_arrivals [get_ports adc_clk]]
   set capture {}
   set capture_^ {}
   set capture_v {}
