@@ -5,8 +5,8 @@ source flow/lib/pads.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 
-set gate_cluster_size 48
-set advance_threshold 0.08
+set advance_threshold 0.25
+set core_clk_spread 0.45
 
 # Setup reads about 0.6 ns worse on the global routes than here, and repair there is slow,
 # so the repair after the tree keeps most of that margin.
@@ -25,6 +25,7 @@ split_clock_inverters
 set macro_clocks [detach_macro_clocks]
 
 # clock gates, one for each compact group of registers
+set gate_cluster_size 48
 clone_clock_gates $gate_cluster_size
 
 # core_clk trunk, southwest pad to core centre
@@ -46,7 +47,7 @@ set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none -repair_clock_nets -balance_levels
 attach_macro_clocks $macro_clocks $macro_clock_buffer
 global_connect
 detailed_placement
@@ -54,6 +55,7 @@ detailed_placement
 # the SDC again, with propagated clocks
 set ::clock_tree_built 1
 read_mode_constraints func
+hold_dac_port
 estimate_parasitics -placement
 
 # late gates and inverters taken from higher up their trees
@@ -63,6 +65,11 @@ foreach pass {1 2} {
   }
   estimate_parasitics -placement
 }
+# adc capture and DAC launch registers to one arrival, then the earliest core_clk registers
+pad_early_registers [port_registers adc_d*] 0.08 sg13g2_buf_1
+pad_early_registers [port_registers dac_*] 0.08 sg13g2_buf_1
+pad_early_registers [clock_registers core_clk] $core_clk_spread sg13g2_buf_1
+
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/clock_tree.odb
@@ -70,6 +77,8 @@ report_clock_skew -setup
 file delete -force $build_dir/reports/clock_tree_slack.rpt
 report_clock_slack func $build_dir/reports/clock_tree_slack.rpt
 
+# the enables of the cloned gates first, each now with dozens of gate pins
+repair_design
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement

@@ -17,6 +17,11 @@ proc clock_pin_loads {net} {
   return $loads
 }
 
+# the kit's Liberty limits fanout to 8 on clock nets too
+proc has_spare_fanout {net} {
+  return [expr {[llength [clock_pin_loads $net]] < $::clock_cluster_size}]
+}
+
 proc new_cell {master_name name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -169,6 +174,20 @@ proc attach_macro_clocks {detached master} {
     foreach net $candidates {
       set driver [net_driver $net]
       if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || [[$driver getInst] findITerm GCLK] eq "NULL" || ![has_spare_fanout $net]} {
+          continue
+        }
+
+        # a gate that drives its registers without buffers takes the SRAM's buffer itself
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $driver
+          set best_distance $distance
+        }
+        continue
+      }
+      if {![has_spare_fanout $net]} {
         continue
       }
       set leaf 0
@@ -254,7 +273,7 @@ proc clone_clock_gates {size} {
       lappend items [list $x $y $iterm]
     }
     set groups [split_by_location $items $size]
-    for {set index 1} {$index < [llength $groups]} {incr index} {
+    for {set index 0} {$index < [llength $groups]} {incr index} {
       set group [lindex $groups $index]
       set sum_x 0
       set sum_y 0
@@ -262,8 +281,16 @@ proc clone_clock_gates {size} {
         incr sum_x [lindex $item 0]
         incr sum_y [lindex $item 1]
       }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+
+      # the gate itself keeps the first group and moves to its middle
+      if {$index == 0} {
+        $inst setLocation $x $y
+        continue
+      }
       set name "[$inst getName]_clone_$index"
-      set clone [new_cell $master $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set clone [new_cell $master $name $x $y]
       foreach pin {CLK GATE SCE} {
         [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
@@ -376,6 +403,7 @@ proc advance_late_sinks {clock threshold} {
     # walk up through buffers to the net that leaves late earlier
     set edge [expr {$inverted ? "fall" : "rise"}]
     set start [get_property [get_pins "[$driver getName]/[[$pin getMTerm] getName]"] arrival_max_$edge]
+    # only onto a net that stays within the fanout limit
     set net [$pin getNet]
     set target $net
     while {1} {
@@ -385,8 +413,10 @@ proc advance_late_sinks {clock threshold} {
       }
       set above [[[$source getInst] findITerm A] getNet]
       set arrival [get_property [get_pins "[[$source getInst] getName]/A"] arrival_max_$edge]
-      set target $above
       set net $above
+      if {[has_spare_fanout $above]} {
+        set target $above
+      }
       if {$start - $arrival >= $late} {
         break
       }
@@ -399,4 +429,90 @@ proc advance_late_sinks {clock threshold} {
     }
   }
   puts [format "%s: %d sinks advanced, reference arrival %.3f ns over %d registers" $clock $moved $mean [llength $reference]]
+}
+
+# registers that an input pad drives, or that launch through the gate in front of an
+# output pad
+proc port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set pad [pad_of_port [$bterm getName]]
+    set nets {}
+    if {[$pad findITerm p2c] ne "NULL"} {
+      lappend nets [[$pad findITerm p2c] getNet]
+    } else {
+      set gate [[net_driver [[$pad findITerm c2p] getNet]] getInst]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers [$iterm getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# registers on one clock, either edge
+proc clock_registers {clock} {
+  set registers {}
+  foreach inst [scan_flops] {
+    if {[lindex [clock_source $inst] 0] eq $clock} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Each register whose clock, counted from its own edge at the pin, arrives more than a step
+# before the latest gets a buffer in front of its clock pin, or in front of its own
+# inverter, until all of them sample within one step. A row of capture registers along a
+# pad edge, for one, is reached at its ends later than in its middle.
+proc pad_early_registers {registers step master} {
+  foreach pass {1 2 3 4 5 6} {
+    set arrivals {}
+    foreach inst $registers {
+      lassign [clock_source $inst] source inverted
+      set period [get_property [get_clocks $source] period]
+      set arrival [expr {[clock_arrival $inst CLK] - ($inverted ? $period / 2 : 0)}]
+      lappend arrivals [list $arrival $inst]
+    }
+    set latest [lindex [lsort -real -index 0 $arrivals] end 0]
+    set padded 0
+    foreach entry $arrivals {
+      lassign $entry arrival inst
+      if {$latest - $arrival <= $step} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      set driver [net_driver [$pin getNet]]
+      if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
+          && [llength [clock_pin_loads [$pin getNet]]] == 1} {
+        set pin [[$driver getInst] findITerm A]
+      }
+      lassign [$inst getLocation] x y
+      set name "[$inst getName]_clock_delay_$pass"
+      set buffer [new_cell $master $name $x $y]
+      set net [new_clock_net $name]
+      [$buffer findITerm A] connect [$pin getNet]
+      [$buffer findITerm X] connect $net
+      $pin disconnect
+      $pin connect $net
+      incr padded
+    }
+    puts [format "pass %d: %d registers padded, latest %.3f ns" $pass $padded $latest]
+    if {$padded == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
