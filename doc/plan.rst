@@ -575,12 +575,30 @@ the lanes or the shadow-set bus from the update engine, is registered at least o
 way. Each macro keeps a halo of at least 20 um, and channels are at least 40 um wide. The
 placer keeps them clear with soft blockages.
 
+Every register that takes an SRAM's read data is held in front of its pin during global
+placement, and the channel between two facing SRAMs is closed to all other logic until
+placement ends, leaving two rows beside each macro's halo for the registers. The channels
+are therefore left to the read registers and the repair buffers. Without this, lane 1's
+complex multiply was placed partly in its channel and partly north of its delay line, and
+the nets between the two parts ran around the delay line (-3.594 ns at sign-off in run
+signoff-1614), which the placement estimate had taken as straight wires across the SRAM.
+
 Clock trees
 ~~~~~~~~~~~
 
 core_clk enters at the southwest corner, about 1.5 mm from the centre of its sinks. A
 buffered trunk with double-width, double-spacing wires runs from the pad to the core centre,
 and the tree is built from its end with clusters of at most 8 sinks, the kit's fanout limit.
+
+Each clock gate is cloned, one copy for each compact group of at most 48 of its registers,
+and every copy sits in the middle of its group. A gated group still arrives later than the
+ungated registers by the gate and its small subtree, so a gate whose registers are late by
+more than 0.25 ns is moved up the tree onto an earlier buffer net that has a spare load
+within the fanout limit. Last, every core_clk register whose clock arrives more than
+0.45 ns before the latest gets a buffer in front of its clock pin, and the ADC capture
+registers are brought to within 0.08 ns of each other in the same way, counted from each
+register's own edge at the adc_clk pin. The SRAM clock pins hang from the register tree,
+each through its own buffer beside the nearest leaf.
 
 ========================================= ======= ======= ======
 item                                      budget  limit   margin

@@ -7,6 +7,7 @@ read_physical
 load_design $build_dir/scan.odb
 read_mode_constraints func
 setup_layers_and_rc
+hold_dac_port
 
 # one tie cell beside each load
 foreach {cell port} [concat $tie_high $tie_low] {
@@ -57,10 +58,89 @@ foreach bterm [$block getBTerms] {
 }
 puts "[llength $pad_cells] converter port cells held in front of their pads"
 
+# sram read registers in front of their pins
+# Each register that takes an SRAM's read data is held at its pin, and the channel between
+# two facing SRAMs is closed to all other logic while it is placed. Otherwise a lane's logic
+# spreads into its channel and beyond the delay line, and the nets between the two parts
+# run around the SRAM, which the placement estimate takes as a straight wire.
+set read_registers {}
+set channel_blockages {}
+set register_depth [expr {$macro_halo + 2 * $row_height}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_low [expr {[$macro getOrient] eq "R0"}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$pins_low ? [$box yMin] - [ord::microns_to_dbu $register_depth]
+      : [$box yMax] + [ord::microns_to_dbu $register_depth]}]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus FIRM
+      lappend read_registers $inst
+    }
+  }
+
+  # the channel towards the nearest SRAM that the pins face, over the full width of the
+  # pins, less a strip for the registers
+  set facing ""
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {$other eq $macro || ![[$other getMaster] isBlock]
+        || [$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_low && [$obox yMax] <= [$box yMin]} {
+      set gap [expr {[$box yMin] - [$obox yMax]}]
+    } elseif {!$pins_low && [$obox yMin] >= [$box yMax]} {
+      set gap [expr {[$obox yMin] - [$box yMax]}]
+    } else {
+      continue
+    }
+    if {$facing eq "" || $gap < $facing_gap} {
+      set facing $other
+      set facing_gap $gap
+    }
+  }
+  if {$facing eq ""} {
+    continue
+  }
+  set obox [$facing getBBox]
+  if {$pins_low} {
+    set y0 [expr {[ord::dbu_to_microns [$obox yMax]] + $register_depth + $row_height}]
+    set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $register_depth - $row_height}]
+  } else {
+    set y0 [expr {[ord::dbu_to_microns [$box yMax]] + $register_depth + $row_height}]
+    set y1 [expr {[ord::dbu_to_microns [$obox yMin]] - $register_depth - $row_height}]
+  }
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {$y1 > $y0} {
+    lappend channel_blockages [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] \
+      [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    puts [format "channel closed from %.1f to %.1f um, x %.1f to %.1f" $y0 $y1 $x0 $x1]
+  }
+}
+puts "[llength $read_registers] sram read registers held, [llength $channel_blockages] channels closed"
+
 # timing-driven placement keeps the buffers of its trial repairs
 global_placement -density $place_density -timing_driven -routability_driven
-foreach inst $pad_cells {
+foreach inst [concat $pad_cells $read_registers] {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 global_connect
 
