@@ -1,12 +1,16 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
+source flow/lib/pads.tcl
 
 read_physical
 load_design $build_dir/stitch.odb
 read_mode_constraints func
 setup_layers_and_rc
 estimate_parasitics -placement
+
+# DAC port as built
+hold_dac_port
 
 # electrical repair, then setup at both corners
 repair_design

@@ -117,6 +117,22 @@ foreach clock [dict keys $groups] {
   }
 }
 
+# A DAC launch register's Q also drives the gate in front of its pad, so its scan link
+# leaves through a buffer beside it, and the link's length never slows that pin.
+proc scan_link {inst net} {
+  if {![string match u_core/u_dac_if/* [$inst getName]]} {
+    return $net
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master "[$inst getName]_scan_link"]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_link_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $link
+  return $link
+}
+
 # stitch
 # Each SCD takes the previous register's Q. The last Q drives the scan_en gate in front of
 # the scan_out pad, whose tie cell is removed.
@@ -138,6 +154,7 @@ foreach index [lsort -integer [dict keys $chains]] {
         set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
         $output connect $previous
       }
+      set previous [scan_link $inst $previous]
       puts $report "$index [$inst getName]"
       incr length
     }

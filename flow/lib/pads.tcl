@@ -29,3 +29,22 @@ proc pad_side {inst} {
   }
   return $side
 }
+
+# The gates in front of the DAC pads and the nets around them stay as built, so that every
+# data pin and the forwarded clock keep one structure from the launch registers on. Repair
+# would otherwise size or delay one side against the other. The window is judged at
+# sign-off, one corner a session, so repair also passes over the DAC pins.
+proc hold_dac_port {} {
+  set pad_pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {dac_d\[*\]} [$bterm getName]] || [$bterm getName] eq "dac_clk"} {
+      lappend pad_pins [get_pins "[[pad_of_port [$bterm getName]] getName]/c2p"]
+    }
+  }
+  set pad_nets [get_nets -of_objects $pad_pins]
+  set gates [get_cells -of_objects [get_pins -of_objects $pad_nets -filter "direction == output"]]
+  set_dont_touch $gates
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $gates]]
+  set_false_path -to [get_ports {dac_d[*]}]
+  puts "[llength $gates] DAC pad gates held"
+}
