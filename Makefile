@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route gds views timing image check-floorplan ci-flow test signoff clean-flow FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route eco gds views timing image check-floorplan ci-flow test signoff clean-flow FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -29,6 +29,7 @@ cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_clock.rpt
 clock: $(BUILD)/reports/cts_clock.rpt
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/ramie_chip.lef
 timing: $(BUILD)/reports/place_timing.rpt
@@ -81,7 +82,7 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.md5
 	$(call run,stitch,$(OPENROAD) flow/scan_stitch.tcl)
 	@grep '^scan chain' $(BUILD)/logs/stitch.log
 
-$(BUILD)/place.md5: $(BUILD)/stitch.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/place.md5: $(BUILD)/stitch.odb flow/place.tcl flow/lib/pads.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run,place,TEST_PINS_FREE=1 $(OPENROAD) flow/place.tcl)
@@ -101,7 +102,7 @@ $(BUILD)/reports/cts_clock.rpt: $(BUILD)/clock.md5
 	@rm $@.slow $@.fast
 	@cat $@
 
-$(BUILD)/grt.md5: $(BUILD)/cts.odb flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/grt.md5: $(BUILD)/cts.odb flow/global_route.tcl flow/lib/pads.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/grt.odb: $(BUILD)/grt.md5
 	$(call run,grt,TEST_PINS_FREE=1 $(OPENROAD) flow/global_route.tcl)
@@ -112,10 +113,16 @@ $(BUILD)/route.md5: $(BUILD)/grt.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON) 
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run,route,TEST_PINS_FREE=1 $(OPENROAD) flow/route.tcl)
 
+# repair of the routed database on its extracted parasitics, rerouting only what changed
+$(BUILD)/eco.md5: $(BUILD)/route.odb flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/eco.odb: $(BUILD)/eco.md5
+	$(call run,eco,TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
 # minutes and 15 GB, so the fill is the project's own (flow/fill.py).
-$(BUILD)/final.md5: $(BUILD)/route.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.md5: $(BUILD)/eco.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)
@@ -137,7 +144,7 @@ $(BUILD)/views/ramie_chip.lef: $(BUILD)/views.md5
 	$(call run,views_fast,CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # each mode as sign-off reads it, after any stage: make build/flow/reports/route_timing.rpt
-$(BUILD)/timing_%.md5: $(BUILD)/%.odb flow/report_timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/timing_%.md5: $(BUILD)/%.odb flow/report_timing.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/reports/%_timing.rpt: $(BUILD)/timing_%.md5
 	@rm -f $@.new

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
+source flow/lib/pads.tcl
 
 read_physical
 load_design $build_dir/cts.odb
@@ -18,11 +19,23 @@ report_clock_slack grt_initial $build_dir/reports/grt_slack.rpt
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# slew and capacitance on the routed lengths
-# Setup was repaired with margin after the tree, since timing repair on the global routes
-# takes longer than the detailed route.
+# DAC port as built
+hold_dac_port
+
+# slew, capacitance, setup and hold on the routed lengths
+# The placement estimate takes a straight line through the SRAMs, which block Metal1 to
+# Metal4, so a net between a read channel and the band beyond its SRAM is seen only here.
+# Each move reroutes its nets, so repair is bounded and the rest is left to the ECO.
+set route_setup_margin 0.1
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 \
+  -max_iterations 1000
+remove_buffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 \
+  -skip_buffering -max_iterations 1000
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
+source flow/lib/extract.tcl
 
 set stage $::env(STAGE)
 read_physical
@@ -13,21 +14,7 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   route - final {
-    # Extraction alone annotates nothing, so each corner's SPEF is written and read back.
-    # Resistance and capacitance move 11% from nominal at the slow and fast corners, as in
-    # the sign-off extraction.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set factor 1.0
-    foreach {corner scale} {slow 1.11 fast 0.89} {
-      set step [expr {$scale / $factor}]
-      adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-      set factor $scale
-      set spef $build_dir/reports/${stage}_$::env(MODE)_$corner.spef
-      write_spef $spef
-      read_spef -corner $corner $spef
-      file delete $spef
-    }
+    read_extracted_parasitics $build_dir/reports/${stage}_$::env(MODE)
   }
   default {
     estimate_parasitics -placement

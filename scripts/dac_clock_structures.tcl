@@ -29,15 +29,6 @@ proc write_result {text} {
   close $channel
 }
 
-proc iterm_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
@@ -62,7 +53,7 @@ proc dac_cells {} {
     while {[llength $queue] > 0} {
       set net [lindex $queue 0]
       set queue [lrange $queue 1 end]
-      set driver [iterm_driver $net]
+      set driver [net_driver $net]
       if {$driver eq "" || [dict exists $tree [$net getName]]} {
         continue
       }
@@ -72,7 +63,7 @@ proc dac_cells {} {
       }
       lappend cells [$inst getName]
       if {[is_register $inst]} {
-        set clock_driver [iterm_driver [[$inst findITerm CLK] getNet]]
+        set clock_driver [net_driver [[$inst findITerm CLK] getNet]]
         if {$clock_driver ne "" && [string match sg13g2_inv_* [[[$clock_driver getInst] getMaster] getName]]} {
           lappend cells [[$clock_driver getInst] getName]
         }
@@ -183,7 +174,7 @@ proc load_corner {corner db sdc} {
 proc forward_from_leaf {leaf_net types name x y} {
   set block [ord::get_db_block]
   set pad_net [[[pad_of_port dac_clk] findITerm c2p] getNet]
-  set old_driver [iterm_driver $pad_net]
+  set old_driver [net_driver $pad_net]
   if {$old_driver ne ""} {
     $old_driver disconnect
   }
@@ -220,7 +211,7 @@ proc forward_from_leaf {leaf_net types name x y} {
 proc data_pad_driver {} {
   set counts {}
   for {set bit 0} {$bit < 14} {incr bit} {
-    set driver [iterm_driver [[[pad_of_port "dac_d\[$bit\]"] findITerm c2p] getNet]]
+    set driver [net_driver [[[pad_of_port "dac_d\[$bit\]"] findITerm c2p] getNet]]
     dict incr counts [[[$driver getInst] getMaster] getName]
   }
   set best ""
@@ -246,7 +237,7 @@ proc launch_leaf {} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
-    set driver [iterm_driver $net]
+    set driver [net_driver $net]
     if {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
@@ -268,7 +259,7 @@ if {[info exists ::env(JOB)] && $::env(JOB) eq "build"} {
   read_db $source_db
   set leaf [launch_leaf]
   set pad_net [[[pad_of_port dac_clk] findITerm c2p] getNet]
-  lassign [[[iterm_driver $pad_net] getInst] getLocation] x y
+  lassign [[[net_driver $pad_net] getInst] getLocation] x y
   set cells [forward_from_leaf $leaf $::env(CHAIN) dac_clk_forward $x $y]
   detailed_placement
   check_placement

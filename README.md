@@ -85,7 +85,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 |---|---|
 | `make test` | the test command that CI runs (`tests/ci.sh`): the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the stitched placement |
 | `make place` | synthesis, floorplan with pad ring and power grid, scan replacement and placement |
-| `make cts route gds` | clock trees, routing, fill, seal ring and GDS |
+| `make cts route eco gds` | clock trees, global routing with repair, detailed routing, the repair of the routed database on its extracted parasitics, fill, seal ring and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's checks |
 
