@@ -1,5 +1,5 @@
-Forwarded dac_clk structures on the first clock tree
-====================================================
+Forwarded dac_clk structures
+============================
 
 Each dac_d bit leaves as the XOR of a rising-edge and a falling-edge adc_clk register and
 must switch within 1.0 ns of each dac_clk edge at 8 pF. After uncertainty this leaves
@@ -69,11 +69,11 @@ within 0.02 ns of the prediction.
      - -0.956 to +0.565
      - 1.521
 
-Structure 2 has the smaller spread at the slow corner by 1.30 ns and lifts the worst of the
-four slacks from -1.374 to -0.572 ns. At the fast corner its spread is 0.047 ns larger.
-Structure 2 is therefore kept. Neither closes the window, which is narrower than the spread
-at both corners, so the miss stays listed with the structure 2 figures. The RTL and
-constraints at 688e63a still describe structure 1.
+On this first tree structure 2 had the smaller spread at the slow corner by 1.30 ns and
+lifted the worst of the four slacks from -1.374 to -0.572 ns. At the fast corner its spread
+was 0.047 ns larger. Much of structure 1's spread came from the flow rather than from the
+structure (see below), so both were timed again on the second tree, where structure 1 has
+the smaller spread and is kept.
 
 Where the spread comes from
 ---------------------------
@@ -157,11 +157,73 @@ worst setup path of structure 2 is one of them::
    3.695   19.880 ^ u_pad_dac_clk/pad (sg13g2_IOPadOut30mA)
            -0.572   slack (VIOLATED)
 
+Second tree
+-----------
+
+The findings above led to three changes in the flow (commit ee18c6c): the gates in front of
+the 15 DAC pads and their nets are held as built from global placement on, so that neither
+side gets a buffer or a larger cell that the other lacks; each launch register's scan link
+leaves through a buffer beside it; and the 30 launch registers are brought to one clock
+arrival by buffers in front of their clock pins (commit 08c9e05). Both structures were then
+timed by the same script on the cts database of the flow at commit 370b05b
+(``build/dac_clock2``), with the script's dont-touch marks cleared in its own copy before
+structure 2 was built. The chain it chose for structure 2 was one ``sg13g2_dlygate4sd2_1``
+and two ``sg13g2_dlygate4sd1_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - corner
+     - setup slack (ns)
+     - hold slack (ns)
+     - offsets (ns)
+     - spread (ns)
+   * - 1, register pair and XNOR
+     - slow
+     - -1.519
+     - -0.500
+     - -1.450 to +1.769
+     - 3.219
+   * - 1, register pair and XNOR
+     - fast
+     - -0.854
+     - -0.003
+     - -0.953 to +1.104
+     - 2.057
+   * - 2, leaf, inverter and three delay cells
+     - slow
+     - -1.053
+     - -1.024
+     - -1.974 to +1.303
+     - 3.277
+   * - 2, leaf, inverter and three delay cells
+     - fast
+     - -0.516
+     - -0.363
+     - -1.313 to +0.766
+     - 2.079
+
+Structure 1 now has the smaller spread at both corners, by 0.058 ns at slow and 0.022 ns
+at fast, so it is kept, and the RTL and constraints stay as they are. Its nominal spread
+fell from 2.477 to 2.051 ns at slow, but the spread grew at fast (0.959 to 1.547 ns
+nominal). Without the buffer in front of each data pad, each ``sg13g2_xor2_1`` drives its
+30 mA pad directly, and a rising data pin now leaves about 0.55 ns later than a falling one
+against the same dac_clk edge at slow (0.47 at fast), for example on dac_d[0]::
+
+  structure  corner pin         rise/rise  rise/fall  fall/rise  fall/fall
+  1          slow  dac_d[0]        0.531     -0.060      0.817      0.218
+
+The two dac_clk edges also differ by about 0.3 ns. A symmetric driver of equal strength in
+front of all 15 pads is the next step, and it has not been built.
+
 Not run
 -------
 
-The figures rest on placement parasitics of the tree database. ``signoff run --only
-timing``, which DR3 names, was not run on it, and nothing was routed or extracted. Only
+The figures of both trees rest on placement parasitics of the tree database. ``signoff run
+--only timing``, which DR3 names, was not run on either tree database, and nothing was
+routed or extracted for structure 2. The kept structure is timed by the whole sign-off run
+on the routed database. Only
 the func mode was timed. The structure 2 database is a copy edited by the script, with no
 check beyond legalization. With a bare inverter dac_clk keeps running while rst_n is low,
 which *Ramie interface* (Resets) does not allow, and no gated form of structure 2 was

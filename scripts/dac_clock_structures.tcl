@@ -257,6 +257,14 @@ proc launch_leaf {} {
 if {[info exists ::env(JOB)] && $::env(JOB) eq "build"} {
   read_physical
   read_db $source_db
+
+  # the flow holds the DAC pad gates and their nets, and the database keeps the marks
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 0
+  }
   set leaf [launch_leaf]
   set pad_net [[[pad_of_port dac_clk] findITerm c2p] getNet]
   lassign [[[net_driver $pad_net] getInst] getLocation] x y
