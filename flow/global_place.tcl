@@ -142,6 +142,7 @@ foreach inst [concat $pad_cells $read_registers] {
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+release_dac_port
 global_connect
 
 estimate_parasitics -placement

@@ -34,7 +34,7 @@ proc pad_side {inst} {
 # data pin and the forwarded clock keep one structure from the launch registers on. Repair
 # would otherwise size or delay one side against the other. The window is judged at
 # sign-off, one corner a session, so repair also passes over the DAC pins.
-proc hold_dac_port {} {
+proc dac_port_objects {} {
   set pad_pins {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match {dac_d\[*\]} [$bterm getName]] || [$bterm getName] eq "dac_clk"} {
@@ -43,8 +43,20 @@ proc hold_dac_port {} {
   }
   set pad_nets [get_nets -of_objects $pad_pins]
   set gates [get_cells -of_objects [get_pins -of_objects $pad_nets -filter "direction == output"]]
+  return [list $gates [get_nets -of_objects [get_pins -of_objects $gates]]]
+}
+
+proc hold_dac_port {} {
+  lassign [dac_port_objects] gates nets
   set_dont_touch $gates
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $gates]]
+  set_dont_touch $nets
   set_false_path -to [get_ports {dac_d[*]}]
   puts "[llength $gates] DAC pad gates held"
+}
+
+# the marks are stored with the database, and scan stitching must still reach these nets
+proc release_dac_port {} {
+  lassign [dac_port_objects] gates nets
+  unset_dont_touch $gates
+  unset_dont_touch $nets
 }
