@@ -114,6 +114,8 @@ $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run,route,TEST_PINS_FREE=1 $(OPENROAD) flow/route.tcl)
 
 # repair of the routed database on its extracted parasitics, rerouting only what changed
+# The detailed router stops with DRT-1010 on the wires it reads back from route.odb at pad
+# and SRAM pins, so the GDS is still made from route.odb and this stage stands alone.
 $(BUILD)/eco.md5: $(BUILD)/route.odb flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
@@ -122,7 +124,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.md5
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
 # minutes and 15 GB, so the fill is the project's own (flow/fill.py).
-$(BUILD)/final.md5: $(BUILD)/eco.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.md5: $(BUILD)/route.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -41,6 +41,10 @@ foreach net [$block getNets] {
 # DAC port as built
 hold_dac_port
 
+# chains of rebuffers that the repair at global route strung along side paths, up to 30
+# in a row, are taken out first; their nets are rerouted with the rest
+remove_buffer_chains
+
 # repair on the extracted parasitics, then on the changed nets' estimates
 set eco_setup_margin 0.05
 global_route -start_incremental
@@ -66,10 +70,25 @@ foreach inst $held {
 check_placement
 
 # the changed nets lose their wires and are routed again
+# The detailed router cannot read back its own wires at the SRAM pins, which reach the
+# pins off the track grid (DRT-1010, non-orthogonal wire), so every net of an SRAM pin is
+# routed again too.
+proc touches_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set changed 0
 foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+      && ![touches_macro $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -77,7 +96,7 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "$changed nets changed by the repair"
+puts "$changed nets changed by the repair or on SRAM pins"
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
