@@ -197,4 +197,5 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 close $report
 
+global_connect
 write_db $build_dir/stitch.odb
