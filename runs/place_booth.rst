@@ -65,8 +65,9 @@ setup margin of 0.15 ns. Run alone, the margin gave -0.079 ns. With the chains r
      - 175 to 858
      - 123 to 128
 
-``ramie_place.png`` shows this run's placement: standard cells in blue, SRAMs in orange,
-pads and bond pads in grey and the TopMetal stripes.
+The picture of this run's placement was later replaced by that of run route-2
+(``ramie_place.png``), drawn the same way: standard cells in blue, SRAMs in orange, pads and
+bond pads in grey and the TopMetal stripes.
 
 Stage times on 8 threads, with other jobs on the machine: synth 33 s, floorplan 3 s, scan
 1 s, global_place 122 s, place 59 s, timing 17 s, CI checks 69 s, cts 170 s. The floorplan
