@@ -43,8 +43,9 @@ requirement was eased.
      - 30 mA pads on all DAC pins, the XOR beside its pad, launch registers on common
        leaf buffers. Both forwarded-clock structures are timed, the smaller spread is kept and
        its delay is set by script at both corners. A miss stays listed with its figure.
-     - ``signoff run --only timing`` on the first clock-tree database, dac_d at slow and
-       fast, each structure's spread recorded in ``runs/``
+     - both structures timed on two clock-tree databases, one corner a session, spreads in
+       ``runs/dac_clock.rst`` (the register pair and XNOR kept); the kept structure timed by
+       the whole sign-off run, ``runs/signoff_route2.rst``
    * - DR4
      - Sign-off holds port registers within 0.75 ns of the mean adc_clk arrival. With the
        groups built apart (258 registers west, 74 east, 1.2 ns trunk) the east launch
