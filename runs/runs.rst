@@ -132,3 +132,73 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 19 DRC (density)
      - 822,054 (56.0%)
      - :doc:`signoff_route1614`
+   * - cts-trials
+     - 2842cc1
+     - clock tree, seven trials from one placement
+     - core_clk skew 0.611 to 1.315 ns
+     -
+     -
+     -
+     - not routed
+     -
+     - :doc:`route_2`
+   * - place-2
+     - 2842cc1
+     - place
+     - 0.006 / not run
+     - 0.006 (core_clk)
+     - not reported
+     - not timed
+     - not routed
+     - 710,997 (51.8%)
+     - :doc:`route_2`
+   * - cts-2
+     - 2842cc1
+     - cts
+     - -0.100 / not run
+     - -0.100 (core_clk)
+     - not reported
+     - repaired, 438 buffers
+     - not routed
+     - 811,043 (55.6%)
+     - :doc:`route_2`
+   * - grt-2
+     - 2842cc1
+     - grt with repair
+     - -1.849 / not run
+     - -1.849 (core_clk)
+     - -13.9
+     - +0.051 (74 buffers)
+     - 0 overflow, not routed
+     - 817,415 (55.9%)
+     - :doc:`route_2`
+   * - route-2
+     - 2842cc1
+     - route, fill, GDS, views
+     - -1.655 / not run
+     - -5.419 (dac_clk)
+     - -77.0
+     - -4.392
+     - 0 overflow, 0 router violations, 1 antenna
+     - 817,415 (55.9%)
+     - :doc:`route_2`
+   * - eco-2
+     - 2842cc1
+     - eco on route-2, failed in detailed route (DRT-1010)
+     - -0.125 / not run
+     - -0.125 (core_clk)
+     - -0.6
+     - +0.050 (62 buffers)
+     - not routed
+     - not written
+     - :doc:`route_2`
+   * - signoff-2
+     - 2842cc1
+     - whole ``signoff run`` on route-2
+     - -1.682 / 1.081
+     - -1.682 (core_clk)
+     - not reported
+     - -0.208 (dac_d, slow), core_clk -0.021 (fast)
+     - 0 router violations, 15 density items, last DRC deck unfinished
+     - 817,415 (55.9%)
+     - :doc:`signoff_route2`
