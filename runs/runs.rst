@@ -202,3 +202,13 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 15 density items, last DRC deck unfinished
      - 817,415 (55.9%)
      - :doc:`signoff_route2`
+   * - fill-2
+     - 2842cc1
+     - ``signoff run --only drc`` and ``--only lvs`` on route-2 with the fill of 534b66a
+     -
+     -
+     -
+     -
+     - 0 DRC items (15 with the old fill), LVS clean
+     -
+     - :doc:`fill_density`

@@ -52,7 +52,7 @@ running, so the run has no verdict line.
    * - drc
      - not finished
      - the density deck gave 15 items (M2.j once, M2Fil.h 3, M3Fil.h 4, M4Fil.h 2, M5Fil.h 5),
-       and six other decks (``extra1`` to ``extra5``, wells) none; ``extra0`` had not ended
+       and six other decks (``extra1`` to ``extra5``, wells) none; ``extra0`` had not ended. A run of the drc check alone on the same GDS finished ``extra0`` with nothing, and the reworked fill removed the 15 items (:doc:`fill_density`)
    * - record
      - not reported
      - ``runs/signoff.csv`` held the figures of signoff-1614; it was renewed by

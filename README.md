@@ -42,7 +42,7 @@ come from signoff-2 too, and CI repeats them on every landing.
 | reflectors | 6 | 6 | bench `test=workload` | yes |
 | scan shift through every chain | exact length | 1750, 1750, 1750, 322, 145 registers | route-2 checks | yes |
 | no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-2 checks | yes |
-| DRC with fill | clean | 15 density items; the last DRC deck had not finished after 75 minutes | signoff-2 | no |
+| DRC with fill | clean | 15 density items with the old fill (signoff-2); none with the fill of commit 534b66a on the same route-2 layout, LVS clean (`runs/fill_density.rst`) | fill-2 | yes, flow not yet rebuilt |
 | LVS, routing, equivalence, crossings | clean | clean | signoff-2 | yes |
 | antennas | clean | one net at a ratio of 276 against 200 | signoff-2 | no |
 | slew, capacitance, fanout | within limits | 10 SRAM inputs at up to 0.747 ns slew against 0.595 ns; one register clock pin at 163 ps against 150 ps (typical) | signoff-2 | no |
@@ -62,7 +62,7 @@ chains and clock trees, and its GDS carries the kit's seal ring and the project'
 The second whole `signoff run` had given no verdict yet when this was written, because the last of its DRC decks was still running after 75 minutes. Every other check had ended. Every clock-tree and converter-port skew
 target of the project's scripts is now met. What stays open is core_clk setup on the
 update engine, a small core_clk hold miss at the fast corner, the DAC window, one antenna,
-ten SRAM input slews, one clock pin slew and the fill density. Each is listed in
+ten SRAM input slews, and one clock pin slew. Each is listed in
 `signoff/pending`, so the chip is **not signed off**. The eco stage (`make eco`), which
 took setup to -0.125 ns and hold to +0.050 ns on the routed database, stops in the detailed
 router (DRT-1010) and does not yet feed the GDS.
