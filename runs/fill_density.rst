@@ -135,8 +135,7 @@ judged)::
           fail rule/M4Fil.h: 2 of ...
           fail rule/M5Fil.h: 5 of ...
 
-This run also finished the ``extra0`` deck, which signoff-2 had left running, with no
-marker. After, on the new fill::
+Its ``extra0`` deck found no marker, as in signoff-2. After, on the new fill::
 
   signoff run signoff/ramie.toml -D build=build/fill --only drc --out build/signoff/fill
   FAIL  drc          3 of 4 items passed, 4605 s

@@ -199,7 +199,7 @@ clocks are propagated, and overflow and DRC only after routing.
      - -1.682 (core_clk)
      - not reported
      - -0.208 (dac_d, slow), core_clk -0.021 (fast)
-     - 0 router violations, 15 density items, last DRC deck unfinished
+     - 0 router violations, 15 density items
      - 817,415 (55.9%)
      - :doc:`signoff_route2`
    * - fill-2

@@ -3,9 +3,14 @@ Second whole sign-off run, signoff-2
 
 ``signoff run signoff/ramie.toml`` ran on the databases of run route-2 (RTL 2842cc1, flow
 5381b1d): ``build/flow/synth.v``, ``build/flow/final.odb`` and ``build/flow/final.gds``. It
-started at 14:11 with other jobs on the machine. When this record was written, 75 minutes
-in, every check had ended except the DRC, whose last deck (``extra0.drc``) was still
-running, so the run has no verdict line.
+started at 14:11 with other jobs on the machine and ended at 15:45, after 94 minutes, with
+this verdict line::
+
+  SIGNOFF FAIL ramie (not signed off): 24 passed; failed: antenna, clocks, record; open: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The DRC took 5,670 s, most of it in its last deck (``extra0.drc``, 4,652 s). An earlier
+version of this record, written while that deck was still running, said that the run had
+no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +55,14 @@ running, so the run has no verdict line.
      - fail
      - one net at a ratio of 276 on Metal4 against 200; not yet listed when the run began
    * - drc
-     - not finished
+     - open
      - the density deck gave 15 items (M2.j once, M2Fil.h 3, M3Fil.h 4, M4Fil.h 2, M5Fil.h 5),
-       and six other decks (``extra1`` to ``extra5``, wells) none; ``extra0`` had not ended. A run of the drc check alone on the same GDS finished ``extra0`` with nothing, and the reworked fill removed the 15 items (:doc:`fill_density`)
+       and the other decks (``extra0`` to ``extra5``, wells, front and back) none. The
+       reworked fill removed the 15 items (:doc:`fill_density`)
    * - record
-     - not reported
-     - ``runs/signoff.csv`` held the figures of signoff-1614; it was renewed by
+     - fail
+     - five bench figures were not in ``runs/signoff.csv``, which held the figures of
+       signoff-1614; it was renewed by
        ``signoff run signoff/ramie.toml --record --only timing,layout,size,goals`` on the
        same databases
 

@@ -59,7 +59,7 @@ trees, not from the logic.
 The chip is placed and routed on a 1,614.72 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
 chains and clock trees, and its GDS carries the kit's seal ring and the project's own fill.
-The second whole `signoff run` had given no verdict yet when this was written, because the last of its DRC decks was still running after 75 minutes. Every other check had ended. Every clock-tree and converter-port skew
+The second whole `signoff run` (signoff-2) ended with SIGNOFF FAIL after 94 minutes: antenna, clocks and record failed, and drc, slack and electrical were open. Every clock-tree and converter-port skew
 target of the project's scripts is now met. What stays open is core_clk setup on the
 update engine, a small core_clk hold miss at the fast corner, the DAC window, one antenna,
 ten SRAM input slews, and one clock pin slew. Each is listed in
