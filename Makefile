@@ -108,15 +108,15 @@ $(BUILD)/grt.odb: $(BUILD)/grt.md5
 	$(call run,grt,TEST_PINS_FREE=1 $(OPENROAD) flow/global_route.tcl)
 
 # detailed routing takes about an hour on 8 threads
-$(BUILD)/route.md5: $(BUILD)/grt.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/route.md5: $(BUILD)/grt.odb flow/route.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run,route,TEST_PINS_FREE=1 $(OPENROAD) flow/route.tcl)
 
-# repair of the routed database on its extracted parasitics, rerouting only what changed
-# The detailed router stops with DRT-1010 on the wires it reads back from route.odb at pad
-# and SRAM pins, so the GDS is still made from route.odb and this stage stands alone.
-$(BUILD)/eco.md5: $(BUILD)/route.odb flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+# repair of the routed database on its extracted parasitics; every signal net is then routed
+# again from the updated guides, since the detailed router stops with DRT-1010 on wires that
+# it reads back from route.odb at pad and SRAM pins
+$(BUILD)/eco.md5: $(BUILD)/route.odb flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run,eco,TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
@@ -124,7 +124,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.md5
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
 # minutes and 15 GB, so the fill is the project's own (flow/fill.py).
-$(BUILD)/final.md5: $(BUILD)/route.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.md5: $(BUILD)/eco.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -3,6 +3,7 @@ source flow/lib/load.tcl
 source flow/lib/timing.tcl
 source flow/lib/extract.tcl
 source flow/lib/pads.tcl
+source flow/lib/routing.tcl
 
 read_physical
 load_design $build_dir/route.odb
@@ -19,33 +20,43 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells and connections before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+# register clock pins over the clock slew limit
+# The tree builder hangs a few registers on upper tree nets, some hundreds of um from their
+# driver (lane 1's line_read, 380 um from an sg13g2_buf_16). Each gets a buffer of its own
+# beside its clock pin. The clock slew limit of 150 ps at the typical corner is about
+# 0.19 ns at the slow one.
+set clock_pin_slew_limit 0.185
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match sg13g2_sdf* $cell] && [get_property $pin slew_max] > $clock_pin_slew_limit} {
+    lappend slow_clock_pins $pin
   }
-  return [lsort $pins]
 }
+foreach pin $slow_clock_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  puts [format "clock pin %s at %.3f ns slew gets its own buffer" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name "[$inst getName]_clock_slew"
+}
+
+# cells before the repair
 remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # DAC port as built
 hold_dac_port
 
 # chains of rebuffers that the repair at global route strung along side paths, up to 30
-# in a row, are taken out first; their nets are rerouted with the rest
+# in a row, are taken out first
 remove_buffer_chains
 
-# repair on the extracted parasitics, then on the changed nets' estimates
+# repair on the extracted parasitics, then on the changed nets' global routes
 set eco_setup_margin 0.05
 global_route -start_incremental
 repair_design
@@ -68,50 +79,31 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+estimate_parasitics -global_routing
+report_clock_slack eco_grt $build_dir/reports/eco_slack.rpt
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
-# the changed nets lose their wires and are routed again
-# The detailed router cannot read back its own wires at the SRAM pins, which reach the
-# pins off the track grid (DRT-1010, non-orthogonal wire), so every net of an SRAM pin is
-# routed again too.
-proc touches_macro {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-set changed 0
+# Every signal net is routed again from the guides: the detailed router stops with DRT-1010
+# (non-orthogonal wire) on wires that it reads back from a routed database at SRAM and pad
+# pins, which reach those pins off the track grid.
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
-      && ![touches_macro $net]} {
-    continue
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  incr changed
 }
-puts "$changed nets changed by the repair or on SRAM pins"
-global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+puts "$destroyed signal nets to route again"
 
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-
-# antennas on the rerouted nets
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-}
+detailed_route_with_antennas $build_dir/reports/eco_drc.rpt
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 global_connect
 
