@@ -29,7 +29,7 @@ cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_clock.rpt
 clock: $(BUILD)/reports/cts_clock.rpt
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_2.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/ramie_chip.lef
 timing: $(BUILD)/reports/place_timing.rpt
@@ -113,18 +113,27 @@ $(BUILD)/route.md5: $(BUILD)/grt.odb flow/route.tcl flow/lib/routing.tcl $(SDC_F
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run,route,TEST_PINS_FREE=1 $(OPENROAD) flow/route.tcl)
 
-# repair of the routed database on its extracted parasitics; every signal net is then routed
-# again from the updated guides, since the detailed router stops with DRT-1010 on wires that
-# it reads back from route.odb at pad and SRAM pins
-$(BUILD)/eco.md5: $(BUILD)/route.odb flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+# two rounds of repair on the extracted parasitics of the routed database, each routing every
+# signal net again from the guides, since the detailed router stops with DRT-1010 on wires
+# that it reads back at pad and SRAM pins
+# The first round sees the nets that it changes without parasitics, so its repair reads
+# optimistic (-0.125 ns against -0.460 ns once routed, trial on route-2). The second round
+# starts from a full extraction.
+ECO_INPUTS := flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/eco_1.md5: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
 	$(stamp)
-$(BUILD)/eco.odb: $(BUILD)/eco.md5
-	$(call run,eco,TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+$(BUILD)/eco_1.odb: $(BUILD)/eco_1.md5
+	$(call run,eco_1,ECO_SOURCE=route ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/eco_2.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/eco_2.odb: $(BUILD)/eco_2.md5
+	$(call run,eco_2,ECO_SOURCE=eco_1 ECO_TARGET=eco_2 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
 # minutes and 15 GB, so the fill is the project's own (flow/fill.py).
-$(BUILD)/final.md5: $(BUILD)/eco.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.md5: $(BUILD)/eco_2.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -5,20 +5,30 @@ source flow/lib/extract.tcl
 source flow/lib/pads.tcl
 source flow/lib/routing.tcl
 
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+
 read_physical
-load_design $build_dir/route.odb
+load_design $build_dir/$source.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 setup_layers_and_rc
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed database
-read_extracted_parasitics $build_dir/reports/eco
-file delete -force $build_dir/reports/eco_slack.rpt
-report_clock_slack routed $build_dir/reports/eco_slack.rpt
+read_extracted_parasitics $build_dir/reports/$target
+file delete -force $build_dir/reports/${target}_slack.rpt
+report_clock_slack $source $build_dir/reports/${target}_slack.rpt
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells before the repair
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # register clock pins over the clock slew limit
 # The tree builder hangs a few registers on upper tree nets, some hundreds of um from their
@@ -39,14 +49,7 @@ foreach pin $slow_clock_pins {
   puts [format "clock pin %s at %.3f ns slew gets its own buffer" [get_full_name $pin] [get_property $pin slew_max]]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name "[$inst getName]_clock_slew"
-}
-
-# cells before the repair
-remove_fillers
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    -buffer_name clock_slew
 }
 
 # DAC port as built
@@ -80,9 +83,9 @@ foreach inst $held {
 }
 check_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$target.rpt
 estimate_parasitics -global_routing
-report_clock_slack eco_grt $build_dir/reports/eco_slack.rpt
+report_clock_slack ${target}_grt $build_dir/reports/${target}_slack.rpt
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
@@ -103,8 +106,8 @@ puts "$destroyed signal nets to route again"
 
 filler_placement $fill_cells
 global_connect
-detailed_route_with_antennas $build_dir/reports/eco_drc.rpt
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+detailed_route_with_antennas $build_dir/reports/${target}_drc.rpt
+check_antennas -report_file $build_dir/reports/${target}_antennas.rpt
 global_connect
 
-write_db $build_dir/eco.odb
+write_db $build_dir/$target.odb

@@ -13,7 +13,7 @@ switch $stage {
   grt {
     estimate_parasitics -global_routing
   }
-  route - final {
+  route - eco_1 - eco_2 - final {
     read_extracted_parasitics $build_dir/reports/${stage}_$::env(MODE)
   }
   default {
