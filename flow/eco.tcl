@@ -59,10 +59,44 @@ hold_dac_port
 # in a row, are taken out first
 remove_buffer_chains
 
+# SRAM inputs over their slew limit
+# The SRAMs block Metal1 to Metal4, so a net into one runs round the macro, while repair
+# places its buffers on a straight line through it (route-3 left a buf_1 370 um from lane
+# 0's delay-line A_DIN[14], at 1.08 ns). Each such pin gets a buffer of its own just
+# outside the macro edge beside it.
+set sram_slew_limit 0.55
+set sram_buffer_offset 5.0
+foreach cell [get_cells -hierarchical *u_ram] {
+  set macro [sta::sta_to_db_inst $cell]
+  set box [$macro getBBox]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[string match *CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $sram_slew_limit} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set edges [list \
+      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - [ord::microns_to_dbu $sram_buffer_offset]}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + [ord::microns_to_dbu $sram_buffer_offset]}]] \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - [ord::microns_to_dbu $sram_buffer_offset]}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + [ord::microns_to_dbu $sram_buffer_offset]}] $y]]
+    set nearest ""
+    foreach {distance location} $edges {
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set spot $location
+      }
+    }
+    puts [format "SRAM pin %s at %.3f ns slew gets its own buffer" [get_full_name $pin] [get_property $pin slew_max]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns [lindex $spot 0]] [ord::dbu_to_microns [lindex $spot 1]]] \
+      -buffer_name sram_slew
+  }
+}
+
 # repair on the extracted parasitics, then on the changed nets' global routes
 set eco_setup_margin 0.05
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
