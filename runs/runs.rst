@@ -212,3 +212,53 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 DRC items (15 with the old fill), LVS clean
      -
      - :doc:`fill_density`
+   * - route-3
+     - 2842cc1
+     - route, with antenna rounds until clean
+     - -1.570 / not run
+     - -5.422 (dac_clk)
+     - -76.9
+     - not read
+     - 0 overflow, 0 router violations, 0 antennas in the flow's check
+     - 817,556 (55.9%)
+     - :doc:`route_3`
+   * - eco-3 round 1
+     - 2842cc1
+     - eco_1 on route-3, every signal net routed again
+     - -0.350 / not run
+     - -5.421 (dac_clk)
+     - -74.8
+     - +0.050 in repair (62 buffers)
+     - 0 router violations, 0 antennas in the flow's check
+     - 817,630 (55.9%)
+     - :doc:`route_3`
+   * - eco-3 round 2
+     - 2842cc1
+     - eco_2, fill, seal ring, GDS
+     - -0.141 / +1.070
+     - -5.421 (dac_clk)
+     - -74.1
+     - core_clk +0.043 (fast)
+     - 0 router violations, 0 antennas in the flow's check
+     - 817,775 (55.9%)
+     - :doc:`route_3`
+   * - signoff-3
+     - 2842cc1
+     - whole ``signoff run --record`` on route-3
+     - -0.148 / +1.081
+     - -1.232 (dac_d, slow)
+     - not reported
+     - -0.207 (dac_d, slow), core_clk +0.039 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean
+     - 817,775 (55.9%)
+     - :doc:`signoff_route3`
+   * - eco-3 round 3, trial
+     - 2842cc1
+     - a third eco round with SRAM-pin buffers on a copy of route-3, judged by ``signoff run --only electrical,slack,clocks``
+     - -0.119 / not run
+     - -1.231 (dac_d, slow)
+     - not reported
+     - -0.208 (dac_d, slow)
+     - 2 SRAM pins over their slew limit (9 and one capacitance pin before)
+     - not counted
+     - :doc:`signoff_route3`

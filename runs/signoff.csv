@@ -1,15 +1,20 @@
 name,figure,value
-ramie,cell_area_um2,817540
+ramie,bench_latency_samples,11.5
+ramie,bench_latency_spread_samples,0
+ramie,bench_reflectors,6
+ramie,bench_throughput_msps,40.002
+ramie,bench_update_cycles,38
+ramie,cell_area_um2,817775
 ramie,core_area_um2,2.61236e+06
 ramie,die_area_um2,5.2808e+06
-ramie,excepted_endpoints,12520
+ramie,excepted_endpoints,12524
 ramie,exceptions,22
-ramie,hold_slack_ns,-0.207663
+ramie,hold_slack_ns,-0.207502
 ramie,max_delays_ns,8.333
 ramie,multicycles,2
 ramie,period_ns,8.333
-ramie,power_mw,25.8844
-ramie,setup_slack_ns,-1.68182
+ramie,power_mw,25.8949
+ramie,setup_slack_ns,-1.23237
 ramie,synth_cells,35156
-ramie,timed_endpoints,35250
-ramie,wire_length_um,2.30347e+06
+ramie,timed_endpoints,35252
+ramie,wire_length_um,2.30586e+06

@@ -16,56 +16,60 @@ The chip is **not signed off**. See the status below.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The layout
-figures are from run route-2 (RTL 2842cc1, flow 5381b1d, `runs/route_2.rst`) and the second
-whole sign-off run on it, signoff-2 (`runs/signoff_route2.rst`). The project's own checks
+figures are from run route-3 (RTL 2842cc1, flow 426ae9c, `runs/route_3.rst`) and the third
+whole sign-off run on it, signoff-3 (`runs/signoff_route3.rst`). The project's own checks
 ran on the same database (`scripts/run_checks.sh build/flow/final.odb`). The bench figures
-come from signoff-2 too, and CI repeats them on every landing.
+come from signoff-3 too, and CI repeats them on every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
 | standard cells at first synthesis | about 31,000 | 35,109 (Booth multipliers, `LANES` = 2) | route-2, `runs/lanes.rst` | chosen |
-| utilization at RTL freeze | 52% | 51.8% at placement (710,997 um2 of cells and 641,977 um2 of SRAMs over 2,612,359 um2), 55.9% after the trees and routing | route-2 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk -1.682 ns (update engine), shift +1.081 ns | signoff-2 | no |
-| hold, both modes, slow and fast | 0 | core_clk -0.021 ns at fast in both modes (RCS data inputs), +0.063 ns at slow; DAC pins -0.208 ns at slow | signoff-2 | no |
+| utilization at RTL freeze | 52% | 51.8% at placement (710,997 um2 of cells and 641,977 um2 of SRAMs over 2,612,359 um2), 55.9% after the trees, routing and eco stage | route-3 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk -0.148 ns (update engine multiply, 11 endpoints), shift +1.081 ns | signoff-3 | no |
+| hold, both modes, slow and fast | 0 | core_clk +0.039 ns at fast, +0.095 ns at slow; DAC pins -0.207 ns at slow | signoff-3 | no (DAC pins) |
 | core_clk setup after placement (a flow milestone) | -0.42 ns | +0.006 func | route-2 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 2.852 slow, 1.317 fast | route-2 checks | yes |
-| core_clk skew | 0.6 ns | 0.571 slow, 0.288 fast | route-2 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.088 slow, 0.039 fast | route-2 checks | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.165 slow, 0.059 fast | route-2 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.042 rise and 0.061 fall at slow, 0.027 and 0.037 at fast | route-2 checks | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -1.227 ns and hold -0.208 ns at slow, setup -0.575 ns at fast | signoff-2, `runs/dac_clock.rst` | no |
-| static IR drop per rail | 3% | 0.27% (3.26 mV) | signoff-2 | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 2.860 slow, 1.315 fast | route-3 checks | yes |
+| core_clk skew | 0.6 ns | 0.522 slow, 0.265 fast | route-3 checks | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.087 slow, 0.039 fast | route-3 checks | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.165 slow, 0.059 fast | route-3 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.043 rise and 0.062 fall at slow, 0.028 and 0.039 at fast | route-3 checks | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -1.232 ns and hold -0.207 ns at slow, setup -0.853 ns at typical and -0.578 ns at fast | signoff-3, `runs/dac_clock.rst` | no |
+| static IR drop per rail | 3% | 0.27% VDD (3.26 mV), 0.24% VSS (2.92 mV) | signoff-3 | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 (12.5 at other clock phases) | bench `test=workload` | yes |
 | latency spread over chirps | 0 | 0 | bench `test=workload` | yes |
 | update pass after a trigger | 64 cycles | 38 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1750, 1750, 1750, 322, 145 registers | route-2 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-2 checks | yes |
-| DRC with fill | clean | 15 density items with the old fill (signoff-2); none with the fill of commit 534b66a on the same route-2 layout, LVS clean (`runs/fill_density.rst`) | fill-2 | yes, flow not yet rebuilt |
-| LVS, routing, equivalence, crossings | clean | clean | signoff-2 | yes |
-| antennas | clean | one net at a ratio of 276 against 200 | signoff-2 | no |
-| slew, capacitance, fanout | within limits | 10 SRAM inputs at up to 0.747 ns slew against 0.595 ns; one register clock pin at 163 ps against 150 ps (typical) | signoff-2 | no |
+| scan shift through every chain | exact length | 1750, 1750, 1750, 322, 145 registers | route-3 checks | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-3 checks | yes |
+| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-3 | yes |
+| LVS, routing, equivalence, crossings | clean | clean | signoff-3 | yes |
+| antennas | clean | clean (one net at ratio 276 in signoff-2) | signoff-3 | yes |
+| slew, capacitance, fanout | within limits | 9 SRAM inputs of lane 0 at up to 1.083 ns slew against 0.595 ns, one buffer at 308.8 fF against 300 fF; register clock pins within 150 ps | signoff-3 | no |
 
 ## Status
 
 The RTL is complete at full size and passes every bench run, coverage (99.8% of lines,
 99.4% of branches, in CI), the mutants check, gate-level simulation, equivalence and the
 RTL comparison. The RTL is frozen at commit 2842cc1, the last commit that changed `rtl/`,
-and later changes need a reason from a report, a review or a failing test. The runs since
-then called for none: the timing misses of signoff-1614 came from placement and the clock
-trees, not from the logic.
+and later changes need a reason from a report, a review or a failing test. The runs up to
+signoff-2 called for none, since their misses came from placement and the clock trees. The
+setup miss of signoff-3 lies in the logic of the update engine's first multiply and is the
+first report that could call for an RTL change. None has been made.
 
 The chip is placed and routed on a 1,614.72 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
 chains and clock trees, and its GDS carries the kit's seal ring and the project's own fill.
-The second whole `signoff run` (signoff-2) ended with SIGNOFF FAIL after 94 minutes: antenna, clocks and record failed, and drc, slack and electrical were open. Every clock-tree and converter-port skew
-target of the project's scripts is now met. What stays open is core_clk setup on the
-update engine, a small core_clk hold miss at the fast corner, the DAC window, one antenna,
-ten SRAM input slews, and one clock pin slew. Each is listed in
-`signoff/pending`, so the chip is **not signed off**. The eco stage (`make eco`), which
-took setup to -0.125 ns and hold to +0.050 ns on the routed database, stops in the detailed
-router (DRT-1010) and does not yet feed the GDS.
+After routing, two eco rounds repair the extracted database and route every signal net
+again. The third whole `signoff run` (signoff-3) ended with SIGNOFF FAIL after 80 minutes
+because the antenna and clocks checks now pass and their pending rows were stale; those
+rows are removed. DRC, LVS and every other check pass except slack and electrical, which
+stay open: core_clk setup at -0.148 ns in the update engine's multiply, the DAC window,
+nine SRAM input slews and one capacitance. Each is listed in `signoff/pending`, so the chip
+is **not signed off**. A third eco round with a buffer beside each slow SRAM input, tried
+on a copy of route-3, left two SRAM pins just over their limit and setup at -0.119 ns
+(`runs/signoff_route3.rst`); the flow now contains that step, and no full build has run
+with it yet.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
@@ -95,8 +99,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 |---|---|
 | `make test` | the test command that CI runs (`tests/ci.sh`): the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the stitched placement |
 | `make place` | synthesis, floorplan with pad ring and power grid, scan replacement and placement |
-| `make cts route gds` | clock trees, global routing with repair, detailed routing, fill, seal ring and GDS |
-| `make eco` | the repair of the routed database on its extracted parasitics; it stops with DRT-1010 (see `runs/route_2.rst`) and feeds nothing yet |
+| `make cts route eco gds` | clock trees, global routing with repair, detailed routing with antenna repair, two rounds of repair on the extracted parasitics (each routing every signal net again), fill, seal ring and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's checks |
 
