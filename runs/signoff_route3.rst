@@ -9,7 +9,12 @@ views and a CI run, and ended at 21:22, after 80 minutes, with this verdict line
   SIGNOFF FAIL ramie (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The antenna and clocks checks fail only because their pending rows no longer match a
-failing item, and those rows are now removed. With ``--record`` the record check wrote
+failing item, and those rows are now removed. A run of four checks on the same databases
+with the rows removed gave PASS for antenna and clocks and OPEN for electrical and slack::
+
+  signoff run signoff/ramie.toml --only antenna,clocks,electrical,slack --out build/signoff/confirm
+
+With ``--record`` the record check wrote
 its 19 figures to ``runs/signoff.csv`` instead of comparing them.
 
 .. list-table::
