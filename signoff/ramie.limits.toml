@@ -145,3 +145,7 @@ min = 40.0
 
 [[goal]]
 figure = "bench_reflectors"          # reflectors served, three per lane; recorded
+
+[[goal]]
+figure = "die_area_um2"              # square die with its seal ring, 2,298 um a side, from the core at 52% utilization at RTL freeze
+max = 5281000
