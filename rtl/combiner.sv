@@ -77,6 +77,6 @@ module combiner
     end
   end
 
-  assert property (@(posedge clk) sum_valid == '0 || sum_valid == '1);
+  assert property (@(posedge clk) disable iff (!rst_n) sum_valid == '0 || sum_valid == '1);
 
 endmodule

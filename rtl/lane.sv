@@ -461,8 +461,8 @@ module lane
   assign sum_im = live_pipe[8] ? 31'(mac_im) : '0;
 
   // interface rules
-  assert property (@(posedge clk) swap |-> slot == 2'd0 && swap_wait != 2'd3);
-  assert property (@(posedge clk) shadow_write |-> shadow_slot != 2'd3);
-  assert property (@(posedge clk) table_request |-> !run);
+  assert property (@(posedge clk) disable iff (!rst_n) swap |-> slot == 2'd0 && swap_wait != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n) shadow_write |-> shadow_slot != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n) table_request |-> !run);
 
 endmodule

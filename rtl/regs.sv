@@ -542,7 +542,7 @@ module regs
 
   // the pass writes back only while it runs and the host only while none runs, and SPI
   // words come far enough apart that a request never finds the previous one unfinished
-  assert property (@(posedge clk) !(writeback && reflector_write));
-  assert property (@(posedge clk) !(request_new && state != STATE_IDLE));
+  assert property (@(posedge clk) disable iff (!rst_n) !(writeback && reflector_write));
+  assert property (@(posedge clk) disable iff (!rst_n) !(request_new && state != STATE_IDLE));
 
 endmodule

@@ -114,7 +114,7 @@ module spi_slave (
   end
 
   // the held answer word must not change at the edge that loads it
-  assert property (@(posedge spi_sck)
+  assert property (@(posedge spi_sck) disable iff (!rst_n)
                    bit_count == LAST_DUMMY_BIT && frame_read && answer_ready
                    |-> $stable(answer_data));
 

@@ -48,9 +48,9 @@ module upd_engine
 );
 
   // one reflector starts every interval of three cycles. Reflector k has its early read
-  // (map cell) in phase 0 of interval k, its late read and write-back in interval k + 3 and
-  // its shadow write in phase 2 of interval k + 5. Phase 2 leaves the read port to the host.
-  localparam int LAST_INTERVAL = REFLECTORS + 4;
+  // (map cell) in phase 0 of interval k, its late read and write-back in interval k + 4 and
+  // its shadow write in phase 2 of interval k + 6. Phase 2 leaves the read port to the host.
+  localparam int LAST_INTERVAL = REFLECTORS + 5;
 
   typedef enum logic [1:0] {
     TABLE_IDLE,
@@ -112,11 +112,14 @@ module upd_engine
   logic signed [16:0] m1_a;
   logic [12:0]        m1_b;
   logic [28:0]        m1_c;
+  logic signed [23:0] m1_partial_low;
+  logic signed [24:0] m1_partial_high;
+  logic [28:0]        m1_c_late;
   logic signed [30:0] m1_low;
-  logic signed [21:0] m1_high;
+  logic signed [24:0] m1_high;
   logic [17:0]        m1_product;
   logic [15:0]        top;
-  logic signed [16:0] vdiff;
+  logic [15:0]        level;
 
   logic [15:0] m2_a;
   logic [15:0] m2_b;
@@ -212,12 +215,12 @@ module upd_engine
                         && interval_next < 4'(REFLECTORS);
   assign late_read_next = active_next
                        && phase_next == 2'd1
-                       && interval_next >= 4'd3
-                       && interval_next < 4'(REFLECTORS + 3);
+                       && interval_next >= 4'd4
+                       && interval_next < 4'(REFLECTORS + 4);
   assign address_stage = active && phase == 2'd1 && interval < 4'(REFLECTORS);
   assign shadow_stage = active
                      && phase == 2'd1
-                     && interval >= 4'd5
+                     && interval >= 4'd6
                      && interval <= 4'(LAST_INTERVAL);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -238,7 +241,7 @@ module upd_engine
       if (early_read_next) begin
         reflector_index <= interval_next;
       end else if (late_read_next) begin
-        reflector_index <= interval_next - 4'd3;
+        reflector_index <= interval_next - 4'd4;
       end
       if (early_read && interval == 4'd0) begin
         beat_slope_q <= beat_slope;
@@ -437,14 +440,19 @@ module upd_engine
   assign p11 = rcs_word[{!parity[1], !parity[0]}];
 
   // interpolation multiplier: top and bottom across azimuth, then v across elevation,
-  // each as (a * b + (c << shift)) so that the row value needs no separate adder
+  // each as (a * b + (c << shift)) so that the row value needs no separate adder. The
+  // product leaves three cycles after its operands, and the vertical difference is formed
+  // at the operand register so that v still enters in the phase 0 after its rows.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_a <= 17'sd0;
       m1_b <= 13'd0;
       m1_c <= 29'd0;
+      m1_partial_low <= 24'sd0;
+      m1_partial_high <= 25'sd0;
+      m1_c_late <= 29'd0;
       m1_low <= 31'sd0;
-      m1_high <= 22'sd0;
+      m1_high <= 25'sd0;
       m1_product <= 18'd0;
     end else begin
       case (phase)
@@ -459,18 +467,24 @@ module upd_engine
           m1_c <= {2'b00, p01, 11'd0};
         end
         default: begin
-          m1_a <= vdiff;
+          m1_a <= $signed({1'b0, m1_product[15:0]}) - $signed({1'b0, top});
           m1_b <= fraction_el_late;
           m1_c <= {top, 13'd0};
         end
       endcase
-      m1_low <= m1_a * $signed({1'b0, m1_b[7:0]}) + $signed({2'b00, m1_c});
-      m1_high <= m1_a * $signed({1'b0, m1_b[12:8]});
-      m1_product <= 18'((m1_low + (31'(m1_high) <<< 8)) >>> 11);
+
+      m1_partial_low <= m1_a * $signed({1'b0, m1_b[5:0]});
+      m1_partial_high <= m1_a * $signed({1'b0, m1_b[12:6]});
+      m1_c_late <= m1_c;
+
+      m1_low <= 31'(m1_partial_low) + $signed({2'b00, m1_c_late});
+      m1_high <= m1_partial_high;
+
+      m1_product <= 18'((m1_low + (31'(m1_high) <<< 6)) >>> 11);
     end
   end
 
-  always_ff @(posedge phase1_clk or negedge rst_n) begin
+  always_ff @(posedge phase2_clk or negedge rst_n) begin
     if (!rst_n) begin
       top <= 16'd0;
     end else begin
@@ -478,11 +492,11 @@ module upd_engine
     end
   end
 
-  always_ff @(posedge phase2_clk or negedge rst_n) begin
+  always_ff @(posedge phase1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vdiff <= 17'sd0;
+      level <= 16'd0;
     end else begin
-      vdiff <= $signed({1'b0, m1_product[15:0]}) - $signed({1'b0, top});
+      level <= m1_product[17:2];
     end
   end
 
@@ -554,7 +568,7 @@ module upd_engine
           m2_c <= 32'd0;
         end
         default: begin
-          m2_a <= m1_product[17:2];
+          m2_a <= level;
           m2_b <= late_gain;
           m2_c <= 32'd0;
         end
@@ -622,8 +636,8 @@ module upd_engine
 
   // a pass never starts over a running one, and a host RCS access can only begin in the
   // first cycle of a pass, before the pass reaches the banks
-  assert property (@(posedge clk) !(pass_start && active));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n) !(pass_start && active));
+  assert property (@(posedge clk) disable iff (!rst_n)
                    !(table_issue && active && (phase != 2'd0 || interval != 4'd0)));
 
 endmodule
