@@ -137,6 +137,7 @@ module upd_engine
   logic [15:0] late_gain;
   logic [8:0]  late_tap;
   logic [31:0] late_start;
+  logic [31:0] late_phase_step;
   logic        late_mute;
   logic [8:0]  held_tap;
   logic [31:0] held_start;
@@ -516,13 +517,13 @@ module upd_engine
       writeback_range <= 24'd0;
       writeback_az <= 16'd0;
       writeback_el <= 16'd0;
-      writeback_phase <= 32'd0;
       writeback_map_error <= 1'b0;
       writeback_range_error <= 1'b0;
       late_range_low <= 8'd0;
       late_gain <= 16'd0;
       late_tap <= 9'd0;
       late_start <= 32'd0;
+      late_phase_step <= 32'd0;
       late_mute <= 1'b0;
       held_tap <= 9'd0;
       held_start <= 32'd0;
@@ -531,19 +532,24 @@ module upd_engine
       writeback_range <= range_sum[23:0];
       writeback_az <= reflector_az + reflector_az_step;
       writeback_el <= reflector_el + reflector_el_step;
-      writeback_phase <= reflector_phase + reflector_phase_step;
       writeback_map_error <= out_of_map;
       writeback_range_error <= range_wrap;
       late_range_low <= reflector_range[7:0];
       late_gain <= reflector_gain;
       late_tap <= reflector_range[23:15];
       late_start <= reflector_phase;
+      late_phase_step <= reflector_phase_step;
       late_mute <= mute;
       held_tap <= late_tap;
       held_start <= late_start;
       held_mute <= late_mute;
     end
   end
+
+  // The phase advance is added behind the late-read registers, in the write-back cycle,
+  // because the register file's read multiplexer leaves too little of the read cycle for
+  // a 32-bit add (-0.48 ns at the slow corner after placement).
+  assign writeback_phase = late_start + late_phase_step;
 
   // gain and beat multiplier: RANGE[23:8] * BEAT_SLOPE + DOPPLER, then
   // RANGE[7:0] * BEAT_SLOPE, then v * GAIN
