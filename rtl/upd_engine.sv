@@ -124,7 +124,8 @@ module upd_engine
   logic [15:0] m2_a;
   logic [15:0] m2_b;
   logic [31:0] m2_c;
-  logic [31:0] m2_low;
+  logic [31:0] m2_c_late;
+  logic [23:0] m2_low;
   logic [23:0] m2_high;
   logic [31:0] m2_product;
   logic [31:0] beat_high;
@@ -133,7 +134,8 @@ module upd_engine
   logic [25:0] range_sum;
   logic        range_wrap;
   logic        mute;
-  logic [7:0]  late_range_low;
+  logic [23:0] late_range;
+  logic [15:0] late_range_step;
   logic [15:0] late_gain;
   logic [8:0]  late_tap;
   logic [31:0] late_start;
@@ -503,23 +505,18 @@ module upd_engine
 
   // late read: mute, write-back and the fields of the shadow set
   assign out_of_map = reflector_az[15:11] == 5'd31 || reflector_el[15:13] == 3'd7;
-  assign range_sum = {2'b00, reflector_range}
-                   + {{10{reflector_range_step[15]}}, reflector_range_step};
-  assign range_wrap = range_sum[25:24] != 2'b00;
   assign mute = !reflector_config[0]
              || out_of_map
              || reflector_map_error
-             || reflector_range_error
-             || range_wrap;
+             || reflector_range_error;
 
   always_ff @(posedge phase1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      writeback_range <= 24'd0;
       writeback_az <= 16'd0;
       writeback_el <= 16'd0;
       writeback_map_error <= 1'b0;
-      writeback_range_error <= 1'b0;
-      late_range_low <= 8'd0;
+      late_range <= 24'd0;
+      late_range_step <= 16'd0;
       late_gain <= 16'd0;
       late_tap <= 9'd0;
       late_start <= 32'd0;
@@ -529,12 +526,11 @@ module upd_engine
       held_start <= 32'd0;
       held_mute <= 1'b0;
     end else begin
-      writeback_range <= range_sum[23:0];
       writeback_az <= reflector_az + reflector_az_step;
       writeback_el <= reflector_el + reflector_el_step;
       writeback_map_error <= out_of_map;
-      writeback_range_error <= range_wrap;
-      late_range_low <= reflector_range[7:0];
+      late_range <= reflector_range;
+      late_range_step <= reflector_range_step;
       late_gain <= reflector_gain;
       late_tap <= reflector_range[23:15];
       late_start <= reflector_phase;
@@ -542,13 +538,17 @@ module upd_engine
       late_mute <= mute;
       held_tap <= late_tap;
       held_start <= late_start;
-      held_mute <= late_mute;
+      held_mute <= late_mute || range_wrap;
     end
   end
 
-  // The phase advance is added behind the late-read registers, in the write-back cycle,
-  // because the register file's read multiplexer leaves too little of the read cycle for
-  // a 32-bit add (-0.48 ns at the slow corner after placement).
+  // The range and phase advances are added behind the late-read registers, in the
+  // write-back cycle, because the register file's read multiplexer leaves too little of the
+  // read cycle for a wide add (-0.48 ns at the slow corner after placement).
+  assign range_sum = {2'b00, late_range} + {{10{late_range_step[15]}}, late_range_step};
+  assign range_wrap = range_sum[25:24] != 2'b00;
+  assign writeback_range = range_sum[23:0];
+  assign writeback_range_error = range_wrap;
   assign writeback_phase = late_start + late_phase_step;
 
   // gain and beat multiplier: RANGE[23:8] * BEAT_SLOPE + DOPPLER, then
@@ -558,7 +558,8 @@ module upd_engine
       m2_a <= 16'd0;
       m2_b <= 16'd0;
       m2_c <= 32'd0;
-      m2_low <= 32'd0;
+      m2_c_late <= 32'd0;
+      m2_low <= 24'd0;
       m2_high <= 24'd0;
       m2_product <= 32'd0;
     end else begin
@@ -569,7 +570,7 @@ module upd_engine
           m2_c <= reflector_doppler;
         end
         2'd2: begin
-          m2_a <= {8'd0, late_range_low};
+          m2_a <= {8'd0, late_range[7:0]};
           m2_b <= beat_slope_q;
           m2_c <= 32'd0;
         end
@@ -579,9 +580,10 @@ module upd_engine
           m2_c <= 32'd0;
         end
       endcase
-      m2_low <= m2_a * m2_b[7:0] + m2_c;
+      m2_low <= m2_a * m2_b[7:0];
       m2_high <= m2_a * m2_b[15:8];
-      m2_product <= m2_low + (32'(m2_high) << 8);
+      m2_c_late <= m2_c;
+      m2_product <= 32'(m2_low) + (32'(m2_high) << 8) + m2_c_late;
     end
   end
 
