@@ -134,9 +134,103 @@ foreach macro [$block getInsts] {
 }
 puts "[llength $read_registers] sram read registers held, [llength $channel_blockages] channels closed"
 
+# sram input drivers in front of their pins
+# A register that feeds one SRAM alone is held at its pins like a read register. Any other
+# driver gets a buffer for each SRAM in front of that SRAM's pins, so that only a short wire
+# reaches the pins and the detour around the SRAM blockage is driven by the buffer's input
+# net, which has the standard cells' slew limit instead of the SRAM's. Nets of more than 16
+# pins are the test and reset nets, which get their own trees at placement.
+set sram_input_buffer sg13g2_buf_2
+set input_registers {}
+set input_buffers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_low [expr {[$macro getOrient] eq "R0"}]
+  set y [expr {$pins_low ? [$box yMin] - [ord::microns_to_dbu $register_depth]
+    : [$box yMax] + [ord::microns_to_dbu $register_depth]}]
+  set pins_of_net [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"
+        || [string match *_CLK [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict lappend pins_of_net [$net getName] $iterm
+  }
+
+  dict for {net_name pins} $pins_of_net {
+    set net [$block findNet $net_name]
+    set driver ""
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getInst] ne $macro} {
+        incr other_loads
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]
+        || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    set x 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+    }
+
+    if {$other_loads == 0 && [string match sg13g2_sdf* [[$driver getMaster] getName]]
+        && [$driver getPlacementStatus] ne "FIRM"} {
+      set master [$driver getMaster]
+      $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $driver setPlacementStatus FIRM
+      lappend input_registers $driver
+      continue
+    }
+
+    set load_pins {}
+    foreach iterm $pins {
+      lappend load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $sram_input_buffer \
+      -load_pins $load_pins -buffer_name sram_input]]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus FIRM
+    lappend input_buffers $buffer
+  }
+}
+puts "[llength $input_registers] sram input registers held, [llength $input_buffers] sram input buffers held"
+
+# reset and test nets left unbuffered
+# Timing-driven placement keeps the buffers of its trial repairs, which string these nets
+# as chains. They are held untouched until the placement step builds each one as a tree.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match */u_*_reset/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tree_nets [$iterm getNet]
+    }
+  }
+}
+foreach port {scan_en test_mode} {
+  lappend tree_nets [[[pad_of_port $port] findITerm p2c] getNet]
+}
+foreach net [lsort -unique $tree_nets] {
+  if {[llength [$net getITerms]] > 9} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 # timing-driven placement keeps the buffers of its trial repairs
 global_placement -density $place_density -timing_driven -routability_driven
-foreach inst [concat $pad_cells $read_registers] {
+foreach inst [concat $pad_cells $read_registers $input_registers $input_buffers] {
   $inst setPlacementStatus PLACED
 }
 foreach blockage $channel_blockages {
