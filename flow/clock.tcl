@@ -5,7 +5,10 @@ source flow/lib/pads.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 
-set advance_threshold 0.25
+# Clones of one gate that stay late by less than the threshold keep their lateness against
+# those that move. At 0.25 ns two clones of lane 1's gate ended 0.43 ns apart, launch late
+# and capture early, on its multiply (first build on c5f6981).
+set advance_threshold 0.1
 set core_clk_spread 0.45
 
 # Setup reads about 0.6 ns worse on the global routes than here, and repair there is slow,

@@ -400,12 +400,13 @@ proc advance_late_sinks {clock threshold} {
       continue
     }
 
-    # walk up through buffers to the net that leaves late earlier
+    # walk up through buffers to the net whose earlier arrival comes nearest the lateness,
+    # only onto a net that stays within the fanout limit
     set edge [expr {$inverted ? "fall" : "rise"}]
     set start [get_property [get_pins "[$driver getName]/[[$pin getMTerm] getName]"] arrival_max_$edge]
-    # only onto a net that stays within the fanout limit
     set net [$pin getNet]
     set target $net
+    set error $late
     while {1} {
       set source [net_driver $net]
       if {$source eq "" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
@@ -414,10 +415,12 @@ proc advance_late_sinks {clock threshold} {
       set above [[[$source getInst] findITerm A] getNet]
       set arrival [get_property [get_pins "[[$source getInst] getName]/A"] arrival_max_$edge]
       set net $above
-      if {[has_spare_fanout $above]} {
+      set gain [expr {$start - $arrival}]
+      if {[has_spare_fanout $above] && abs($gain - $late) < $error} {
         set target $above
+        set error [expr {abs($gain - $late)}]
       }
-      if {$start - $arrival >= $late} {
+      if {$gain >= $late} {
         break
       }
     }
