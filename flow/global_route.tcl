@@ -26,13 +26,12 @@ hold_dac_port
 # The placement estimate takes a straight line through the SRAMs, which block Metal1 to
 # Metal4, so a net between a read channel and the band beyond its SRAM is seen only here.
 # Each move reroutes its nets, so repair is bounded and the rest is left to the ECO.
-# Removing buffers while the routes are open crashed the global router, so the second round
-# only sizes and swaps.
+# Setup repair only sizes and swaps here. With buffering it strung rebuffers in chains of
+# up to 30 buf_1 along a path (4 ns on a lane's accumulator in the first build on c5f6981),
+# and removing them crashed the global router, with the routes open or closed.
 set route_setup_margin 0.1
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 \
-  -max_iterations 1000
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_buffering -max_iterations 1000
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
