@@ -188,10 +188,16 @@ The pass must end within 64 core cycles of the taken trigger for any ``LANES`` u
 The swap comes at most two cycles after the trigger is taken, and the pass starts in the
 following cycle. The first reflector therefore starts at most three cycles in. With *D*
 cycles from a reflector's start to its shadow write, nine reflectors need
-3 + 8\ *I* + *D* <= 64. An interval of four cycles, for example, leaves up to 29 cycles
-of pipeline depth and lets two multipliers serve the six multiplies of a reflector (three
-for the interpolation, then gain, beat and third). UPDATE_CYCLES reports the figure after
-each pass.
+3 + 8\ *I* + *D* <= 64. The engine uses *I* = 3 and two multipliers for the six multiplies
+of a reflector: one does the three interpolation steps, the other the two halves of the
+beat offset and the gain, and ``third`` has a constant multiplier of its own. The interpolation
+multiplier takes three stages (partial products, then the row value, then the sum), because
+a 17 x 9 bit multiply and its 31-bit add in one 8.333 ns stage missed setup at the slow
+corner. Its vertical step therefore starts three cycles after the two rows, and a
+reflector's shadow write comes *D* = 20 cycles after its start, so nine reflectors take at
+most 3 + 24 + 20 + 3 = 50 cycles after the trigger, including the cycles of edge detection.
+With two lanes the bench measures at most 41 cycles (``test=workload``). UPDATE_CYCLES
+reports the figure after each pass.
 
 A host write to a reflector register can reach ``regs`` during a pass. It is held in one
 register and applied in the cycle after the pass ends. One register is enough because a

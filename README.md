@@ -27,7 +27,7 @@ come from signoff-3 too, and CI repeats them on every landing.
 | utilization at RTL freeze | 52% | 51.8% at placement (710,997 um2 of cells and 641,977 um2 of SRAMs over 2,612,359 um2), 55.9% after the trees, routing and eco stage | route-3 | yes |
 | setup, both modes, slow, 5% OCV | 0 | func core_clk -0.148 ns (update engine multiply, 11 endpoints), shift +1.081 ns | signoff-3 | no |
 | hold, both modes, slow and fast | 0 | core_clk +0.039 ns at fast, +0.095 ns at slow; DAC pins -0.207 ns at slow | signoff-3 | no (DAC pins) |
-| core_clk setup after placement (a flow milestone) | -0.42 ns | +0.006 func | route-2 place | yes |
+| core_clk setup after placement (a flow target) | -0.42 ns | +0.006 func | route-2 place | yes |
 | core_clk insertion from the pad's core pin | 3.5 ns | 2.860 slow, 1.315 fast | route-3 checks | yes |
 | core_clk skew | 0.6 ns | 0.522 slow, 0.265 fast | route-3 checks | yes |
 | adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.087 slow, 0.039 fast | route-3 checks | yes |
