@@ -1,0 +1,72 @@
+# standard-cell area of each stage database by the step that added the cell
+# usage: DATABASE=build/flow/cts.odb openroad -no_init -no_splash -exit scripts/area_classes.tcl
+# The class follows from the names that the flow and the repair commands give new cells.
+# Every other cell came from synthesis or scan insertion and counts as logic, resized or not.
+
+set classes {
+  clock_tree  {clkbuf_* clkload* *_trunk_* *_split_* *_clone_* *_clock_delay_* clock_slew* *_CLK}
+  hold        {hold*}
+  setup       {rebuffer* split* *_cloned*}
+  electrical  {place* fanout* wire* max_length* load_slew* sram_slew* sram_input* tree* input* output*}
+  scan_link   {*_scan_link}
+  antenna     {ANTENNA* *antenna*}
+  tie         {*tie*}
+}
+set order {logic clock_tree hold setup electrical scan_link antenna tie}
+
+proc class_of {name master} {
+  regsub {^.*/} $name {} leaf
+  if {[string match sg13g2_antenna* $master]} {
+    return antenna
+  }
+  if {[string match sg13g2_tie* $master]} {
+    return tie
+  }
+  foreach {class patterns} $::classes {
+    foreach pattern $patterns {
+      if {[string match $pattern $leaf]} {
+        return $class
+      }
+    }
+  }
+  return logic
+}
+
+if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
+  error "DATABASE names no database that exists"
+}
+read_db $::env(DATABASE)
+
+foreach class $order {
+  set area($class) 0.0
+}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master isPad] || ![string match CORE* [$master getType]]} {
+    continue
+  }
+  if {[string match sg13g2_fill* $master_name] || [string match sg13g2_decap* $master_name]} {
+    continue
+  }
+  set class [class_of [$inst getName] $master_name]
+  set area($class) [expr {$area($class) + [$master getWidth] * [$master getHeight] / 1.0e6}]
+  incr cells
+}
+if {$cells == 0} {
+  error "$::env(DATABASE) holds no standard cells"
+}
+
+set header [format "%-12s" database]
+set line [format "%-12s" [file rootname [file tail $::env(DATABASE)]]]
+set total 0.0
+foreach class $order {
+  append header [format " %11s" $class]
+  append line [format " %11.0f" $area($class)]
+  set total [expr {$total + $area($class)}]
+}
+append header [format " %11s %7s" total cells]
+append line [format " %11.0f %7d" $total $cells]
+puts "area $header"
+puts "area $line"
