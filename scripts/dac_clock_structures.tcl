@@ -166,7 +166,14 @@ proc load_corner {corner db sdc} {
   set ::env(TEST_PINS_FREE) 0
   read_mode_constraints func
   setup_layers_and_rc
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF_DIR)]} {
+    set spef [glob $::env(SPEF_DIR)/${corner}_*.spef]
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # the dac_clk pad driven from an adc_clk net by an inverter and delay cells, the gate that
@@ -278,7 +285,11 @@ if {[info exists ::env(JOB)] && $::env(JOB) eq "build"} {
 
 if {[info exists ::env(JOB)] && $::env(JOB) eq "time"} {
   load_corner $::env(CORNER) $::env(DESIGN_DB) $::env(DESIGN_SDC)
-  set result [dict create derated [summary [dac_checks]]]
+  set checks [dac_checks]
+  set result [dict create derated [summary $checks]]
+  foreach edge {rise fall} {
+    dict set result $edge [summary [lsearch -all -inline -index 3 $checks $edge]]
+  }
   if {!$::env(DECOMPOSE)} {
     write_result $result
     exit 0
@@ -354,134 +365,142 @@ foreach {corner cells pads srams} $corners {
 foreach corner $corner_names {
   set timed(1,$corner) [run_session 1 $corner $source_db $func_sdc structure1_$corner]
 }
+set structures {1 2}
 
-# structure 2 constraints: dac_clk generated through the inverter
-set sdc_dir $work_dir/sdc
-file mkdir $sdc_dir
-file copy -force constraints/ramie_func.sdc $sdc_dir/ramie_func.sdc
-set channel [open constraints/ramie_common.sdc]
-set common [read $channel]
-close $channel
-set pattern {create_generated_clock -name dac_clk [^\n]*\\\n[^\n]*\n}
-set replacement "create_generated_clock -name dac_clk -source \[get_ports adc_clk\] -master_clock adc_clk \\\n  -divide_by 1 -invert \[get_ports dac_clk\]\n"
-if {[regsub $pattern $common $replacement common] != 1} {
-  fail_now "no dac_clk generated clock found in constraints/ramie_common.sdc"
-}
-set channel [open $sdc_dir/ramie_common.sdc w]
-puts -nonewline $channel $common
-close $channel
-set variant_sdc $sdc_dir/ramie_func.sdc
-
-# structure 2: the inverter alone, then four delay cells of each kind, at each corner
-set trial_length 4
-set trials [dict create inverter {}]
-foreach type $delay_cells {
-  dict set trials $type [lrepeat $trial_length $type]
-}
-dict for {name chain} $trials {
-  set db $work_dir/trial_$name.odb
-  build_variant $chain $db
-  foreach corner $corner_names {
-    set trial($name,$corner) [dict get [run_session 0 $corner $db $variant_sdc trial_${name}_$corner] derated]
+# A routed database is judged alone on the parasitics that sign-off extracted for it
+# (SPEF_DIR, its parasitics folder), with no structure built.
+if {[info exists ::env(SPEF_DIR)]} {
+  set structures {1}
+  array set chains {}
+} else {
+  # structure 2 constraints: dac_clk generated through the inverter
+  set sdc_dir $work_dir/sdc
+  file mkdir $sdc_dir
+  file copy -force constraints/ramie_func.sdc $sdc_dir/ramie_func.sdc
+  set channel [open constraints/ramie_common.sdc]
+  set common [read $channel]
+  close $channel
+  set pattern {create_generated_clock -name dac_clk [^\n]*\\\n[^\n]*\n}
+  set replacement "create_generated_clock -name dac_clk -source \[get_ports adc_clk\] -master_clock adc_clk \\\n  -divide_by 1 -invert \[get_ports dac_clk\]\n"
+  if {[regsub $pattern $common $replacement common] != 1} {
+    fail_now "no dac_clk generated clock found in constraints/ramie_common.sdc"
   }
-}
+  set channel [open $sdc_dir/ramie_common.sdc w]
+  puts -nonewline $channel $common
+  close $channel
+  set variant_sdc $sdc_dir/ramie_func.sdc
 
-# The chain is chosen for the best worst slack over both corners, on straight lines through
-# the slacks of the inverter alone and of four cells of each kind. The chain that this gives
-# is timed, the lines are moved by what they missed at each corner, and a different choice
-# from them is timed too.
-proc predicted {counts corner} {
-  set base $::trial(inverter,$corner)
-  set setup [expr {[dict get $base setup] + [lindex $::residual($corner) 0]}]
-  set hold [expr {[dict get $base hold] + [lindex $::residual($corner) 1]}]
-  foreach type $::delay_cells count $counts {
-    foreach key {setup hold} {
-      set step [expr {([dict get $::trial($type,$corner) $key] - [dict get $base $key]) / $::trial_length}]
-      set $key [expr {[set $key] + $count * $step}]
+  # structure 2: the inverter alone, then four delay cells of each kind, at each corner
+  set trial_length 4
+  set trials [dict create inverter {}]
+  foreach type $delay_cells {
+    dict set trials $type [lrepeat $trial_length $type]
+  }
+  dict for {name chain} $trials {
+    set db $work_dir/trial_$name.odb
+    build_variant $chain $db
+    foreach corner $corner_names {
+      set trial($name,$corner) [dict get [run_session 0 $corner $db $variant_sdc trial_${name}_$corner] derated]
     }
   }
-  return [list $setup $hold]
-}
 
-proc best_counts {} {
-  set best ""
-  for {set large 0} {$large <= $::chain_limit} {incr large} {
-    for {set middle 0} {$large + $middle <= $::chain_limit} {incr middle} {
-      for {set small 0} {$large + $middle + $small <= $::chain_limit} {incr small} {
-        set counts [list $large $middle $small]
-        set worst ""
-        foreach corner $::corner_names {
-          foreach slack [predicted $counts $corner] {
-            if {$worst eq "" || $slack < $worst} {
-              set worst $slack
+  # The chain is chosen for the best worst slack over both corners, on straight lines through
+  # the slacks of the inverter alone and of four cells of each kind. The chain that this gives
+  # is timed, the lines are moved by what they missed at each corner, and a different choice
+  # from them is timed too.
+  proc predicted {counts corner} {
+    set base $::trial(inverter,$corner)
+    set setup [expr {[dict get $base setup] + [lindex $::residual($corner) 0]}]
+    set hold [expr {[dict get $base hold] + [lindex $::residual($corner) 1]}]
+    foreach type $::delay_cells count $counts {
+      foreach key {setup hold} {
+        set step [expr {([dict get $::trial($type,$corner) $key] - [dict get $base $key]) / $::trial_length}]
+        set $key [expr {[set $key] + $count * $step}]
+      }
+    }
+    return [list $setup $hold]
+  }
+
+  proc best_counts {} {
+    set best ""
+    for {set large 0} {$large <= $::chain_limit} {incr large} {
+      for {set middle 0} {$large + $middle <= $::chain_limit} {incr middle} {
+        for {set small 0} {$large + $middle + $small <= $::chain_limit} {incr small} {
+          set counts [list $large $middle $small]
+          set worst ""
+          foreach corner $::corner_names {
+            foreach slack [predicted $counts $corner] {
+              if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+              }
             }
           }
-        }
-        set length [expr {$large + $middle + $small}]
-        if {$best eq "" || $worst > $best_worst + 1e-4 || (abs($worst - $best_worst) <= 1e-4 && $length < $best_length)} {
-          set best $counts
-          set best_worst $worst
-          set best_length $length
+          set length [expr {$large + $middle + $small}]
+          if {$best eq "" || $worst > $best_worst + 1e-4 || (abs($worst - $best_worst) <= 1e-4 && $length < $best_length)} {
+            set best $counts
+            set best_worst $worst
+            set best_length $length
+          }
         }
       }
     }
+    return $best
   }
-  return $best
-}
 
-proc worst_slack {name} {
-  set worst ""
-  foreach corner $::corner_names {
-    set figures [dict get $::timed($name,$corner) derated]
-    foreach key {setup hold} {
-      if {$worst eq "" || [dict get $figures $key] < $worst} {
-        set worst [dict get $figures $key]
+  proc worst_slack {name} {
+    set worst ""
+    foreach corner $::corner_names {
+      set figures [dict get $::timed($name,$corner) derated]
+      foreach key {setup hold} {
+        if {$worst eq "" || [dict get $figures $key] < $worst} {
+          set worst [dict get $figures $key]
+        }
       }
     }
+    return $worst
   }
-  return $worst
-}
 
-proc time_chain {counts name} {
-  set chain {}
-  foreach type $::delay_cells count $counts {
-    lappend chain {*}[lrepeat $count $type]
+  proc time_chain {counts name} {
+    set chain {}
+    foreach type $::delay_cells count $counts {
+      lappend chain {*}[lrepeat $count $type]
+    }
+    set db $::work_dir/$name.odb
+    build_variant $chain $db
+    foreach corner $::corner_names {
+      set ::predicted($name,$corner) [predicted $counts $corner]
+      set ::timed($name,$corner) [run_session 1 $corner $db $::variant_sdc ${name}_$corner]
+    }
+    set ::chains($name) $chain
   }
-  set db $::work_dir/$name.odb
-  build_variant $chain $db
-  foreach corner $::corner_names {
-    set ::predicted($name,$corner) [predicted $counts $corner]
-    set ::timed($name,$corner) [run_session 1 $corner $db $::variant_sdc ${name}_$corner]
-  }
-  set ::chains($name) $chain
-}
 
-foreach corner $corner_names {
-  set residual($corner) {0.0 0.0}
-}
-set first [best_counts]
-time_chain $first structure2_first
-foreach corner $corner_names {
-  lassign $predicted(structure2_first,$corner) setup hold
-  set figures [dict get $timed(structure2_first,$corner) derated]
-  set residual($corner) [list [expr {[dict get $figures setup] - $setup}] [expr {[dict get $figures hold] - $hold}]]
-}
-set second [best_counts]
-set kept structure2_first
-if {$second ne $first} {
-  time_chain $second structure2_second
-  if {[worst_slack structure2_second] > [worst_slack structure2_first]} {
-    set kept structure2_second
+  foreach corner $corner_names {
+    set residual($corner) {0.0 0.0}
   }
-}
-foreach corner $corner_names {
-  set timed(2,$corner) $timed($kept,$corner)
+  set first [best_counts]
+  time_chain $first structure2_first
+  foreach corner $corner_names {
+    lassign $predicted(structure2_first,$corner) setup hold
+    set figures [dict get $timed(structure2_first,$corner) derated]
+    set residual($corner) [list [expr {[dict get $figures setup] - $setup}] [expr {[dict get $figures hold] - $hold}]]
+  }
+  set second [best_counts]
+  set kept structure2_first
+  if {$second ne $first} {
+    time_chain $second structure2_second
+    if {[worst_slack structure2_second] > [worst_slack structure2_first]} {
+      set kept structure2_second
+    }
+  }
+  foreach corner $corner_names {
+    set timed(2,$corner) $timed($kept,$corner)
+  }
 }
 
 # report
 set lines {}
 lappend lines "DAC forwarded-clock structures on [file normalize $source_db], func mode,"
-lappend lines "placement parasitics, one corner a session. Offsets are dac_d minus dac_clk at the"
+lappend lines "[expr {[info exists ::env(SPEF_DIR)] ? {sign-off parasitics} : {placement parasitics}}], one corner a session. Offsets are dac_d minus dac_clk at the"
 lappend lines "pins in ns, read from the checks against the window $window_low to $window_high."
 lappend lines ""
 foreach name [lsort [array names ::chains]] {
@@ -493,10 +512,12 @@ foreach name [lsort [array names ::chains]] {
       $setup $hold [dict get $figures setup] [dict get $figures hold]]
   }
 }
-lappend lines "kept: $kept"
+if {[info exists kept]} {
+  lappend lines "kept: $kept"
+}
 lappend lines ""
 lappend lines [format "%-10s %-5s %8s %8s %8s %8s %8s" structure corner setup hold low high spread]
-foreach structure {1 2} {
+foreach structure $structures {
   foreach corner $corner_names {
     set figures [dict get $timed($structure,$corner) derated]
     lappend lines [format "%-10s %-5s %8.3f %8.3f %8.3f %8.3f %8.3f" $structure $corner \
@@ -505,10 +526,25 @@ foreach structure {1 2} {
   }
 }
 lappend lines ""
+lappend lines "by dac_clk edge (ns)"
+lappend lines [format "%-10s %-5s %-5s %8s %8s %8s %8s" structure corner edge setup hold low high]
+foreach structure $structures {
+  foreach corner $corner_names {
+    foreach edge {rise fall} {
+      if {![dict exists $timed($structure,$corner) $edge]} {
+        continue
+      }
+      set figures [dict get $timed($structure,$corner) $edge]
+      lappend lines [format "%-10s %-5s %-5s %8.3f %8.3f %8.3f %8.3f" $structure $corner $edge \
+        [dict get $figures setup] [dict get $figures hold] [dict get $figures low] [dict get $figures high]]
+    }
+  }
+}
+lappend lines ""
 lappend lines "spread as derates are taken off (ns)"
 lappend lines [format "%-10s %-5s %9s %9s %9s %9s %9s %9s %9s" structure corner derated "no crpr" \
   "pads nom" "cells nom" nominal crpr_s crpr_h]
-foreach structure {1 2} {
+foreach structure $structures {
   foreach corner $corner_names {
     set result $timed($structure,$corner)
     set line [format "%-10s %-5s" $structure $corner]
@@ -522,7 +558,7 @@ foreach structure {1 2} {
 }
 lappend lines ""
 lappend lines "nominal offsets by dac_clk edge and data transition (ns): low, high, mean"
-foreach structure {1 2} {
+foreach structure $structures {
   foreach corner $corner_names {
     set classes [dict get $timed($structure,$corner) classes]
     foreach key [lsort [dict keys $classes]] {
@@ -540,7 +576,7 @@ foreach structure {1 2} {
 }
 lappend lines ""
 lappend lines "nominal offsets by pin, dac_clk edge and data transition (ns)"
-foreach structure {1 2} {
+foreach structure $structures {
   foreach corner $corner_names {
     set classes [dict get $timed($structure,$corner) classes]
     set keys {{rise rise} {rise fall} {fall rise} {fall fall}}
