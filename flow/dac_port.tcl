@@ -13,6 +13,16 @@ load_design $build_dir/$source.odb
 setup_layers_and_rc
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+proc net_names {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return $names
+}
 file mkdir $build_dir/reports
 
 # the port as built
@@ -52,7 +62,144 @@ foreach port $ports {
   $driver setLocation [expr {[$core xMax] - [$driver_master getWidth] - $driver_gap}] \
     [expr {$y - [$driver_master getHeight] / 2}]
   $driver setPlacementStatus PLACED
-  lappend touched $pad_net $gate_net
+  lappend touched [$pad_net getName] [$gate_net getName]
+}
+
+# launch and clock registers
+# Both registers of every pin sit beside its gate, placed alike, so that each Q drives an
+# equally short wire. Their other loads (the feedback XOR, the scan link) move behind a
+# buffer of their own, which leaves every Q with the same two pins.
+set row_step [ord::microns_to_dbu $row_height]
+set moved {}
+set register_clock_cells {}
+set rising {}
+set falling {}
+foreach port $ports {
+  set pad [pad_of_port $port]
+  set driver [[net_driver [[$pad findITerm c2p] getNet]] getInst]
+  set gate [[net_driver [[$driver findITerm A] getNet]] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  $gate setDoNotTouch 0
+  $gate setLocation [expr {$driver_x - [[$gate getMaster] getWidth] - $driver_gap}] $driver_y
+  $gate setPlacementStatus PLACED
+  dict set moved [$gate getName] 1
+  lappend touched {*}[net_names $gate]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set register [[net_driver [$iterm getNet]] getInst]
+    set clock_net [[$register findITerm CLK] getNet]
+    set clock_driver [[net_driver $clock_net] getInst]
+    if {[string match sg13g2_inv_* [[$clock_driver getMaster] getName]]} {
+      lappend falling [list $port $register]
+      set row [expr {$driver_y - $row_step}]
+    } else {
+      lappend rising [list $port $register]
+      set row [expr {$driver_y + $row_step}]
+    }
+    $register setDoNotTouch 0
+    $register setLocation [expr {$driver_x - [[$register getMaster] getWidth] - $driver_gap}] $row
+    $register setPlacementStatus PLACED
+    dict set moved [$register getName] 1
+
+    set q_net [$iterm getNet]
+    set q_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] [$register getName]_q]
+    set side_net [odb::dbNet_create $block [$register getName]_q_side]
+    foreach load [$q_net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $gate} {
+        $load disconnect
+        $load connect $side_net
+      }
+    }
+    [$q_buffer findITerm A] connect $q_net
+    [$q_buffer findITerm X] connect $side_net
+    $q_buffer setLocation [expr {$driver_x - [[$register getMaster] getWidth] - [[$q_buffer getMaster] getWidth] - 2 * $driver_gap}] $row
+    $q_buffer setPlacementStatus PLACED
+    lappend touched {*}[net_names $register] [$side_net getName]
+  }
+}
+# clock of the port registers
+# The 32 registers share a buffer of their own and one leaf cell for each edge and half of the
+# pad column, so that the common point of every data and dac_clk path is that buffer. The
+# falling-edge registers take an inverter leaf in place of their own inverters, and every
+# dac_clk edge and the data that it carries come through alike cells. The buffer hangs on the
+# tree leaf that clocked the dac_clk rising register, which keeps the port registers near
+# their former arrival.
+set net [[[lindex [lsearch -index 0 -inline $rising dac_clk] 1] findITerm CLK] getNet]
+while {![string match clknet_* [$net getName]]} {
+  set net [[[[net_driver $net] getInst] findITerm A] getNet]
+}
+set tree_leaf $net
+puts "port registers hang on [$tree_leaf getName]"
+
+lassign [[[pad_of_port dac_clk] findITerm c2p] getAvgXY] found clock_x clock_y
+set column_x [expr {[$core xMax] - [ord::microns_to_dbu 60.0]}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] dac_port_clock]
+set root_net [odb::dbNet_create $block dac_port_clock_net]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $tree_leaf
+[$root findITerm X] connect $root_net
+$root setLocation $column_x $clock_y
+$root setPlacementStatus PLACED
+lappend touched [$tree_leaf getName] [$root_net getName]
+
+set leaf_masters {rise sg13g2_buf_8 fall sg13g2_inv_8}
+set old_clock_nets {}
+foreach half {lower upper} {
+  foreach edge {rise fall} {
+    set members {}
+    set sum 0
+    foreach entry [expr {$edge eq "rise" ? $rising : $falling}] {
+      lassign $entry port register
+      lassign [[[pad_of_port $port] findITerm c2p] getAvgXY] found x y
+      if {($half eq "lower") == ($y <= $clock_y)} {
+        lappend members $register
+        incr sum $y
+      }
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $leaf_masters $edge]] dac_port_clock_${half}_$edge]
+    set leaf_net [odb::dbNet_create $block dac_port_clock_${half}_${edge}_net]
+    $leaf_net setSigType CLOCK
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $root_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $leaf_net
+      }
+    }
+    $leaf setLocation $column_x [expr {$sum / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    foreach register $members {
+      set clock_pin [$register findITerm CLK]
+      lappend old_clock_nets [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    lappend touched [$leaf_net getName]
+    puts "[$leaf getName] clocks [llength $members] registers"
+  }
+}
+
+# the registers' own clock buffers and inverters, now without a load
+set queue $old_clock_nets
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {[llength [clock_pin_loads $net]] > 0 || $driver eq ""} {
+    lappend touched [$net getName]
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  puts "removed [$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend queue [$input getName]
 }
 
 # only new and moved cells are legalized
@@ -60,7 +207,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && ![dict exists $moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -91,7 +238,7 @@ foreach net [$block getNets] {
       set point [lrange [$decoder getPoint] 0 1]
       if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
         puts "[$net getName] has a non-orthogonal jog at $point"
-        lappend touched $net
+        lappend touched [$net getName]
         break
       }
       set last $point
@@ -99,8 +246,9 @@ foreach net [$block getNets] {
   }
 }
 set destroyed 0
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
