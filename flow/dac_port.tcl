@@ -71,7 +71,6 @@ foreach port $ports {
 # buffer of their own, which leaves every Q with the same two pins.
 set row_step [ord::microns_to_dbu $row_height]
 set moved {}
-set register_clock_cells {}
 set rising {}
 set falling {}
 foreach port $ports {
@@ -119,6 +118,7 @@ foreach port $ports {
     lappend touched {*}[net_names $register] [$side_net getName]
   }
 }
+
 # clock of the port registers
 # The 32 registers share a buffer of their own and one leaf cell for each edge and half of the
 # pad column, so that the common point of every data and dac_clk path is that buffer. The
@@ -200,6 +200,68 @@ while {[llength $queue] > 0} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   lappend queue [$input getName]
+}
+
+# forwarded clock edges
+# Each dac_clk edge gets a delay of its own between the XNOR and the register that makes
+# it, the rising edge from clock_fall and the falling edge from clock_rise. Both delays move
+# the edges to the middle of the window at slow and fast, and the falling edge carries more
+# to take up the pads' rise-fall difference.
+set edge_delays {
+  rise {sg13g2_buf_1 sg13g2_buf_1}
+  fall {sg13g2_buf_1 sg13g2_dlygate4sd2_1}
+}
+set clock_pad_driver [[net_driver [[[pad_of_port dac_clk] findITerm c2p] getNet]] getInst]
+set clock_gate [[net_driver [[$clock_pad_driver findITerm A] getNet]] getInst]
+lassign [$clock_gate getLocation] gate_x gate_y
+foreach {edge list} [list rise $falling fall $rising] {
+  set register [lindex [lsearch -index 0 -inline $list dac_clk] 1]
+  set q_net [[$register findITerm Q] getNet]
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm getInst] eq $clock_gate} {
+      set gate_pin $iterm
+    }
+  }
+  $gate_pin disconnect
+  set previous $q_net
+  set index 0
+  foreach master [dict get $edge_delays $edge] {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] dac_clk_${edge}_delay_$index]
+    set output [odb::dbNet_create $block dac_clk_${edge}_delay_${index}_net]
+    [$cell findITerm A] connect $previous
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    $cell setLocation $gate_x $gate_y
+    $cell setPlacementStatus PLACED
+    lappend touched [$previous getName] [$output getName]
+    set previous $output
+    incr index
+  }
+  $gate_pin connect $previous
+  lappend touched [$previous getName]
+}
+
+# scan inputs of the port registers
+# The port registers now take their clock from a later branch than the west adc_clk group
+# whose last register feeds the scan chain into them, and the link missed hold by 7 ps at
+# fast. Each scan input gets a delay cell beside its register.
+foreach entry [concat $rising $falling] {
+  set register [lindex $entry 1]
+  set scan_pin [$register findITerm SCD]
+  set scan_net [$scan_pin getNet]
+  set hold_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] [$register getName]_scan_hold]
+  set hold_net [odb::dbNet_create $block [$register getName]_scan_hold_net]
+  $scan_pin disconnect
+  [$hold_cell findITerm A] connect $scan_net
+  [$hold_cell findITerm X] connect $hold_net
+  $scan_pin connect $hold_net
+  lassign [$register getLocation] x y
+  $hold_cell setLocation $x $y
+  $hold_cell setPlacementStatus PLACED
+  lappend touched [$scan_net getName] [$hold_net getName]
 }
 
 # only new and moved cells are legalized
