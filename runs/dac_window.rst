@@ -139,23 +139,23 @@ drivers all rise more slowly than they fall. By edge the window reads (ns):
    * - corner, dac_clk edge
      - setup slack
      - hold slack
-     - room for the edge to move later
+     - delay that centres the edge (ns)
    * - slow, rising
      - -0.369
      - +0.198
-     - needs 0.28
+     - 0.28
    * - slow, falling
      - -0.519
      - +0.366
-     - needs 0.44
+     - 0.44
    * - fast, rising
      - -0.005
      - +0.372
-     - needs 0.19
+     - 0.19
    * - fast, falling
      - -0.335
      - +0.729
-     - needs 0.53
+     - 0.53
 
 The new clock branch also made one scan link miss hold at fast (-0.007 ns, func and shift):
 the last west adc_clk register of the chain, ``u_core/u_adc_if/capture_q[11]``, feeds
