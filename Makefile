@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route eco gds views timing image check-floorplan ci-flow test signoff clean-flow FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff clean-flow FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -29,6 +29,7 @@ cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_clock.rpt
 clock: $(BUILD)/reports/cts_clock.rpt
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+dac_port: $(BUILD)/dac_port.odb
 eco: $(BUILD)/eco_2.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/ramie_chip.lef
@@ -119,11 +120,20 @@ $(BUILD)/route.odb: $(BUILD)/route.md5
 # The first round sees the nets that it changes without parasitics, so its repair reads
 # optimistic (-0.125 ns against -0.460 ns once routed, trial on route-2). The second round
 # starts from a full extraction.
+# the DAC port rebuilt on the routed database: a driver in front of each pad, the launch
+# and clock registers beside their gates on a branch of their own, and a delay for each
+# dac_clk edge (runs/dac_window.rst)
+DAC_PORT_INPUTS := flow/dac_port.tcl flow/lib/pads.tcl flow/lib/clock.tcl flow/lib/routing.tcl $(FLOW_COMMON)
+$(BUILD)/dac_port.md5: $(BUILD)/route.odb $(DAC_PORT_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/dac_port.odb: $(BUILD)/dac_port.md5
+	$(call run,dac_port,ECO_SOURCE=route ECO_TARGET=dac_port $(OPENROAD) flow/dac_port.tcl)
+
 ECO_INPUTS := flow/eco.tcl flow/lib/pads.tcl flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON)
-$(BUILD)/eco_1.md5: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
+$(BUILD)/eco_1.md5: $(BUILD)/dac_port.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/eco_1.odb: $(BUILD)/eco_1.md5
-	$(call run,eco_1,ECO_SOURCE=route ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_1,ECO_SOURCE=dac_port ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/eco_2.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
 	$(stamp)

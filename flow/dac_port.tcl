@@ -133,6 +133,18 @@ while {![string match clknet_* [$net getName]]} {
 set tree_leaf $net
 puts "port registers hang on [$tree_leaf getName]"
 
+# The adc_clk pad falls about 0.65 ns slower than it rises, and the tree stage hung the
+# falling-edge registers' inverters on an earlier tree net to make up for it. Their leaves
+# keep that net through a root buffer of their own, since on the rising root they arrived
+# 0.95 ns after the mean of all adc_clk registers, against the port skew limit of 0.75 ns.
+# Each dac_clk edge still shares its root with the data that it carries.
+set net [[[lindex [lsearch -index 0 -inline $falling dac_clk] 1] findITerm CLK] getNet]
+while {![string match clknet_* [$net getName]]} {
+  set net [[[[net_driver $net] getInst] findITerm A] getNet]
+}
+set fall_tree_net $net
+puts "falling-edge port registers hang on [$fall_tree_net getName]"
+
 lassign [[[pad_of_port dac_clk] findITerm c2p] getAvgXY] found clock_x clock_y
 set column_x [expr {[$core xMax] - [ord::microns_to_dbu 60.0]}]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] dac_port_clock]
@@ -143,6 +155,16 @@ $root_net setSigType CLOCK
 $root setLocation $column_x $clock_y
 $root setPlacementStatus PLACED
 lappend touched [$tree_leaf getName] [$root_net getName]
+
+set fall_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] dac_port_clock_fall]
+set fall_root_net [odb::dbNet_create $block dac_port_clock_fall_net]
+$fall_root_net setSigType CLOCK
+[$fall_root findITerm A] connect $fall_tree_net
+[$fall_root findITerm X] connect $fall_root_net
+$fall_root setLocation $column_x $clock_y
+$fall_root setPlacementStatus PLACED
+lappend touched [$fall_tree_net getName] [$fall_root_net getName]
+set edge_roots [dict create rise $root_net fall $fall_root_net]
 
 set leaf_masters {rise sg13g2_buf_8 fall sg13g2_inv_8}
 set old_clock_nets {}
@@ -163,7 +185,7 @@ foreach half {lower upper} {
     $leaf_net setSigType CLOCK
     foreach iterm [$leaf getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $root_net
+        $iterm connect [dict get $edge_roots $edge]
       } elseif {[$iterm isOutputSignal]} {
         $iterm connect $leaf_net
       }
@@ -317,7 +339,22 @@ foreach name [lsort -unique $touched] {
 }
 puts "$destroyed nets to route again"
 
+# the rebuilt port stays as it is through the eco rounds
 hold_dac_port
+foreach name [dict keys $moved] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match dac_clk_*_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 filler_placement $fill_cells
 global_connect
 detailed_route_with_antennas $build_dir/reports/${target}_drc.rpt
