@@ -288,36 +288,49 @@ The eco stage prints its slack through the same ``report_clock_slack`` in one se
 both corners, so its dac_clk lines still mix them. Its repair does not act on them, since
 ``hold_dac_port`` excludes the DAC pins, and ``flow/lib/timing.tcl`` was left unchanged.
 
+Port skew
+---------
+
+The new clock branch failed the port-skew item of the clocks check in attempts 2 and 3
+(0.951 ns against 0.75 ns at slow): the 14 falling-edge port registers were clocked at
+3.10 ns against a mean of 2.15 ns over the adc_clk registers, because the adc_clk pad falls
+0.65 ns slower than it rises and the inverter leaves hung on the same leaf as the
+rising-edge ones, where the tree stage had hung their inverters higher on the tree. Route-3
+and attempt 1 passed it.
+
+The kept script (commit a1783fc) gives the two inverter leaves a root buffer of their own,
+an ``sg13g2_buf_16`` on the tree net that fed the old inverter of ``clock_fall``
+(``clknet_1_1_2_adc_clk_core`` on route-3, against ``clknet_leaf_45_adc_clk_core`` for the
+rising root). Each dac_clk edge still meets its own data at one buffer, since the data of
+each edge comes from registers of that edge. It also marks the rebuilt registers, gates,
+their output nets and the edge delays do-not-touch, so that the eco rounds leave them as
+built. On a fresh copy of route-3 (``trials/dac4``, 6 threads) sign-off passed the clocks
+check (22 of 22 items) and read::
+
+  output_setup/func/slow_1p08V_125C: -0.16674 ns, launch_fall[7] to dac_d[7]
+  output_hold/func/slow_1p08V_125C:  -0.072899 ns, launch_rise[11] to dac_d[11]
+  output_setup/func/typ_1p20V_25C:   -0.19583 ns, launch_rise[7] to dac_d[7]
+  output_setup/func/fast_1p32V_m40C: -0.18143 ns, launch_rise[7] to dac_d[7]
+
 What was kept
 -------------
 
-Attempt 3 is kept in ``flow/dac_port.tcl``, since it has the best worst slack of the three
-(-0.201 ns at typical, against -0.519 ns for attempt 2 and -1.232 ns on route-3), and the
-spread at slow is 1.44 ns against the 1.20 ns window and the pads' floor of 1.10 ns. The
-window therefore stays open, now by 0.17 ns setup and 0.07 ns hold at slow, 0.20 ns setup
-at typical and 0.18 ns setup at fast. Most of what is left is the pads' own variation and
+Attempt 3 with the falling-edge root is kept in ``flow/dac_port.tcl``, since it has the
+best worst slack of the three (-0.196 ns at typical, against -0.430 ns for attempt 2 and
+-0.853 ns on route-3), and the spread at slow is about 1.44 ns against the 1.20 ns window
+and the pads' floor of 1.10 ns. The flow runs it as the stage ``dac_port`` between
+``route`` and ``eco_1``, so that the eco rounds repair what it changes around the port.
+The window stays open, by about 0.17 ns setup and 0.07 ns hold at slow, 0.20 ns setup at
+typical and 0.18 ns setup at fast. Most of what is left is the pads' own variation and
 rise-fall difference, with the slower rise of the gates and drivers on top, and the
-window's fixed offset, which delay cells can meet at one corner only. The scan link that
-missed hold in attempt 2 passes.
-
-The new clock branch fails the port-skew item of the clocks check in attempts 2 and 3
-(0.951 ns against 0.75 ns at slow): the 14 falling-edge port registers are clocked at
-3.10 ns against a mean of 2.15 ns over the adc_clk registers, because the adc_clk pad falls
-0.65 ns slower than it rises and the inverter leaves now hang on the same leaf as the
-rising-edge ones, where the tree stage had hung their inverters higher on the tree. Route-3
-and attempt 1 passed it. The script must not enter the flow before this is fixed. The fix,
-not run, is to feed the two inverter leaves from a net about 0.3 ns earlier in the tree. Each dac_clk edge then still meets its own data at one
-buffer, since the data of each edge comes from registers of that edge. Only cosmetic lines of the script changed after the run
-(an unused variable and a blank line).
+window's fixed offset, which delay cells can meet at one corner only.
 
 Not run
 -------
 
-Only ``--only timing`` was run on the three databases. No GDS was made from them, and DRC,
-LVS, equivalence, antenna, routing and the benches were not run, so the ECO is not yet a
-stage of the flow: the Makefile would need a rule that runs ``flow/dac_port.tcl`` after
-``eco_2`` (``ECO_SOURCE=eco_2 ECO_TARGET=dac_port``) and a final stage that reads its
-database. The placement of the moved cells was only as alike as the legalizer left it:
+Only ``--only timing`` was run on the trial databases. No GDS was made from them, and DRC,
+LVS, equivalence, antenna, routing and the benches were not run on them. The whole sign-off
+run of the first build with the stage judges those. The placement of the moved cells was only as alike as the legalizer left it:
 for six of the 15 pins (dac_clk and dac_d[5] to dac_d[9], dac_d[5] the most) a register or gate was
 moved up to 48 um from its planned spot by cells already there. The delays of attempt 3
 were chosen from Liberty tables, not from trial routes. Each detailed route of an ECO, the
