@@ -143,7 +143,13 @@ $(BUILD)/eco_2.odb: $(BUILD)/eco_2.md5
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
 # minutes and 15 GB, so the fill is the project's own (flow/fill.py).
-$(BUILD)/final.md5: $(BUILD)/eco_2.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+# any signal net that the eco rounds left without a wire is routed
+$(BUILD)/open_nets.md5: $(BUILD)/eco_2.odb flow/open_nets.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/open_nets.odb: $(BUILD)/open_nets.md5
+	$(call run,open_nets,$(OPENROAD) flow/open_nets.tcl)
+
+$(BUILD)/final.md5: $(BUILD)/open_nets.odb flow/final.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

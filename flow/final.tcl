@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/lib/load.tcl
 
 read_physical
-read_db $build_dir/eco_2.odb
+read_db $build_dir/open_nets.odb
 set block [ord::get_db_block]
 
 write_db $build_dir/final.odb

@@ -27,7 +27,7 @@ switch $stage {
   grt {
     estimate_parasitics -global_routing
   }
-  route - dac_port - eco_1 - eco_2 - final {
+  route - dac_port - eco_1 - eco_2 - open_nets - final {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set scale [dict get {slow 1.11 fast 0.89} $corner]
