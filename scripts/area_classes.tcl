@@ -9,10 +9,11 @@ set classes {
   setup       {rebuffer* split* *_cloned*}
   electrical  {place* fanout* wire* max_length* load_slew* sram_slew* sram_input* tree* input* output*}
   scan_link   {*_scan_link}
+  dac_port    {dac_port_clock* dac_clk_*_delay_* dac_*_driver *_DFF_*_q *_DFF_*_scan_hold}
   antenna     {ANTENNA* *antenna*}
   tie         {*tie*}
 }
-set order {logic clock_tree hold setup electrical scan_link antenna tie}
+set order {logic clock_tree hold setup electrical scan_link dac_port antenna tie}
 
 proc class_of {name master} {
   regsub {^.*/} $name {} leaf
