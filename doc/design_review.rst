@@ -44,8 +44,11 @@ requirement was eased.
        leaf buffers. Both forwarded-clock structures are timed, the smaller spread is kept and
        its delay is set by script at both corners. A miss stays listed with its figure.
      - both structures timed on two clock-tree databases, one corner a session, spreads in
-       ``runs/dac_clock.rst`` (the register pair and XNOR kept); the kept structure timed by
-       the whole sign-off runs, ``runs/signoff_route2.rst`` and ``runs/signoff_route3.rst``
+       ``runs/dac_clock.rst`` (the register pair and XNOR kept); three rebuilds of the port on
+       the routed database judged by ``signoff run --only timing``, ``runs/dac_window.rst``
+       (pad drivers, a clock branch of its own and edge delays kept); the kept structure
+       timed by the whole sign-off runs, ``runs/signoff_route3.rst`` and
+       ``runs/signoff_route4.rst``, where the miss stays listed
    * - DR4
      - Sign-off holds port registers within 0.75 ns of the mean adc_clk arrival. With the
        groups built apart (258 registers west, 74 east, 1.2 ns trunk) the east launch

@@ -353,10 +353,28 @@ In the first structure the nominal delays of the registers and the gate cancel a
 data, and only their variation remains. In the second the clock is itself data, and
 buffers common to clock and data earn no credit. Both are run through
 ``signoff run --only timing`` at the slow and fast corners, and the one with the smaller
-spread of data offset against dac_clk is kept. A script then sets the delay in the kept
-path from timing at both corners, to put the mean offset at the centre of the window
-(-0.35 ns). The comparison is recorded in ``runs/``.
-The constraints start with the first structure.
+spread of data offset against dac_clk is kept. The first structure was kept, and the
+constraints declare it (comparison in ``runs/dac_clock.rst``).
+
+After detailed routing the port is rebuilt as one matched structure
+(``runs/dac_window.rst``):
+
+* an ``sg13g2_buf_8`` in front of each of the 15 pads, at the same place beside its pad
+  pin, so that no XOR or XNOR drives a 30 mA pad
+* both registers of each pin beside its gate, each Q loaded by the gate and one buffer
+  that takes its other loads
+* the 32 registers on a branch of their own, one root buffer for each adc_clk edge and one
+  leaf cell for each edge and half of the pad column, so that each dac_clk edge and the
+  data that it carries meet at one buffer. The falling-edge root hangs on the tree net
+  that the tree stage chose for the falling-edge registers, which makes up for the adc_clk
+  pad's slower fall.
+* a delay between each clock register and the XNOR, two ``sg13g2_buf_1`` for the rising
+  dac_clk edge and an ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1`` for the falling
+  edge, which moves each edge towards the centre of the window (-0.35 ns)
+
+The rebuilt cells and nets are left untouched by the later repair. A delay cell scales
+with the corner while the window's offset and the pads' rise-fall difference do not, so
+the edge delays can centre each edge at one corner only.
 
 DAC window budget
 ~~~~~~~~~~~~~~~~~

@@ -48,6 +48,11 @@ that cannot be parsed and a simulation without a verdict all give ``FAIL``.
      - each of the five chains repeats scan_in at scan_out after exactly its length
      - exact
      - stitched database
+   * - ``fanout_trees.tcl``
+     - insertion of the datapath reset tree from its synchronizer to every sink, slow corner
+       (the other reset and test nets are reported)
+     - 8.333 ns
+     - database
 
 ``scripts/run_checks.sh DATABASE.odb`` runs all of them. It takes the utilization from
 ``scan.odb`` beside the database (``FREEZE_DB``), since the target binds at RTL freeze, and
@@ -308,6 +313,24 @@ is where the two part. The script's figures are the ones the targets are judged 
 utilization here is that of ``scan.odb``, before placement repair and the tree add their
 cells. The lane skew, the capture and launch skew and the core_clk skew at the slow corner
 are open.
+
+Route-4
+-------
+
+On the final database of route-4, after the whole sign-off run's databases were written
+(``scripts/run_checks.sh build/flow/final.odb``, extraction for the timing scripts)::
+
+  PASS clock_insertion: slow insertion 3.136 skew 0.531 capture 0.254 launch 0.150 groups 0.114; fast insertion 1.494 skew 0.309 capture 0.082 launch 0.092 groups 0.077
+  PASS skew_table: ADC lane spread slow rise 0.254; fast rise 0.072; slow fall 0.055; fast fall 0.043; slow dac_d -0.518 to -0.193; fast dac_d -0.502 to 0.192
+  PASS utilization: 50.0% (cells 665794 um2, macros 641977 um2, core 2617795 um2), limit 52%
+  PASS four_state: samples 13610, unknown: dac_d 0, dac_clk 0, spi_miso 0, scan_out 0
+  PASS scan_shift: chains of 1778, 1778, 1778, 322, 145 registers each shift through in exactly their length
+  u_core/datapath_rst_n                  3541      5      2.462  within the budget of 8.333 ns
+  PASS fanout_trees: final (slow)
+
+``fanout_trees.tcl`` times the trees on the placement estimate, not on extraction. With a
+budget of 0.1 ns passed as ``RESET_BUDGET`` it failed as it must (see
+:doc:`place_sram_fanout`).
 
 Latency
 -------

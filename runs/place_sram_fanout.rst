@@ -125,7 +125,8 @@ Open items
 The run stopped at global routing, so no detailed route, extraction or sign-off run has
 judged these SRAM slews, and the sign-off figures above are those of signoff-3. Global
 routing still leaves one repair buffer over its capacitance limit (``fanout15952/X``,
-0.31 against 0.30 pF), because the repair in ``flow/global_route.tcl`` has no margin.
+0.31 against 0.30 pF), because the repair in ``flow/global_route.tcl`` had no margin (it has one of 10% from
+commit 91c365e on, and route-4 ended with every capacitance within its limit).
 ``scan_en`` grew from 4 to 8 levels between placement and global routing, and where the
 later repairs added those levels was not traced. The core_clk figures differ in RTL as
 well as in flow, and no build of RTL 970897e with the previous placement was made, so the

@@ -262,3 +262,93 @@ clocks are propagated, and overflow and DRC only after routing.
      - 2 SRAM pins over their slew limit (9 and one capacitance pin before)
      - not counted
      - :doc:`signoff_route3`
+   * - place-sram-fanout, trial
+     - 970897e
+     - grt, SRAM input buffers and reset and test trees, 4 threads
+     - -0.968 / not run
+     - not read
+     - not reported
+     - not timed
+     - worst SRAM input slew 0.208 ns at grt (0.590 in route-3)
+     - 844,171 (56.8%) at grt
+     - :doc:`place_sram_fanout`
+   * - dac-attempt-1, trial
+     - 2842cc1
+     - a buffer in front of each DAC pad, ECO on route-3, ``signoff run --only timing``
+     - -0.148 / not run
+     - -0.822 (dac_d, slow)
+     - not reported
+     - +0.198 (dac_d, slow)
+     - not checked
+     - not counted
+     - :doc:`dac_window`
+   * - dac-attempt-2, trial
+     - 2842cc1
+     - the port registers on a clock branch of their own, ECO on route-3
+     - -0.148 / not run
+     - -0.519 (dac_d, slow)
+     - not reported
+     - +0.198 (dac_d, slow), scan link -0.007 (fast)
+     - not checked, adc_clk port skew 0.951 ns
+     - not counted
+     - :doc:`dac_window`
+   * - dac-attempt-3, trial
+     - 2842cc1
+     - a delay for each dac_clk edge, ECO on route-3
+     - -0.148 / not run
+     - -0.173 (dac_d, slow), -0.201 (typical)
+     - not reported
+     - -0.069 (dac_d, slow)
+     - not checked, adc_clk port skew 0.951 ns
+     - not counted
+     - :doc:`dac_window`
+   * - dac-attempt-3 with falling root, trial
+     - 2842cc1
+     - the kept ``flow/dac_port.tcl`` on a copy of route-3, 6 threads
+     - -0.148 / not run
+     - -0.196 (dac_d, typical), -0.167 (slow)
+     - not reported
+     - -0.073 (dac_d, slow)
+     - clocks check passes
+     - not counted
+     - :doc:`dac_window`
+   * - route-4 place
+     - c5f6981
+     - place, with SRAM input buffers and reset and test trees
+     - -0.012 / not run
+     - not read
+     - not reported
+     - not timed
+     - not routed
+     - 720,819 (52.1%)
+     - :doc:`route_4`
+   * - route-4 grt
+     - c5f6981
+     - cts with the 0.1 ns clone threshold, grt with sizing-only setup repair
+     - -0.751 / not run
+     - -5.374 (dac_clk, both corners in one session)
+     - not reported
+     - not read
+     - 0 overflow
+     - 832,329 (56.2%)
+     - :doc:`route_4`
+   * - route-4 route and dac_port
+     - c5f6981
+     - route with antenna rounds, then the DAC port rebuilt
+     - +0.076 / not run (eco_1's extraction of dac_port)
+     - -4.598 (dac_clk, both corners in one session)
+     - not reported
+     - not read
+     - 0 router violations, 0 antennas in the flow's check
+     - 833,372 (56.4%)
+     - :doc:`route_4`
+   * - route-4 eco and open_nets
+     - c5f6981
+     - eco_1, eco_2 (every signal net routed again), one unrouted net routed, fill, seal ring, GDS
+     - +0.016 after eco_1 / not run
+     - not read
+     - not reported
+     - 62 hold buffers in the two rounds
+     - 0 router violations, 0 antennas in the flow's check
+     - 834,825 (56.4%)
+     - :doc:`route_4`
