@@ -352,3 +352,13 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 antennas in the flow's check
      - 834,825 (56.4%)
      - :doc:`route_4`
+   * - signoff-4
+     - c5f6981
+     - whole ``signoff run --record`` on route-4, SIGNOFF OPEN
+     - +0.070 / +0.828
+     - -0.171 (dac_d, typical), -0.105 (slow)
+     - not reported
+     - -0.117 (dac_d, slow), core_clk +0.021 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean; 2 pins over the 2.5 ns slew limit
+     - 834,825 (56.4%)
+     - :doc:`signoff_route4`
