@@ -30,6 +30,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental global route starts before the first buffer goes in, so that every net
+# made from here on gets a guide (route-4's eco_1 inserted clock-pin buffers first, and
+# one of their nets was left without a wire: runs/route_4.rst).
+global_route -start_incremental
+
 # register clock pins over the clock slew limit
 # The tree builder hangs a few registers on upper tree nets, some hundreds of um from their
 # driver (lane 1's line_read, 380 um from an sg13g2_buf_16). Each gets a buffer of its own
@@ -94,9 +99,12 @@ foreach cell [get_cells -hierarchical *u_ram] {
 }
 
 # repair on the extracted parasitics, then on the changed nets' global routes
+# Each round routes every signal net again, so a net repaired just under the 2.5 ns slew
+# limit can come back over it: route-4's eco_2 mended lane 1's delayed_sample[15] at
+# 2.51 ns, and after its routing the flow's extraction read 2.59 ns on delayed_sample[11]
+# (signoff-4: 2.614 ns). The slew margin of 10% repairs to 2.25 ns.
 set eco_setup_margin 0.05
-global_route -start_incremental
-repair_design -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
