@@ -37,6 +37,7 @@ check skew_table env DB="$db" openroad -no_init -no_splash -threads 4 -exit scri
 check utilization env DB="$freeze_db" LIMIT="$limit" openroad -no_init -no_splash -threads 4 -exit scripts/utilization.tcl
 check four_state env NETLIST="$netlist" scripts/four_state.sh
 check scan_shift env DB="$db" scripts/scan_shift.sh
+check check_views "${PYTHON_EXE:-python3}" scripts/check_views.py "$build/views"
 check fanout_trees env BUILD_DIR="$build" STAGE="$(basename "$db" .odb)" SDC_FUNC=constraints/ramie_func.sdc \
   openroad -no_init -no_splash -threads 4 -exit scripts/fanout_trees.tcl
 
