@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff clean-flow FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff clean-flow skew-table chip-image FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -217,3 +217,24 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# final.tcl writes the database on its way to the GDS
+$(BUILD)/final.odb: $(BUILD)/final.gds
+	@test -f $@
+
+# the skew table of the converter ports, a committed document, from the final database;
+# RUN_NAME names the run in it (make doc/skew_table.rst RUN_NAME=route-5)
+RUN_NAME ?=
+$(BUILD)/skew_table.md5: $(BUILD)/final.odb scripts/skew_table.tcl scripts/timing_session.tcl $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
+	$(stamp)
+skew-table: doc/skew_table.rst
+doc/skew_table.rst: $(BUILD)/skew_table.md5
+	$(call run,skew_table,DB=$(BUILD)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
+	@grep -E '^(PASS|FAIL) skew_table' $(BUILD)/logs/skew_table.log
+
+# picture of the routed chip, drawn from its GDS
+$(BUILD)/chip_image.md5: $(BUILD)/final.gds flow/chip_image.py FORCE
+	$(stamp)
+chip-image: runs/ramie_chip.png
+runs/ramie_chip.png: $(BUILD)/chip_image.md5
+	$(call run,chip_image,klayout -zz -r flow/chip_image.py -rd gds=$(BUILD)/final.gds -rd image=$@)

@@ -12,3 +12,4 @@ memory with a 120 MHz core.
   the tests that cover them
 * `Ramie integration notes <integration.rst>`_: pad ring, supplies, clocks, reset, bring-up
   and hand-off views
+* `Ramie skew table <skew_table.rst>`_: delays of the converter lanes and clocks per corner
