@@ -332,6 +332,62 @@ On the final database of route-4, after the whole sign-off run's databases were 
 budget of 0.1 ns passed as ``RESET_BUDGET`` it failed as it must (see
 :doc:`place_sram_fanout`).
 
+Hand-off views
+--------------
+
+``check_views.py`` holds the views that ``make views`` writes to each other. It fails
+unless every view is present and not empty, the LEF outline equals the bounding box of the
+GDS top cell, every rectangle of every LEF pin holds a label of that pin and a pin shape on
+its layer in the GDS top cell, the GDS has its seal ring and fill, every signal pin of the
+LEF is a port of the netlist with the same direction (and the netlist has no other), and
+each corner's Liberty loads in OpenSTA with exactly the LEF's pins and directions. The
+netlist has no supply ports, so VDD, VSS, IOVDD and IOVSS are compared with the GDS and the
+Liberty only. ``run_checks.sh`` runs it on ``views/`` beside the database.
+
+It ran on the views of route-4, copied to ``build/route4/views``, in 3 s, and on four
+copies of them in ``build/checks/faults/`` with one view changed in each::
+
+  $PYTHON_EXE scripts/check_views.py build/route4/views
+  sed '/^  PIN adc_d\[5\]$/,/^  END adc_d\[5\]$/d' build/route4/views/ramie_chip.lef \
+    > build/checks/faults/views_pin_removed/ramie_chip.lef
+  $PYTHON_EXE scripts/check_views.py build/checks/faults/views_pin_removed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - views
+     - what it printed
+   * - route-4
+     - ``PASS check_views: outline 2298.000 x 2298.000 um in LEF and GDS, 51 LEF pins in the
+       GDS, 47 in the netlist, Liberty slow, typ, fast loaded``
+   * - LEF without the pin adc_d[5]
+     - ``FAIL check_views: netlist ports not in the LEF: adc_d[5]; ramie_chip_slow pins not
+       in the LEF: adc_d[5]; ...``
+   * - GDS with a Metal1 box from x = 2,298 to 2,310 um added to the top cell
+     - ``FAIL check_views: GDS outline (0,0;2310,2298) differs from the LEF's
+       (0,0;2298,2298)``
+   * - GDS without the label of dac_d[3]
+     - ``FAIL check_views: LEF pins without GDS label or pin shape: dac_d[3] at
+       (2158,770;2228,840) on Metal5``
+   * - typical Liberty cut after 30,000 bytes
+     - ``FAIL check_views: ramie_chip_typ.lib does not load in OpenSTA: ['Error: 164
+       build/checks/faults/views_liberty_cut/ramie_chip_typ.lib line 1080, syntax error']``
+
+The two GDS faults were written with KLayout's Python module from the route-4 GDS.
+``scripts/run_checks.sh build/route4/final.odb`` on the same copy of route-4 then passed all
+seven checks, with the figures of the Route-4 section above and the same ``PASS
+check_views`` line.
+
+Every Liberty file of route-4 loads with two warnings at the dac_clk pin::
+
+  Warning 1212: build/route4/views/ramie_chip_slow.lib line 151, timing group from output port.
+
+The pin's only arcs refer to dac_clk itself, so OpenSTA skips them and the model has no arc
+from adc_clk to dac_clk. The arcs from adc_clk to every dac_d pin are there. The check reports
+the warnings and does not fail on them. It does not judge the SPEF beyond its header, nor
+the contents of the SDC copies.
+
 Latency
 -------
 
