@@ -2,7 +2,7 @@ Ramie integration notes
 =======================
 
 Ramie is a radar target emulator on IHP SG13G2, delivered as a complete die with its own
-pad ring and seal ring, 2,294 um square. It keeps the board and pinout of the part it
+pad ring and seal ring, 2,298 um square. It keeps the board and pinout of the part it
 replaces: ADC on the west side, DAC on the east, control on the north and test on the
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what

@@ -537,8 +537,8 @@ square. These were the estimates before the first synthesis.
 The floorplan now derives the core from the synthesized netlist (``flow/floorplan.tcl``):
 577,337 um\ :sup:`2` of cells, 82,983 um\ :sup:`2` that the scan flops add, a growth of 1.08
 for ties and repair, and 641,977 um\ :sup:`2` of macros give 2.61 mm\ :sup:`2` at 52%, so the
-core is 1,614.72 x 1,617.84 um on whole sites and rows and the die is 2,294 um square
-(5.26 mm\ :sup:`2`). Run route-1614 placed it at 52.0%. The macro coordinates below are
+core is 1,618.08 x 1,617.84 um on whole sites and rows and the die is 2,298 um square
+with its seal ring (5.28 mm\ :sup:`2`). Run route-4 placed it at 52.1%. The macro coordinates below are
 those of the plan's 1,520 um core; the flow derives the placed ones from the core and macro
 sizes in the same arrangement.
 

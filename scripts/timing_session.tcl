@@ -81,10 +81,15 @@ proc annotate_parasitics {} {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+
+      # resistance and capacitance 11% off nominal at the slow and fast corners, as in the
+      # sign-off extraction and the flow's own
+      set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $::env(CORNER)]
+      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
       set spef $::check_dir/${::check_name}_$::env(CORNER).spef
       write_spef $spef
       read_spef $spef
-      return "extracted"
+      return "extracted, RC x$scale"
     }
   }
   source $::platform_dir/setRC.tcl
