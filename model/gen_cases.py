@@ -126,6 +126,7 @@ class Case:
         self.valid_from = 0
         self.fifo = {"adc": None, "dac": None}
         self.open_segment = None
+        self.lenient_marks = True
 
     # time and commands
 
@@ -343,6 +344,8 @@ class Case:
         assert ceil3(taken) == 3 * sample and 3 * sample - taken == wait
         self.active = active
         self.epoch.swaps.append((sample, wait, active))
+        if self.lenient_marks:
+            self.command(OP_MARK, int(sample), 1, time=int(math.ceil(self.t)))
         return edge
 
     def chirp_rise(self, rise):
@@ -353,6 +356,8 @@ class Case:
         taken, active = self.take(edge, rise % TICKS, boundary, boundary)
         self.active = active
         self.epoch.swaps.append((boundary // 3, boundary - taken, active))
+        if self.lenient_marks:
+            self.command(OP_MARK, int(boundary // 3), 1, time=int(math.ceil(self.t)))
         return boundary // 3, boundary - taken
 
     def silent_chirp(self):
@@ -658,6 +663,24 @@ class Case:
         self.valid_from = sample_of(end) + 12
         self.t = end
 
+    def adc_hold(self):
+        # the ADC clock stops from the next sample period until adc_release, which sets the
+        # length of the stop and of its zero window once the traffic inside it is known
+        self.hold_start = self.t
+        self.hold_commands = (self.command(OP_ADC_STOP, 0), self.command(OP_ZERO, 0))
+
+    def adc_release(self):
+        periods = int(math.ceil((self.t - self.hold_start) / SAMPLE_TICKS)) + 2
+        end = self.hold_start + SAMPLE_TICKS * (periods + 24)
+        stop, zero = self.hold_commands
+        self.commands[stop][2][0] = periods
+        self.commands[zero][2][0] = end
+        self.fifo_set("adc", True, end / TICKS + FIFO_SETTLE)
+        self.fifo_set("dac", True, end / TICKS + FIFO_SETTLE)
+        self.valid_from = sample_of(end) + 12
+        self.regs.sticky |= m.ADC_UNDERFLOW | m.DAC_OVERFLOW
+        self.at(max(self.t, end))
+
     def pattern(self, group, kind):
         self.command(OP_PATTERN, group, kind)
 
@@ -874,6 +897,7 @@ def after_pass(case):
 
 def workload(case):
     rng = random.Random(11)
+    case.lenient_marks = False
     case.power_up()
     case.load_tables()
     reflectors = {}
@@ -911,7 +935,9 @@ def workload(case):
 
 def moving(case):
     case.power_up()
+    case.adc_hold()
     case.load_tables()
+    case.adc_release()
     reflectors = {
         0: dict(config=1, range=(5 << 15) | 0x1234, range_step=0x7000, az=(10 << 11) | 0x100,
                 az_step=0x0500, el=(1 << 13) | 0x800, el_step=0x0700, doppler=0x02345678,
@@ -1332,7 +1358,7 @@ def resets(case):
     case.chirp(case.next_sample(40), 0)
     after_pass(case)
     case.need_pass(30, 0)
-    segment = case.core_reset(pass_offset=6)
+    segment = case.core_reset(pass_offset=12)
     case.read(m.ADDR_STATUS)
     case.read(m.ADDR_CHIRP_COUNT)
     case.calibrate(segment)
@@ -1345,7 +1371,7 @@ def resets(case):
         case.write(m.reflector_address(r, m.PHASE_STEP), reflectors[r]["phase_step"])
     chirps(2)
     edge = case.chirp(case.next_sample(40), 0)
-    case.at(TICKS * (edge + 10))
+    case.at(TICKS * (edge + 16))
     segment = case.pin_reset_segment()
     case.read(m.ADDR_STATUS)
     case.read(m.ADDR_CHIRP_COUNT)
@@ -1399,6 +1425,7 @@ def fifo_errors(case):
 
 def dr2_tables(case):
     case.power_up()
+    case.adc_hold()
     sine = [(lane, k) for lane in range(case.lanes) for k in range(512)]
     case.write(m.SINE_BASE, [case.sine_word(lane, k) for lane, k in sine])
     case.write(m.RCS_BASE, [case.rcs_value(i) for i in range(2048)])
@@ -1406,6 +1433,7 @@ def dr2_tables(case):
         case.read(m.sine_address(lane, k))
     for index in range(2048):
         case.read(m.RCS_BASE + index)
+    case.adc_release()
     case.data_from = case.next_sample(0)
     reflectors = {}
     for r in range(case.reflectors):

@@ -127,6 +127,10 @@ module ramie_tb;
   int reflectors_seen = 0;
   int mark_low = 1 << 30, mark_high = -(1 << 30);
   longint mark_first_k = -1;
+  int lock_count = 0;
+  int lock_low = 1 << 30, lock_high = -(1 << 30);
+  int marks = 0, segment_marks = 0, segment_low, segment_high, spread_max = 0;
+  longint mark_ps_low = 64'sd1 << 40, mark_ps_high = -1;
   int pattern_outcome[int][$];
   int pattern_offset[int][$];
   longint end_sample = -1;
@@ -284,7 +288,8 @@ module ramie_tb;
         adc_fast_edges = 0;
       end
       sample = adc_sample(slot);
-      wait_until(adc_rise(slot) - quarter_sample());
+      // I changes in the time step in which the DAC monitor samples, to save one step a period
+      wait_until(adc_rise(slot) - (3 * period - half - quarter_sample()));
       adc_d = sample[11:0];
       wait_until(adc_rise(slot));
       adc_clk = 1'b1;
@@ -421,9 +426,8 @@ module ramie_tb;
   // spi master, mode 0 at 20 MHz
 
   task automatic spi_bit(input bit value, input bit first, output bit sampled);
-    if (!first) #1000;
     spi_mosi = value;
-    #(first ? 25000 : 24000);
+    #25000;
     sampled = spi_miso;
     spi_sck = 1'b1;
     #25000;
@@ -656,6 +660,10 @@ module ramie_tb;
     locked = 1;
     prior_alive = 0;
     latency = lock_g + lock_f;
+    lock_count++;
+    segment_marks = 0;
+    if (latency < lock_low) lock_low = latency;
+    if (latency > lock_high) lock_high = latency;
     $display("segment %0d locked at %0t ps: c %0d, DAC offset %0d, ADC shift %0d, latency %0d.5 sample periods",
              id, $time, align, lock_g, lock_f, latency);
     if (latency > 16) fail($sformatf("latency of %0d.5 sample periods is above 16", latency));
@@ -666,13 +674,17 @@ module ramie_tb;
       fail($sformatf("latency %0d.5 after a reset or restart, first %0d.5", latency, first_latency));
   endtask
 
-  task automatic latency_mark(input longint sample);
-    int found = 0, offset = 0;
+  // A chirp is marked by the DAC offset at which its first eight words fit. A strict mark
+  // fails the run unless exactly one offset fits, and a lenient mark is dropped then, because
+  // silent or slowly varying lanes can fit several.
+  task automatic latency_mark(input longint sample, input bit lenient);
+    int found = 0, offset = 0, latency;
+    longint k, latency_ps;
     for (int g = lock_g - 3; g <= lock_g + 3; g++) begin
       bit good = 1;
       for (int i = 0; i < 8; i++) begin
-        longint k = sample + i + g;
         int unsigned entry;
+        k = sample + i + g;
         if (word_index[k % BUFFER] != k || !lookup(lock_table, sample + i, entry) || !exact_entry(entry) ||
             word_buffer[k % BUFFER] != entry[27:0]) good = 0;
       end
@@ -681,10 +693,44 @@ module ramie_tb;
         offset = g;
       end
     end
-    if (found != 1) fail($sformatf("chirp at sample %0d: %0d DAC offsets fit its first words", sample, found));
-    if (offset + lock_f < mark_low) mark_low = offset + lock_f;
-    if (offset + lock_f > mark_high) mark_high = offset + lock_f;
+    if (found != 1) begin
+      if (!lenient) fail($sformatf("chirp at sample %0d: %0d DAC offsets fit its first words", sample, found));
+      return;
+    end
+    latency = offset + lock_f;
+    if (latency < mark_low) mark_low = latency;
+    if (latency > mark_high) mark_high = latency;
     if (mark_first_k < 0) mark_first_k = sample + offset;
+
+    // from the adc_clk edge that takes the I half of the tap-0 sample to the dac_clk edge
+    // that sends the I half of its word
+    k = sample + offset;
+    latency_ps = word_time[k % BUFFER] - adc_rise(sample - lock_f);
+    if (latency_ps < mark_ps_low) mark_ps_low = latency_ps;
+    if (latency_ps > mark_ps_high) mark_ps_high = latency_ps;
+
+    if (segment_marks == 0 || latency < segment_low) segment_low = latency;
+    if (segment_marks == 0 || latency > segment_high) segment_high = latency;
+    segment_marks++;
+    marks++;
+    if (segment_high - segment_low > spread_max) spread_max = segment_high - segment_low;
+  endtask
+
+  task automatic mark_when_seen(input longint sample, input bit lenient);
+    int lock_at_start = lock_count;
+    while (locked && lock_count == lock_at_start && last_word < sample + lock_g + 3 + 8) @(word_event);
+    if (locked && lock_count == lock_at_start) latency_mark(sample, lenient);
+    else if (!lenient) fail($sformatf("chirp at sample %0d: the lock changed before its words arrived", sample));
+  endtask
+
+  task automatic print_latency();
+    string spread;
+    if (marks == 0) spread = "no chirp marked";
+    else spread = $sformatf("spread %0d over %0d chirps (%.3f to %.3f ns)", spread_max, marks,
+                            real'(mark_ps_low) / 1000.0, real'(mark_ps_high) / 1000.0);
+    $display("LATENCY test=%s,seed=%0d adc_clk %.3f ns ahead of slot 0: %0d.5 sample periods (%.3f ns), %0d.5 to %0d.5 over %0d locks, %s",
+             test_name, seed, real'(adc_lead) / 1000.0, first_latency,
+             (real'(first_latency) + 0.5) * 3.0 * real'(period) / 1000.0, lock_low, lock_high, lock_count, spread);
   endtask
 
   task automatic check_pattern(input int group, input int kind);
@@ -845,7 +891,9 @@ module ramie_tb;
           adc_fast_periods = arg[2];
           adc_request = 1;
         end
-        OP_MARK: latency_mark(arg[0]);
+        OP_MARK: fork
+          mark_when_seen(arg[0], arg[1] != 0);
+        join_none
         OP_FIGURES: print_figures();
         OP_INFO: $display("model phase spread over the stepped triggers %.3f degrees, one core cycle %.3f degrees",
                           arg[0] / 1000.0, arg[1] / 1000.0);
@@ -863,6 +911,7 @@ module ramie_tb;
           while (last_word < end_sample + lock_g - 1) @(word_event);
           wait (!spi_busy);
           $display("%0d DAC words checked exactly, %0d seen", words_checked, words_seen);
+          print_latency();
           if (!failed) begin
             passed = 1;
             $display("BENCH PASS");
