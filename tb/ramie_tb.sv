@@ -309,7 +309,7 @@ module ramie_tb;
   endtask
 
   always @(scan_out) check_scan_out("on a change");
-  always @(negedge core_clk) check_scan_out("at a falling core_clk edge");
+  always @(posedge adc_clk) check_scan_out("at a rising adc_clk edge");
 
   // dac monitor, I from the rising dac_clk edge and Q from the falling one
 
