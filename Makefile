@@ -204,9 +204,11 @@ test:
 	bash tests/ci.sh
 
 # the whole chip to GDS and its views, then the sign-off command and the project's checks
+# (SIGNOFF_ARGS=--record writes runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
-	  signoff run signoff/ramie.toml || status=1; \
+	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \
 	  bash scripts/run_checks.sh $(BUILD)/final.odb || status=1; \
 	  exit $$status
 

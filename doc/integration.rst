@@ -147,6 +147,76 @@ passes, and a write that meets a pass is dropped and flagged as refused. Reflect
 registers can be written at any time, and a write that arrives during a pass takes effect
 when the pass ends.
 
+Latency
+-------
+
+The latency from an ADC sample at the pins to its DAC word at the pins is measured by the
+testbench at zero delay, from the adc_clk edge that captures the I half to the dac_clk edge
+that sends it. Each bench run has its own adc_clk phase against core_clk and prints a
+``LATENCY`` line. The figures below are from the bench runs of the whole sign-off run
+signoff-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 18 20 20
+
+   * - bench run
+     - adc_clk ahead of slot 0 (ns)
+     - latency at first start (periods, ns)
+     - range over FIFO starts (periods)
+     - spread over chirps
+   * - ``test=workload``
+     - 15.415
+     - 11.5, 287.5
+     - 11.5 (1 start)
+     - 0 over 17 chirps
+   * - ``test=moving``
+     - 5.981
+     - 13.5, 337.5
+     - 13.5 (1 start)
+     - 0 over 13 chirps
+   * - ``test=dr1_taps``
+     - 21.245
+     - 12.5, 312.5
+     - 12.5 (1 start)
+     - 0 over 4 chirps
+   * - ``test=dr2_tables``
+     - 11.811
+     - 11.5, 287.5
+     - 11.5 (1 start)
+     - 0 over 103 chirps
+   * - ``test=dr8_trigger_step``
+     - 2.377
+     - 12.5, 312.5
+     - 12.5 (1 start)
+     - 0 over 31 chirps
+   * - ``test=pass_writes``
+     - 17.642
+     - 12.5, 312.5
+     - 12.5 (1 start)
+     - 0 over 147 chirps
+   * - ``test=access_rules``
+     - 8.208
+     - 12.5, 312.5
+     - 12.5 (1 start)
+     - 0 over 102 chirps
+   * - ``test=fifo_errors``
+     - 23.473
+     - 12.5, 312.5
+     - 11.5 to 12.5 (3 starts)
+     - 0 over 11 chirps
+   * - ``test=resets``
+     - 14.038
+     - 11.5, 287.5
+     - 11.5 to 12.5 (5 starts)
+     - 0 over 14 chirps
+
+The latency is 11.5 to 13.5 sample periods against the specification's limit of 16, and it
+does not change from chirp to chirp while the FIFOs run. It changes only when a FIFO starts
+again, after a reset, an adc_clk that stopped or ran fast, or a FIFO error. In
+``test=moving`` the tables are loaded with adc_clk held, and the FIFOs start when it runs
+again, at 13.5 periods.
+
 Test pins
 ---------
 
@@ -160,20 +230,66 @@ chip is not under test.
 Hand-off views
 --------------
 
-The hand-off views are built from a clean checkout by ``make`` targets that the flow
-provides, and none of them is committed.
+The hand-off views are built from a clean checkout by ``make views``, which writes them to
+``views/`` in the build folder from the final database and GDS. None of them is committed.
+The layout views come from one OpenROAD session, and each timing corner has a session of
+its own, so that no view mixes corners.
 
-========== ================================================================================
-view       content
-========== ================================================================================
-GDS        the full die with pad ring, bond pads, seal ring and fill
-LEF        abstract of the die for placement in a package or a larger design
-Liberty    timing views of the chip at the signed-off corners
-netlist    final gate-level Verilog with the pad ring and scan chains
-SPEF       parasitics extracted from the final layout
-SDC        ``constraints/ramie_func.sdc`` and ``constraints/ramie_shift.sdc``, which both read
-           ``constraints/ramie_common.sdc``
-========== ================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``ramie_chip.gds``
+     - the full die with pad ring, bond pads, the kit's seal ring and fill, streamed from the
+       final DEF with the kit's cell, pad and SRAM layouts (``flow/stream.py``), sealed by the
+       kit's ``sealring.py`` and filled by ``flow/fill.py``
+   * - LEF
+     - ``ramie_chip.lef``
+     - abstract of the die: outline, the signal pins on Metal5 and the supply pins VDD, VSS,
+       IOVDD and IOVSS on TopMetal2, each on its bond pad, and obstructions
+   * - Liberty
+     - ``ramie_chip_slow.lib``, ``ramie_chip_typ.lib``, ``ramie_chip_fast.lib``
+     - timing model of the chip in the functional mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C), from that corner's SPEF and
+       ``constraints/ramie_func.sdc`` with test_mode and scan_en at 0
+   * - netlist
+     - ``ramie_chip.v``
+     - final gate-level Verilog with the pad ring and scan chains, without filler cells,
+       antenna diodes and supply ports
+   * - SPEF
+     - ``ramie_chip_slow.spef``, ``ramie_chip_typ.spef``, ``ramie_chip_fast.spef``
+     - parasitics extracted from the final layout with the platform's rules, resistance and
+       capacitance scaled by 1.11 at slow and 0.89 at fast as in the sign-off extraction
+   * - SDC
+     - ``ramie_func.sdc``, ``ramie_shift.sdc``, ``ramie_common.sdc``
+     - the constraints of both modes, each mode file reading the common one
+
+The skew of every converter lane and of both converter clocks at the slow and fast corners
+is given in *Ramie skew table*. The Liberty model has arcs from adc_clk to every dac_d pin,
+but the arcs of its dac_clk pin refer to dac_clk itself, and OpenSTA skips them with a
+warning. The forwarded clock is therefore not timed through the model, and the DAC port is
+specified by the skew table and by the port budget that sign-off times.
+
+``scripts/check_views.py`` runs with the project's checks (``scripts/run_checks.sh``). It
+fails unless every view is present, the LEF outline equals the bounding box of the GDS top
+cell, every LEF pin rectangle holds a label and a pin shape of that pin in the GDS top cell,
+the GDS holds its seal ring and fill, the netlist's ports are exactly the LEF's signal pins
+with the same directions, and each Liberty file loads in OpenSTA with exactly the LEF's
+pins. The supply pins are compared with the GDS and the Liberty only, because the netlist
+has no supply ports. The check reads only the headers of the SPEF files and does not
+compare the SDC files with the design.
+
+The SRAMs have the kit's Liberty views at all three corners, so no timing figure rests on a
+typical-only SRAM model. The fast SRAM view is characterized at -55 C, against -40 C for
+the cells and pads. Power and static IR drop are computed at the typical corner only, with
+the SRAMs' power from their typical Liberty views and the drop taken up to their supply
+pins, since their LEF views are abstracts without an internal grid. Both figures are
+therefore estimates. DRC and LVS treat the SRAMs, pads and bond pads as the kit's black
+boxes.
 
 Known limits
 ------------

@@ -675,12 +675,13 @@ Q by the dac_clk pin and checks every DAC word against the model.
        update figures and the activity for power
    * - ``test=moving``
      - chirp sequences with range, angle and phase steps, the carrier phase across chirps,
-       map edges, range wrap, muting and flag clears, OUTPUT_SHIFT at 0, 20 and 13
+       map edges, range wrap, muting and flag clears, OUTPUT_SHIFT at 0, 20 and 13, with the
+       tables loaded while adc_clk is held
    * - ``test=dr1_taps``
      - a reflector in each slot of both lanes at taps 0, 1, 510 and 511
    * - ``test=dr2_tables``
-     - every sine word and RCS point loaded with RUN clear and read back, then DAC words that
-       use every word
+     - every sine word and RCS point loaded with RUN clear and adc_clk held, and read back,
+       then DAC words that use every word
    * - ``test=dr8_trigger_step``
      - 30 triggers in 0.83 ns steps across one sample period
    * - ``test=pass_writes``
@@ -694,7 +695,9 @@ Q by the dac_clk pin and checks every DAC word against the model.
      - each reset alone in mid-traffic with an access right after it ends, dac_clk running
        through DAC_RESET, and a write and a read-back as the first frame after each reset
 
-Every run checks that scan_out stays at 0, and each run has its own adc_clk phase.
+Every run checks that scan_out stays at 0, and each run has its own adc_clk phase. Each
+run ends with a ``LATENCY`` line that gives its adc_clk phase, the latency of its first FIFO
+start in periods and ns, the range over all starts, and the spread over its chirps.
 
 The workload run prints ``FIGURE latency_samples``, ``FIGURE latency_spread_samples``,
 ``FIGURE update_cycles``, ``FIGURE throughput_msps`` and ``FIGURE reflectors``, which
