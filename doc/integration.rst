@@ -6,8 +6,9 @@ pad ring and seal ring, 2,298 um square. It keeps the board and pinout of the pa
 replaces: ADC on the west side, DAC on the east, control on the north and test on the
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
-the board and the system around the chip must provide. It states no measured figures.
-Results stand in the README and in ``runs/``.
+the board and the system around the chip must provide, and what was measured at the
+converter ports and in simulation. The measured figures are from the release build route-5
+and its release run signoff-5, recorded in ``runs/``.
 
 Pad ring and pinout
 -------------------
@@ -146,6 +147,55 @@ health. A sine table can be reloaded only with RUN at 0. An RCS word can be writ
 passes, and a write that meets a pass is dropped and flagged as refused. Reflector
 registers can be written at any time, and a write that arrives during a pass takes effect
 when the pass ends.
+
+Converter port timing
+---------------------
+
+The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
+of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
+the slow and fast corners are given in *Ramie skew table*. The figures below are from that
+table (route-5) and, for the DAC window, from sign-off's port budget (signoff-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - item
+     - slow (ns)
+     - fast (ns)
+     - limit
+   * - ADC lane offset spread, rising edge
+     - 0.223
+     - 0.074
+     - 0.4 ns
+   * - ADC lane offset spread, falling edge
+     - 0.078
+     - 0.038
+     - 0.4 ns
+   * - adc_clk skew, 24 capture registers
+     - 0.242
+     - 0.095
+     - 0.5 ns
+   * - adc_clk skew, 30 DAC launch registers
+     - 0.163
+     - 0.083
+     - 0.5 ns
+   * - DAC output setup slack (typical: -0.164)
+     - -0.114
+     - -0.161
+     - 0
+   * - DAC output hold slack
+     - -0.124
+     - passes
+     - 0
+
+The ADC port meets its targets at both corners. The DAC port misses the data sheet's
+window of 1.0 ns around each dac_clk edge by up to 0.16 ns at every corner. At 8 pF the
+output pads alone spread data against clock by about 1.10 ns at the slow corner, against a
+window of 1.20 ns after uncertainty, and the delay on the forwarded clock centres each edge
+at one corner only. A DAC that samples dac_d on both dac_clk edges must therefore allow a
+window about 0.12 ns wider on each side at 1.08 V and 125 C, and about 0.16 ns at the
+typical and fast corners.
 
 Latency
 -------
@@ -291,15 +341,39 @@ pins, since their LEF views are abstracts without an internal grid. Both figures
 therefore estimates. DRC and LVS treat the SRAMs, pads and bond pads as the kit's black
 boxes.
 
+Sign-off status
+---------------
+
+Release 1.0 is not signed off. Its release run signoff-5 passed every check of the
+sign-off command except two, which stay open in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - check
+     - open item
+     - cause
+   * - slack
+     - DAC output setup -0.114 ns and hold -0.124 ns at slow, setup -0.164 ns at typical
+       and -0.161 ns at fast
+     - pad variation and rise-fall difference (1.10 of 1.20 ns at slow); three attempts
+       recorded in ``runs/dac_window.rst``
+   * - electrical
+     - one buffer output at 301.2 fF against the 300 fF limit at slow
+       (``u_core/place11485/X``)
+     - a long net that grew in the last routing of the eco rounds
+
+Everything else is met: setup and hold inside the core in both modes at every corner, the
+ADC port, clock insertion and skew, DRC with fill, LVS, antennas, static IR drop, the bench
+with its latency, throughput and update figures, equivalence and gate-level simulation.
+The README lists each target with its measured figure.
+
 Known limits
 ------------
 
-The DAC output window at the slow corner is a risk. After uncertainty the window is
-1.20 ns wide, and at 8 pF the output pads alone spread the data against dac_clk by about
-1.10 ns, leaving less than nothing for the launch cells and their skew. The port may
-therefore miss the data sheet's 1.0 ns at 1.08 V and 125 C. Whether it closes is decided by
-the timing of the routed chip. A miss stays listed in ``signoff/pending`` with its figure,
-and the README then says that the chip is not signed off.
+The DAC output window is missed at every corner, as given above. A DAC whose setup and
+hold fit the measured window can be used as it is.
 
 The latency is fixed from one start of the FIFOs to the next. A reset or a FIFO restart
 may move it by one sample period, so a system that calibrates the emulated range must

@@ -362,3 +362,23 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 DRC items, 0 antennas, LVS clean; 2 pins over the 2.5 ns slew limit
      - 834,825 (56.4%)
      - :doc:`signoff_route4`
+   * - route-5
+     - c5f6981
+     - release build from an empty folder on a clean clone of ac94175, to GDS and views
+     - +0.014 after eco_1 / not run
+     - not read
+     - not reported
+     - 66 hold buffers in the two rounds
+     - 0 router violations, no open net
+     - 834,767 (56.4%)
+     - :doc:`route_5`
+   * - signoff-5
+     - c5f6981
+     - release run ``make signoff SIGNOFF_ARGS=--record`` at 6010dc3 on route-5, SIGNOFF OPEN
+     - +0.024 / +0.696
+     - -0.164 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.124 (dac_d, slow), core_clk +0.014 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean; 1 pin at 301.2 fF against 300 fF
+     - 834,767 (56.4%)
+     - :doc:`signoff_route5`

@@ -9,44 +9,48 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![placed chip](runs/ramie_place.png)
+![routed chip, drawn from its GDS](runs/ramie_chip.png)
 
-The chip is **not signed off**. See the status below.
+The chip is **not signed off**: release 1.0 leaves the DAC output window and one
+capacitance pin open (see the status below).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. The layout
-figures are from run route-4 (RTL c5f6981, flow 8217cfe, `runs/route_4.rst`) and the
-fourth whole sign-off run on it, signoff-4 (`runs/signoff_route4.rst`). The project's own
-checks ran on the same database (`scripts/run_checks.sh build/flow/final.odb`). The bench
-figures come from signoff-4 too, and CI repeats them on every landing.
+Figures come from the runs named in the last column, recorded in `runs/`. Run route-5 is
+the release build: `make` on a clean clone of commit ac94175 in an empty build folder
+(`runs/route_5.rst`). The release run signoff-5 is `make signoff SIGNOFF_ARGS=--record` in
+the same clone at the release commit 6010dc3, which changes no input of the flow's stages,
+so it rebuilt nothing (`runs/signoff_route5.rst`). It runs the sign-off command and then the
+project's checks (`scripts/run_checks.sh build/flow/final.odb`). The bench figures come
+from signoff-5 too, and CI repeats them on every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,106 (Booth multipliers, `LANES` = 2) | route-4, `runs/lanes.rst` | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion, 52.1% at placement (720,819 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (834,825 um2 of cells) | route-4 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.070 ns, shift +0.828 ns; DAC pins -0.105 ns | signoff-4 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.021 ns at fast, +0.091 ns at slow; DAC pins -0.117 ns at slow | signoff-4 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-4 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.136 slow, 1.494 fast | route-4 checks | yes |
-| core_clk skew | 0.6 ns | 0.531 slow, 0.309 fast | route-4 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.254 slow, 0.082 fast | route-4 checks | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.150 slow, 0.092 fast | route-4 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.254 rise and 0.055 fall at slow, 0.072 and 0.043 at fast | route-4 checks | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.105 ns and hold -0.117 ns at slow, setup -0.171 ns at typical and -0.165 ns at fast (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-4, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.30% VDD (3.58 mV), 0.30% VSS (3.58 mV) | signoff-4 | yes |
-| latency ADC pin to DAC pin | 16 periods | 11.5 (12.5 at other clock phases) | bench `test=workload` | yes |
-| latency spread over chirps | 0 | 0 | bench `test=workload` | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-5 | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion, 52.1% at placement (720,819 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (834,767 um2 of cells) | route-5 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.024 ns, shift +0.696 ns; DAC pins -0.114 ns | signoff-5 | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.014 ns at fast, +0.083 ns at slow; DAC pins -0.124 ns at slow | signoff-5 | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-5 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 3.243 slow, 1.434 fast (extracted RC scaled by 1.11 and 0.89) | route-5 checks | yes |
+| core_clk skew | 0.6 ns | 0.588 slow, 0.275 fast | route-5 checks | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.242 slow, 0.095 fast | route-5 checks, `doc/skew_table.rst` | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.163 slow, 0.083 fast | route-5 checks, `doc/skew_table.rst` | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.223 rise and 0.078 fall at slow, 0.074 and 0.038 at fast | route-5 checks, `doc/skew_table.rst` | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.114 ns and hold -0.124 ns at slow, setup -0.164 ns at typical and -0.161 ns at fast (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-5, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.30% (3.59 mV) on the worse rail | signoff-5 | yes |
+| latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
+| latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | route-4 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-4 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 2.462 ns at slow on placement parasitics, 5 levels for 3,541 sinks (scan_en 9 levels, 5.869 ns) | route-4 checks | yes |
-| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-4 | yes |
-| LVS, routing, equivalence, crossings | clean | clean | signoff-4 | yes |
-| antennas | clean | clean | signoff-4 | yes |
-| slew, capacitance, fanout | within limits | two pins of one lane 1 net at 2.614 ns against the 2.5 ns slew limit; every SRAM input and every capacitance within limits (9 SRAM inputs and one capacitance over in signoff-3) | signoff-4 | no |
+| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | route-5 checks | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-5 checks | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 2.462 ns at slow on placement parasitics, 5 levels for 3,541 sinks (scan_en 9 levels, 5.679 ns) | route-5 checks | yes |
+| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-5 | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-5 | yes |
+| antennas | clean | clean | signoff-5 | yes |
+| slew, capacitance, fanout | within limits | one pin at 301.2 fF against the 300 fF capacitance limit (u_core/place11485/X, a buf_1 driving 750 um to both lanes' sine_write_data[26]); no slew over 2.5 ns (two pins at 2.614 ns in signoff-4) | signoff-5 | no |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | route-5 checks | yes |
 
 ## Status
 
@@ -57,29 +61,50 @@ setup at -0.148 ns in the update engine's interpolation multiply, and the three 
 to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second stage of the
 gain multiplier and form the range and phase advances behind the late-read registers
 (`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
-DAC words are unchanged.
+DAC words are unchanged. The bench takes 35.3 s in signoff-5. The mutants check
+catches 27 of 30 in its full draw and 16 of 20 in its control draw, and each survivor is
+described in `signoff/pending`.
 
 The chip is placed and routed on a 1,618.08 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
 chains and clock trees, and its GDS carries the kit's seal ring and the project's own fill.
 Every SRAM input is driven by a buffer held in front of its pins, and the reset and test
 nets are buffer trees. core_clk setup is met on the routed database before any repair
-(+0.076 ns at slow on the flow's extraction) and at sign-off (+0.070 ns). After routing,
-the DAC port is rebuilt with a driver in front of every pad, its registers on a clock
-branch of their own and a delay for each dac_clk edge (`runs/dac_window.rst`). Two eco
-rounds then repair hold and slew on the extracted database, and a last stage routes any
-net that they left without a wire.
+(+0.066 ns at slow on the flow's extraction). After routing, the DAC port is rebuilt with a
+driver in front of every pad, its registers on a clock branch of their own and a delay for
+each dac_clk edge (`runs/dac_window.rst`). Two eco rounds then repair hold, slew (with a
+10% margin) and capacitance on the extracted database, and a last stage routes any net
+that they left without a wire (none in route-5).
 
-The fourth whole `signoff run` (signoff-4) ended with SIGNOFF OPEN after 82 minutes: 27 checks pass, DRC and LVS included, and slack and electrical stay open. The DAC window (DR3)
-stays open after three attempts, at -0.105 ns setup and -0.117 ns hold at slow and about
--0.17 ns setup at typical and fast: the pads' own variation and rise-fall difference take
-1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres each
-edge at one corner only. Two pins of one lane 1 net are 0.114 ns over the 2.5 ns slew limit
-that sign-off holds every pin to, because the eco rounds repair slew against the cells'
-Liberty limit (2.507 ns) on the flow's own extraction, with no margin. Each is listed in `signoff/pending`, so the chip is **not signed off**.
+The release run signoff-5 ended with SIGNOFF OPEN (27 checks pass, slack and electrical open) after 92 minutes. The DAC window
+(DR3) stays open after three attempts, at -0.114 ns setup and -0.124 ns hold at slow and
+about -0.16 ns setup at typical and fast: the pads' own variation and rise-fall difference
+take 1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres
+each edge at one corner only. One buffer drives 301.2 fF against the 300 fF limit, because
+each eco round routes every signal net again after its repair, and this long net grew past
+the 10% capacitance margin (270 fF) in the last routing. Both are listed in
+`signoff/pending`, so the chip is **not signed off**.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
+
+## Release 1.0
+
+Release 1.0 is commit 6010dc3, tagged `v1.0` in this repository. It holds the RTL, bench,
+constraints, flow, sign-off configuration and documents of the release build route-5 and
+its release run signoff-5. Later commits change only documents, run records and the wording
+of the skew table's header. The
+hand-off is made by `make views` (GDS with seal ring and fill, LEF, Liberty at three
+corners, netlist, SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew
+table of every converter lane and both converter clocks at slow and fast) and the bench's
+`LATENCY` lines. `doc/integration.rst` describes the views, the port timing as measured,
+the latency and what is and is not signed off.
+
+The release run was `make` from an empty build folder on a clean clone (2 h 53 min on 8
+threads, 05:11 to 08:04), then `make signoff SIGNOFF_ARGS=--record` (92 minutes for the sign-off command, 08:09 to 09:41, then the project's checks). Its
+verdict line:
+
+    SIGNOFF OPEN ramie (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 ## Layout of the repository
 
@@ -108,7 +133,9 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 | `make place` | synthesis, floorplan with pad ring and power grid, scan replacement and placement |
 | `make cts route dac_port eco gds` | clock trees, global routing with repair, detailed routing with antenna repair, the DAC port rebuilt on the routed database, two rounds of repair on the extracted parasitics (each routing every signal net again), fill, seal ring and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's checks |
+| `make doc/skew_table.rst RUN_NAME=NAME` | the skew table of the converter ports from the final database |
+| `make chip-image` | the picture of the routed chip from the final GDS (`runs/ramie_chip.png`) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Every stage writes its own database under `build/flow/` and reruns only when the content of
 its inputs changes.
