@@ -102,9 +102,11 @@ foreach cell [get_cells -hierarchical *u_ram] {
 # Each round routes every signal net again, so a net repaired just under the 2.5 ns slew
 # limit can come back over it: route-4's eco_2 mended lane 1's delayed_sample[15] at
 # 2.51 ns, and after its routing the flow's extraction read 2.59 ns on delayed_sample[11]
-# (signoff-4: 2.614 ns). The slew margin of 10% repairs to 2.25 ns.
+# (signoff-4: 2.614 ns). The slew margin of 10% repairs to 2.25 ns. Capacitance grows the
+# same way: a 10% margin left a buf_1 at 301.2 fF after the last routing (signoff-5), and
+# 20% left none.
 set eco_setup_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -382,3 +382,13 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 DRC items, 0 antennas, LVS clean; 1 pin at 301.2 fF against 300 fF
      - 834,767 (56.4%)
      - :doc:`signoff_route5`
+   * - cap20
+     - c5f6981
+     - trial: route-5's stages from eco_1 rerun with a 20% capacitance margin, judged by ``--only electrical,slack``
+     - +0.055 (sign-off) / not run
+     - -0.176 (dac_d, typical)
+     - not reported
+     - -0.101 (dac_d, slow), core_clk +0.019 (fast)
+     - electrical clean; DRC and LVS not run
+     - 834,845 (56.4%)
+     - :doc:`eco_cap_margin`

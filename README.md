@@ -83,7 +83,10 @@ take 1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded cl
 each edge at one corner only. One buffer drives 301.2 fF against the 300 fF limit, because
 each eco round routes every signal net again after its repair, and this long net grew past
 the 10% capacitance margin (270 fF) in the last routing. Both are listed in
-`signoff/pending`, so the chip is **not signed off**.
+`signoff/pending`, so the chip is **not signed off**. After the release, the eco rounds'
+capacitance margin was raised to 20%, and a trial that reran route-5's eco rounds with it
+(cap20) read no pin over any electrical limit (`runs/eco_cap_margin.rst`). No whole run
+has been made with it yet.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
@@ -92,8 +95,8 @@ The chip is one flat sign-off level, so flat timing across a hierarchy does not 
 
 Release 1.0 is commit 6010dc3, tagged `v1.0` in this repository. It holds the RTL, bench,
 constraints, flow, sign-off configuration and documents of the release build route-5 and
-its release run signoff-5. Later commits change only documents, run records and the wording
-of the skew table's header. The
+its release run signoff-5. Later commits change documents, run records, the wording of the skew table's header
+and the eco rounds' capacitance margin. The
 hand-off is made by `make views` (GDS with seal ring and fill, LEF, Liberty at three
 corners, netlist, SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew
 table of every converter lane and both converter clocks at slow and fast) and the bench's
