@@ -186,7 +186,7 @@ table (route-5) and, for the DAC window, from sign-off's port budget (signoff-5)
      - 0
    * - DAC output hold slack
      - -0.124
-     - passes
+     - +0.261
      - 0
 
 The ADC port meets its targets at both corners. The DAC port misses the data sheet's
