@@ -44,3 +44,13 @@ The electrical check passed every item on the trial; its only failure was the pe
 that nothing failed under any more. The margin of 20% is now in ``flow/eco.tcl``, after
 release 1.0. No whole sign-off run and no DRC or LVS has been run on a build with it, so
 the electrical row stays in ``signoff/pending`` until one does.
+
+Whole build route-6
+-------------------
+
+Route-6 (:doc:`route_6`) is the first whole build with the 20% margin, from an empty build
+folder on a clean clone of 4414faf. Its first global route differs from route-5's, so its
+eco rounds are not those of cap20: they found 8 and 9 capacitance violations against the
+margin. ``signoff run --only electrical,slack`` on its final database then passed every
+electrical item in both modes at all three corners, and the electrical row left
+``signoff/pending``. The whole sign-off run on it is :doc:`signoff_route6`.
