@@ -392,3 +392,33 @@ clocks are propagated, and overflow and DRC only after routing.
      - electrical clean; DRC and LVS not run
      - 834,845 (56.4%)
      - :doc:`eco_cap_margin`
+   * - route-6
+     - c5f6981
+     - build from an empty folder on a clean clone of 4414faf (eco rounds with a 20% capacitance margin), to GDS and views
+     - +0.096 after eco_1 / not run
+     - not read
+     - not reported
+     - 65 hold buffers in the two rounds
+     - 0 router violations, no open net
+     - 835,148 (56.4%)
+     - :doc:`route_6`
+   * - pre6
+     - c5f6981
+     - ``signoff run --only electrical,slack`` on route-6's final database, before signoff-6
+     - +0.092 / +0.787
+     - -0.169 (dac_d, typical), -0.107 (slow)
+     - not reported
+     - -0.118 (dac_d, slow), core_clk +0.032 (fast)
+     - electrical clean
+     - 835,148 (56.4%)
+     - :doc:`route_6`
+   * - signoff-6
+     - c5f6981
+     - whole ``make signoff SIGNOFF_ARGS=--record`` at f05431d on route-6, SIGNOFF OPEN (slack only)
+     - +0.092 / +0.787
+     - -0.169 (dac_d, typical), -0.107 (slow)
+     - not reported
+     - -0.118 (dac_d, slow), core_clk +0.032 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 835,148 (56.4%)
+     - :doc:`signoff_route6`
