@@ -7,8 +7,8 @@ replaces: ADC on the west side, DAC on the east, control on the north and test o
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
 the board and the system around the chip must provide, and what was measured at the
-converter ports and in simulation. The measured figures are from the release build route-5
-and its release run signoff-5, recorded in ``runs/``.
+converter ports and in simulation. The measured figures are from build route-6 and its whole
+sign-off run signoff-6 (release 1.1), recorded in ``runs/``.
 
 Pad ring and pinout
 -------------------
@@ -154,7 +154,7 @@ Converter port timing
 The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
 of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
 the slow and fast corners are given in *Ramie skew table*. The figures below are from that
-table (route-5) and, for the DAC window, from sign-off's port budget (signoff-5).
+table (route-6) and, for the DAC window, from sign-off's port budget (signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -165,36 +165,36 @@ table (route-5) and, for the DAC window, from sign-off's port budget (signoff-5)
      - fast (ns)
      - limit
    * - ADC lane offset spread, rising edge
-     - 0.223
-     - 0.074
+     - 0.251
+     - 0.082
      - 0.4 ns
    * - ADC lane offset spread, falling edge
-     - 0.078
-     - 0.038
+     - 0.070
+     - 0.033
      - 0.4 ns
    * - adc_clk skew, 24 capture registers
-     - 0.242
-     - 0.095
+     - 0.260
+     - 0.101
      - 0.5 ns
    * - adc_clk skew, 30 DAC launch registers
-     - 0.163
-     - 0.083
+     - 0.172
+     - 0.088
      - 0.5 ns
-   * - DAC output setup slack (typical: -0.164)
-     - -0.114
-     - -0.161
+   * - DAC output setup slack (typical: -0.169)
+     - -0.107
+     - -0.164
      - 0
    * - DAC output hold slack
-     - -0.124
-     - +0.261
+     - -0.118
+     - +0.256
      - 0
 
 The ADC port meets its targets at both corners. The DAC port misses the data sheet's
-window of 1.0 ns around each dac_clk edge by up to 0.16 ns at every corner. At 8 pF the
+window of 1.0 ns around each dac_clk edge by up to 0.17 ns at every corner. At 8 pF the
 output pads alone spread data against clock by about 1.10 ns at the slow corner, against a
 window of 1.20 ns after uncertainty, and the delay on the forwarded clock centres each edge
 at one corner only. A DAC that samples dac_d on both dac_clk edges must therefore allow a
-window about 0.12 ns wider on each side at 1.08 V and 125 C, and about 0.16 ns at the
+window about 0.12 ns wider on each side at 1.08 V and 125 C, and about 0.17 ns at the
 typical and fast corners.
 
 Latency
@@ -204,7 +204,7 @@ The latency from an ADC sample at the pins to its DAC word at the pins is measur
 testbench at zero delay, from the adc_clk edge that captures the I half to the dac_clk edge
 that sends it. Each bench run has its own adc_clk phase against core_clk and prints a
 ``LATENCY`` line. The figures below are from the bench runs of the whole sign-off run
-signoff-5.
+signoff-6, whose nine ``LATENCY`` lines equal those of signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +344,9 @@ boxes.
 Sign-off status
 ---------------
 
-Release 1.0 is not signed off. Its release run signoff-5 passed every check of the
-sign-off command except two, which stay open in ``signoff/pending``:
+The chip is not signed off. Run signoff-6 (release 1.1) passed every check of the
+sign-off command except slack, whose only open items are the DAC window, listed in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -355,19 +356,17 @@ sign-off command except two, which stay open in ``signoff/pending``:
      - open item
      - cause
    * - slack
-     - DAC output setup -0.114 ns and hold -0.124 ns at slow, setup -0.164 ns at typical
-       and -0.161 ns at fast
+     - DAC output setup -0.107 ns and hold -0.118 ns at slow, setup -0.169 ns at typical
+       and -0.164 ns at fast
      - pad variation and rise-fall difference (1.10 of 1.20 ns at slow); three attempts
        recorded in ``runs/dac_window.rst``
-   * - electrical
-     - one buffer output at 301.2 fF against the 300 fF limit at slow
-       (``u_core/place11485/X``)
-     - a long net that grew in the last routing of the eco rounds
 
 Everything else is met: setup and hold inside the core in both modes at every corner, the
-ADC port, clock insertion and skew, DRC with fill, LVS, antennas, static IR drop, the bench
-with its latency, throughput and update figures, equivalence and gate-level simulation.
-The README lists each target with its measured figure.
+ADC port, clock insertion and skew, slew, capacitance and fanout, DRC with fill, LVS,
+antennas, static IR drop, the bench with its latency, throughput and update figures,
+equivalence and gate-level simulation. Release 1.0 (signoff-5) also left one buffer output
+at 301.2 fF against the 300 fF limit, which release 1.1 closes. The README lists each
+target with its measured figure.
 
 Known limits
 ------------

@@ -11,46 +11,46 @@ SRAMs and about 35,000 standard cells inside a pad ring.
 
 ![routed chip, drawn from its GDS](runs/ramie_chip.png)
 
-The chip is **not signed off**: release 1.0 leaves the DAC output window and one
-capacitance pin open (see the status below).
+The chip is **not signed off**: the DAC output window stays open after three attempts.
+Every other check of the sign-off command passes in signoff-6 (see the status below).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. Run route-5 is
-the release build: `make` on a clean clone of commit ac94175 in an empty build folder
-(`runs/route_5.rst`). The release run signoff-5 is `make signoff SIGNOFF_ARGS=--record` in
-the same clone at the release commit 6010dc3, which changes no input of the flow's stages,
-so it rebuilt nothing (`runs/signoff_route5.rst`). It runs the sign-off command and then the
-project's checks (`scripts/run_checks.sh build/flow/final.odb`). The bench figures come
-from signoff-5 too, and CI repeats them on every landing.
+Figures come from the runs named in the last column, recorded in `runs/`. Run route-6 is
+`make` on a clean clone of commit 4414faf in an empty build folder (`runs/route_6.rst`).
+Run signoff-6 is `make signoff SIGNOFF_ARGS=--record` in the same clone at commit f05431d,
+which changes only the pending list, so it rebuilt nothing (`runs/signoff_route6.rst`). It
+runs the sign-off command and then the project's checks (`scripts/run_checks.sh
+build/flow/final.odb`). The bench figures come from signoff-6 too, and CI repeats them on
+every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-5 | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion, 52.1% at placement (720,819 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (834,767 um2 of cells) | route-5 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.024 ns, shift +0.696 ns; DAC pins -0.114 ns | signoff-5 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.014 ns at fast, +0.083 ns at slow; DAC pins -0.124 ns at slow | signoff-5 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-5 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.243 slow, 1.434 fast (extracted RC scaled by 1.11 and 0.89) | route-5 checks | yes |
-| core_clk skew | 0.6 ns | 0.588 slow, 0.275 fast | route-5 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.242 slow, 0.095 fast | route-5 checks, `doc/skew_table.rst` | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.163 slow, 0.083 fast | route-5 checks, `doc/skew_table.rst` | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.223 rise and 0.078 fall at slow, 0.074 and 0.038 at fast | route-5 checks, `doc/skew_table.rst` | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.114 ns and hold -0.124 ns at slow, setup -0.164 ns at typical and -0.161 ns at fast (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-5, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.30% (3.59 mV) on the worse rail | signoff-5 | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-6 | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion, 52.1% at placement (720,819 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (835,148 um2 of cells) | route-6 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.092 ns, shift +0.787 ns; DAC pins -0.107 ns | signoff-6 | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.032 ns at fast, +0.088 ns at slow; DAC pins -0.118 ns at slow | signoff-6 | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-6 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 3.209 slow, 1.426 fast (extracted RC scaled by 1.11 and 0.89) | signoff-6 checks | yes |
+| core_clk skew | 0.6 ns | 0.561 slow, 0.266 fast | signoff-6 checks | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.260 slow, 0.101 fast | signoff-6 checks, `doc/skew_table.rst` | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.172 slow, 0.088 fast | signoff-6 checks, `doc/skew_table.rst` | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.251 rise and 0.070 fall at slow, 0.082 and 0.033 at fast | signoff-6 checks, `doc/skew_table.rst` | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.107 ns and hold -0.118 ns at slow, setup -0.169 ns at typical and -0.164 ns at fast (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-6, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.30% (3.61 mV) on the worse rail | signoff-6 | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | route-5 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples | route-5 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 2.462 ns at slow on placement parasitics, 5 levels for 3,541 sinks (scan_en 9 levels, 5.679 ns) | route-5 checks | yes |
-| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-5 | yes |
-| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-5 | yes |
-| antennas | clean | clean | signoff-5 | yes |
-| slew, capacitance, fanout | within limits | one pin at 301.2 fF against the 300 fF capacitance limit (u_core/place11485/X, a buf_1 driving 750 um to both lanes' sine_write_data[26]); no slew over 2.5 ns (two pins at 2.614 ns in signoff-4) | signoff-5 | no |
-| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | route-5 checks | yes |
+| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | signoff-6 checks | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples | signoff-6 checks | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 3.524 ns at slow on the final database, 5 levels for 3,542 sinks (scan_en 9 levels, 5.680 ns) | signoff-6 checks | yes |
+| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-6 | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-6 | yes |
+| antennas | clean | clean | signoff-6 | yes |
+| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner (one pin at 301.2 fF against 300 fF in signoff-5, two over the 2.5 ns slew limit in signoff-4) | signoff-6 | yes |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-6 checks | yes |
 
 ## Status
 
@@ -61,7 +61,7 @@ setup at -0.148 ns in the update engine's interpolation multiply, and the three 
 to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second stage of the
 gain multiplier and form the range and phase advances behind the late-read registers
 (`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
-DAC words are unchanged. The bench takes 35.3 s in signoff-5. The mutants check
+DAC words are unchanged. The bench takes 38.4 s of simulation in signoff-6. The mutants check
 catches 27 of 30 in its full draw and 16 of 20 in its control draw, and each survivor is
 described in `signoff/pending`.
 
@@ -73,41 +73,46 @@ nets are buffer trees. core_clk setup is met on the routed database before any r
 (+0.066 ns at slow on the flow's extraction). After routing, the DAC port is rebuilt with a
 driver in front of every pad, its registers on a clock branch of their own and a delay for
 each dac_clk edge (`runs/dac_window.rst`). Two eco rounds then repair hold, slew (with a
-10% margin) and capacitance on the extracted database, and a last stage routes any net
-that they left without a wire (none in route-5).
+10% margin) and capacitance (with a 20% margin) on the extracted database, and a last stage routes any net
+that they left without a wire (none in route-6).
 
-The release run signoff-5 ended with SIGNOFF OPEN (27 checks pass, slack and electrical open) after 92 minutes. The DAC window
-(DR3) stays open after three attempts, at -0.114 ns setup and -0.124 ns hold at slow and
-about -0.16 ns setup at typical and fast: the pads' own variation and rise-fall difference
-take 1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres
-each edge at one corner only. One buffer drives 301.2 fF against the 300 fF limit, because
-each eco round routes every signal net again after its repair, and this long net grew past
-the 10% capacitance margin (270 fF) in the last routing. Both are listed in
-`signoff/pending`, so the chip is **not signed off**. After the release, the eco rounds'
-capacitance margin was raised to 20%, and a trial that reran route-5's eco rounds with it
-(cap20) read no pin over any electrical limit (`runs/eco_cap_margin.rst`). No whole run
-has been made with it yet.
+The whole run signoff-6 ended with SIGNOFF OPEN after 91 minutes: 28 checks pass, and
+slack is open only at the DAC pins. The DAC window (DR3) stays open after three attempts,
+at -0.107 ns setup and -0.118 ns hold at slow and about -0.17 ns setup at typical and fast:
+the pads' own variation and rise-fall difference take 1.10 ns of the 1.20 ns window at
+slow, and a delay cell on the forwarded clock centres each edge at one corner only. It is
+listed in `signoff/pending`, so the chip is **not signed off**. The capacitance pin that
+release 1.0 left open (301.2 fF against 300 fF in signoff-5) is closed by the eco rounds'
+20% capacitance margin (`runs/eco_cap_margin.rst`), and signoff-6 passes every electrical
+item.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 6010dc3, tagged `v1.0` in this repository. It holds the RTL, bench,
-constraints, flow, sign-off configuration and documents of the release build route-5 and
-its release run signoff-5. Later commits change documents, run records, the wording of the skew table's header
-and the eco rounds' capacitance margin. The
-hand-off is made by `make views` (GDS with seal ring and fill, LEF, Liberty at three
-corners, netlist, SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew
-table of every converter lane and both converter clocks at slow and fast) and the bench's
-`LATENCY` lines. `doc/integration.rst` describes the views, the port timing as measured,
-the latency and what is and is not signed off.
+Release 1.1 is commit f05431d, tagged `v1.1` in this repository. Its build is route-6 and
+its whole run signoff-6: `make` from an empty build folder on a clean clone of 4414faf (3 h
+15 min on 8 threads, 10:44 to 13:59), then, at f05431d, `make signoff
+SIGNOFF_ARGS=--record` (91 minutes for the sign-off command, 14:00 to 15:31, then the
+project's checks). f05431d changes only the pending list against 4414faf. Its verdict line:
 
-The release run was `make` from an empty build folder on a clean clone (2 h 53 min on 8
-threads, 05:11 to 08:04), then `make signoff SIGNOFF_ARGS=--record` (92 minutes for the sign-off command, 08:09 to 09:41, then the project's checks). Its
-verdict line:
+    SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.0 is commit 6010dc3, tagged `v1.0`, with build route-5 and release run
+signoff-5 (`runs/route_5.rst`, `runs/signoff_route5.rst`), which left the DAC window and
+one capacitance pin open:
 
     SIGNOFF OPEN ramie (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.1 differs from 1.0 in the eco rounds' capacitance margin (20% against 10%), the
+skew table's header wording, the pending list, documents and run records; the RTL, bench,
+constraints and every other flow script are the same. The hand-off is
+made by `make views` (GDS with seal ring and fill, LEF, Liberty at three corners, netlist,
+SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew table of every
+converter lane and both converter clocks at slow and fast; the committed table is from
+route-6) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
+port timing as measured, the latency and what is and is not signed off.
 
 ## Layout of the repository
 
