@@ -2,17 +2,18 @@ source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
 
-set views_dir $build_dir/views
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
+set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 file mkdir $views_dir
 read_physical
 
 # layout views in a session of their own, timing views one corner a session
 if {![info exists ::env(CORNER)]} {
   read_timing_libraries
-  read_db $build_dir/final.odb
+  read_db $database
   write_abstract_lef $views_dir/$design.lef
   write_verilog -remove_cells [concat $fill_cells $antenna_diode] $views_dir/$design.v
-  file copy -force $build_dir/final.gds $views_dir/$design.gds
+  file copy -force [file rootname $database].gds $views_dir/$design.gds
   foreach sdc [glob constraints/*.sdc] {
     file copy -force $sdc $views_dir
   }
@@ -24,7 +25,7 @@ if {![info exists ::env(CORNER)]} {
 lappend corners typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
 set corner $::env(CORNER)
 read_corner_libraries $corner
-read_db $build_dir/final.odb
+read_db $database
 setup_layers_and_rc
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -35,4 +36,10 @@ set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
 adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 write_spef $views_dir/${design}_$corner.spef
 read_spef $views_dir/${design}_$corner.spef
+
+# write_timing_model cannot carry a generated clock. With dac_clk defined on its own port,
+# the model times that port from itself, an arc that a reader disables as a loop. The
+# definition is removed first, so the port gets arcs from both adc_clk edges like the data,
+# and a board run defines dac_clk again on the chip's pin.
+delete_generated_clock [get_clocks dac_clk]
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib

@@ -1,5 +1,6 @@
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -132,8 +133,8 @@ module = re.search(rf"^module {design} \((.*?)\);(.*?)^endmodule", text, re.S | 
 if module is None:
     fail_now(f"netlist has no module {design}")
 ports = {}
-for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);",
-                                            module.group(2), re.M):
+declarations = re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", module.group(2), re.M)
+for direction, msb, lsb, name in declarations:
     if msb:
         for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
             ports[f"{name}[{bit}]"] = direction
@@ -150,32 +151,93 @@ if extra:
 if wrong:
     failures.append(f"direction differs between LEF and netlist: {', '.join(wrong[:5])}")
 
-# Liberty: each corner loads in OpenSTA and has the LEF's pins
+# Liberty: each corner loads in OpenSTA with the LEF's pins
+# Each view is also read as a board would use it, as one instance under a top with the chip's
+# own ports and timed with the handed-over functional SDC. Every warning fails, because OpenSTA
+# reports a disabled arc or a generated clock without a source path only as a warning.
+cell_corners = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+dac_outputs = sorted((name for name in ports if name.startswith("dac_d[")), key=lambda name: int(name[6:-1]))
+dac_outputs.append("dac_clk")
+if len(dac_outputs) != 15 or any(ports.get(name) != "output" for name in dac_outputs):
+    fail_now(f"netlist has no 14 dac_d outputs and dac_clk: {dac_outputs}")
+
+workspace = tempfile.mkdtemp()
+board = os.path.join(workspace, "board.v")
+with open(board, "w") as verilog:
+    names = [name for _, _, _, name in declarations]
+    verilog.write(f"module board ({', '.join(names)});\n")
+    for direction, msb, lsb, name in declarations:
+        width = f"[{msb}:{lsb}] " if msb else ""
+        verilog.write(f"  {direction} {width}{name};\n")
+    verilog.write(f"  {design} chip ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+
+# the path search levelizes the graph, so the arcs are listed after it with their loops marked
+cell_library = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
 for corner in corners:
     library = f"{design}_{corner}"
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(f"read_liberty {{{files[f'lib {corner}']}}}\n"
+        script.write(f"read_liberty {{{cell_library}/sg13g2_stdcell_{cell_corners[corner]}.lib}}\n"
+                     f"read_liberty {{{files[f'lib {corner}']}}}\n"
                      f"foreach pin [get_lib_pins -of_objects [get_lib_cells {library}/{design}]] {{\n"
                      "  puts \"pin [get_property $pin name] [get_property $pin direction]\"\n"
                      "}\n"
+                     f"read_verilog {{{board}}}\n"
+                     "link_design board\n"
+                     "set ::clock_tree_built 1\n"
+                     f"read_sdc {{{files['sdc func']}}}\n"
+                     "foreach min_max {max min} {\n"
+                     "  foreach path [find_timing_paths -to [get_ports {dac_d[*]}] -path_delay $min_max"
+                     " -group_path_count 100 -endpoint_path_count 1] {\n"
+                     "    puts \"path $min_max [get_full_name [get_property $path endpoint]]"
+                     " [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]]"
+                     " [get_property $path slack]\"\n"
+                     "  }\n"
+                     "}\n"
+                     f"foreach pin {{{' '.join('{' + name + '}' for name in dac_outputs)}}} {{\n"
+                     "  foreach edge [concat {*}[get_timing_edges -to [get_pins chip/$pin]]] {\n"
+                     "    set from [get_property $edge from_pin]\n"
+                     "    puts \"arc $pin [get_full_name $from] [get_property $from direction] [$edge is_disabled_loop]\"\n"
+                     "  }\n"
+                     "}\n"
                      "puts loaded\n")
-    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script.name],
-                         capture_output=True, text=True, timeout=300)
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script.name],
+                             capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        fail_now(f"OpenSTA timed out on {library}.lib")
     os.unlink(script.name)
-    output = run.stdout + run.stderr
-    if run.returncode != 0 or "loaded" not in output.split():
-        failures.append(f"{library}.lib does not load in OpenSTA: {output.strip().splitlines()[-1:]}")
+    output = (run.stdout + run.stderr).splitlines()
+    if run.returncode != 0 or "loaded" not in output:
+        failures.append(f"OpenSTA run on {library}.lib failed (exit {run.returncode}): {output[-1:]}")
         continue
-    warnings = [line for line in output.splitlines() if line.startswith("Warning")]
+
+    warnings = []
+    unparsed = []
     lib_pins = {}
-    for line in output.splitlines():
+    arcs = {name: [] for name in dac_outputs}
+    slacks = {"max": {}, "min": {}}
+    for line in output:
         words = line.split()
-        if len(words) == 3 and words[0] == "pin":
+        if not words or line == "loaded":
+            continue
+        if words[0].startswith(("Warning", "Error")):
+            warnings.append(line)
+        elif words[0] == "pin" and len(words) == 3:
             lib_pins[words[1]] = words[2]
+        elif words[0] == "arc" and len(words) == 5 and words[1] in arcs:
+            arcs[words[1]].append((words[2].removeprefix("chip/"), words[3], words[4] == "1"))
+        elif words[0] == "path" and len(words) == 6 and words[1] in slacks:
+            slacks[words[1]][words[2]] = (words[3], words[4], float(words[5]))
+        else:
+            unparsed.append(line)
     lib_bits = bits(lib_pins)
     print(f"{library}: {len(lib_bits)} pins, {len(warnings)} warnings")
     for warning in warnings:
         print(f"  {warning}")
+    if warnings:
+        failures.append(f"{library}: {len(warnings)} OpenSTA warnings, first: {warnings[0]}")
+    if unparsed:
+        failures.append(f"{library}: unparsed OpenSTA output: {unparsed[:3]}")
     missing = sorted(set(pins) - lib_bits)
     extra = sorted(lib_bits - set(pins))
     wrong = sorted(name for name in set(pins) & lib_bits if pins[name]["direction"].lower() != lib_pins[name])
@@ -186,7 +248,35 @@ for corner in corners:
     if wrong:
         failures.append(f"direction differs between LEF and {library}: {', '.join(wrong[:5])}")
 
+    # DAC outputs: arcs from adc_clk that the graph keeps
+    usable = {name: [arc for arc in arcs[name] if arc[0] == "adc_clk" and arc[1] == "input" and not arc[2]]
+              for name in dac_outputs}
+    print(f"  DAC outputs with arcs from adc_clk: {sum(1 for name in dac_outputs if usable[name])} of "
+          f"{len(dac_outputs)}, {sum(len(arcs[name]) for name in dac_outputs)} arcs, "
+          f"{sum(len(usable[name]) for name in dac_outputs)} in use")
+    for name in dac_outputs:
+        for arc in arcs[name]:
+            if arc not in usable[name]:
+                print(f"  {name}: arc from {arc[0]} ({arc[1]}{', disabled as a loop' if arc[2] else ''})")
+    unusable = [name for name in dac_outputs if not usable[name]]
+    if unusable:
+        failures.append(f"{library}: no usable arc from adc_clk to {', '.join(unusable[:5])}")
+
+    # DAC data timed against dac_clk in the board run
+    for min_max in ("max", "min"):
+        timed = {port: path for port, path in slacks[min_max].items() if path[:2] == ("adc_clk", "dac_clk")}
+        untimed = [name for name in dac_outputs[:-1] if name not in timed]
+        if timed:
+            worst = min(timed, key=lambda port: timed[port][2])
+            print(f"  board run {'setup' if min_max == 'max' else 'hold'}: {len(timed)} dac_d pins timed "
+                  f"from adc_clk to dac_clk, worst {timed[worst][2]:.3f} ns at {worst}")
+        if untimed:
+            failures.append(f"{library}: {min_max} path from adc_clk to dac_clk missing at {', '.join(untimed[:5])}")
+
+shutil.rmtree(workspace)
+
 if failures:
     fail_now("; ".join(failures))
 print(f"PASS check_views: outline {gds_box.width():.3f} x {gds_box.height():.3f} um in LEF and GDS, "
-      f"{len(pins)} LEF pins in the GDS, {len(signals)} in the netlist, Liberty {', '.join(corners)} loaded")
+      f"{len(pins)} LEF pins in the GDS, {len(signals)} in the netlist, Liberty {', '.join(corners)} loaded "
+      f"without warnings, every DAC output with arcs from adc_clk")
