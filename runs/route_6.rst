@@ -10,7 +10,7 @@ Changes since route-5
 
 Only the eco stage (``flow/eco.tcl``) changed: ``repair_design`` in both eco rounds keeps
 a capacitance margin of 20% (10% in route-5), as tried in :doc:`eco_cap_margin`. Every
-other stage input is the same as in route-5.
+other stage script and constraint file is the same as in route-5.
 
 Stage times on 8 threads (s)::
 
@@ -25,12 +25,41 @@ each here).
 Repeatability
 -------------
 
-The stages up to the clock tree repeat route-5: the tree stage's report reads +0.156 ns at
-slow and +4.710 ns at fast in both builds. The first global route of the grt stage does
-not: it reads 3,295,864 um of wire and 361,908 vias here, against 3,296,217 um and 361,915
-vias in route-5, on the same tree database and thread count. From there the two builds
-differ, and this build is not the trial cap20, which reran the eco rounds on route-5's
-routing.
+The two builds first differ at the place stage. Its inputs are the same in both (equal
+``place.md5`` stamps and an equal ``stitch.odb``), and its log gives the same repair and
+slack figures, but its database is not the same. The reset and test trees were built in
+another order, as the first tree line of each log shows::
+
+  route-5  tree u_core/u_in_fifo/read_clear_n level 1: 2 sg13g2_buf_2
+  route-6  tree scan_en_core level 1: 737 sg13g2_buf_2
+
+The 1,653 tree buffers (1,447 ``sg13g2_buf_2``, 181 ``sg13g2_buf_4`` and 25
+``sg13g2_buf_8``) and their output nets were therefore created in another order and carry
+other names. Read with ``read_db``, the two ``place.odb`` hold the same 42,179 instances
+with the same master, location and orientation, and every net connects the same pins once
+the names are set aside. ``cts.odb`` differs from route-5's in the same names and in
+nothing else, so the clock tree stage's report reads +0.156 ns at slow and +4.710 ns at
+fast in both builds.
+
+``flow/place.tcl`` orders the tree nets with ``lsort -unique`` on their OpenDB handles. A
+handle such as ``_00116a2c81550000_p_odb__dbNet`` spells the net's address in memory from
+its lowest byte, so the order follows the heap layout of the session and not the design.
+Loading ``stitch.odb`` as the place stage does and printing that order gave 4 different
+orders in 20 sessions on 1 thread and 3 in 10 sessions on 4 threads. Sorting the nets by
+name would make the order repeatable. The flow of this build still sorts the handles, so
+two builds of one commit can part at the place stage.
+
+The global route itself repeats. ``flow/global_route.tcl`` was run again on 4 threads on
+each build's own ``cts.odb``. Each run printed the figures of its build (3,296,217 um and
+361,915 vias on route-5's database, 3,295,864 um and 361,908 vias on route-6's), its log
+differed from the build's log only in the runtime line, and it wrote a ``grt.odb`` with
+the same md5 sum as the build's own. The thread count is not the cause, since both builds
+ran on 8 threads and the reruns on 4 gave the same results. Nor is a flow change, since
+the only stage script changed between the two commits is ``flow/eco.tcl``. The router
+read the same cells and connections under other names and in another order, and from
+there the two builds differ. This build is therefore not the trial cap20, which reran the
+eco rounds on route-5's routing. One effect on the datapath reset tree is traced in
+:doc:`reset_tree`.
 
 Slack by stage
 --------------
