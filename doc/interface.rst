@@ -144,6 +144,11 @@ Each is scaled by the register OUTPUT_SHIFT (``sh``, 0 to 31):
 * ``v = s`` when ``sh = 0``, else ``v = (s + 2^(sh-1)) >>> sh`` (round half up);
 * the output word is ``v`` clamped to the range -8192 to 8191.
 
+From release 1.2, STATUS.OUTPUT_CLIPPED tells the host that OUTPUT_SHIFT is too small. It is
+set by every output word whose ``v`` of I or of Q lies outside -8192 to 8191, one core_clk
+cycle after that word enters the DAC FIFO and so before it reaches dac_d. A ``v`` of exactly
+8191 or -8192 is not clipped and does not set it. Release 1.1 reads the bit as 0.
+
 While RUN is 0, every reflector contributes 0.
 
 Chirps and the update pass
@@ -293,7 +298,8 @@ address name             type  reset        bits
 0x0003  BEAT_SLOPE       RW    0            [15:0] unsigned
 0x0004  STATUS           W1C   0            sticky: [0] ADC_UNDERFLOW, [1] ADC_OVERFLOW,
                                             [2] DAC_UNDERFLOW, [3] DAC_OVERFLOW,
-                                            [4] TRIGGER_OVERRUN, [5] TABLE_REFUSED;
+                                            [4] TRIGGER_OVERRUN, [5] TABLE_REFUSED,
+                                            [6] OUTPUT_CLIPPED (release 1.2);
                                             live: [8] PASS_BUSY, [9] ADC_FIFO_RUNNING,
                                             [10] DAC_FIFO_RUNNING
 0x0005  OVERRUN_COUNT    RO    0            [7:0] saturating; any write clears it
@@ -356,8 +362,8 @@ cleared while spi_cs_n is high or rst_n is low. Its frame, request and answer re
 cleared by rst_n alone, so a frame acts exactly once even when spi_cs_n rises right after
 the last bit.
 
-Each CONTROL reset bit holds one domain in reset while it is 1. The registers are never
-reset by them.
+Each CONTROL reset bit holds one domain in reset while it is 1. The registers, STATUS
+included, are never reset by them.
 
 ============ ================================================================================
 bit          effect while set, and after it is cleared

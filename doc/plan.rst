@@ -695,6 +695,20 @@ Q by the dac_clk pin and checks every DAC word against the model.
      - each reset alone in mid-traffic with an access right after it ends, dac_clk running
        through DAC_RESET, and a write and a read-back as the first frame after each reset
 
+Release 1.2 adds one run to a patched copy of the bench (see Engineering changes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it covers
+   * - ``test=clip``
+     - STATUS.OUTPUT_CLIPPED: I only, Q only and both clipped at each limit, sums that
+       round to exactly 8191 and -8192, W1C clears while words clip and after, a clear swept
+       across a single clipped word, and each reset alone while words clip, with an access
+       right after it
+
 Every run checks that scan_out stays at 0, and each run has its own adc_clk phase. Each
 run ends with a ``LATENCY`` line that gives its adc_clk phase, the latency of its first FIFO
 start in periods and ns, the range over all starts, and the spread over its chirps.
@@ -789,3 +803,32 @@ scripts outside CI. The targets of the specification are measured as follows.
    * - crossings
      - every crossing listed with its scheme
      - ``signoff``: crossings
+
+Engineering changes
+-------------------
+
+Release 1.1 is frozen: its RTL, constraints and every flow script that feeds its final
+database stay as they are, and ``make`` rebuilds that database. A change to a released
+chip is made as an ECO on the released final database.
+
+Release 1.2 adds STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output). The RTL, model and
+bench changes are patches in ``eco/``, which ``make clip-source`` applies to a copy under
+``build/clip/src``. In the patched RTL the combiner registers the clip of each word
+(``word_clipped``), and ``regs`` holds the sticky bit in its own small module
+(``sticky_flag``) that joins the read answer after the read multiplexer, so that the
+multiplexer of release 1.1 is kept.
+
+The ECO stage takes its cells from the synthesis of the patched copy. ``flow/patch_cells.py``
+compares that netlist with the released database by simulation on random words (each
+register, macro and pad output drives the same words in both) and finds the registers
+that are new or whose next state changed. It copies their fan-in cones from the patched
+netlist and cuts each cone at the first net that the released database already has,
+proved equal (or complemented) by a SAT check of the two cones. ``flow/clip_eco.tcl``
+places the new cells in free sites with every start cell fixed, puts each new register
+into the scan chain of its nearest register of the same clock and reset, and routes the
+changed nets. ``flow/clip_check.tcl`` extracts the result, gives a new cell the next drive
+strength where it misses the setup margin or an electrical limit, and sends the stage
+round again with those sizes. The ECO has its own sign-off configuration,
+``signoff/ramie_clip.toml`` (name ``ramie-clip``), with the same limits, a ``[frozen]``
+table against the released database and goals on the cells added, moved and removed and
+the nets rerouted.
