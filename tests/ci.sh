@@ -26,6 +26,11 @@ step model python3 -m pytest -q model
 # lock, design, bench, coverage and mutants
 step function signoff run signoff/ramie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# the patched copy of release 1.2's ECO and its bench
+step clip_source make clip-source
+step clip_model python3 -m pytest -q build/clip/src/model
+step clip_bench signoff run signoff/ramie_clip.toml --only lock,design,bench --out build/signoff/ci_clip
+
 # flow through global placement and scan stitching, with its constraint, macro, supply and floorplan checks
 step flow make ci-flow
 
