@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff clean-flow skew-table chip-image FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views clean-flow skew-table chip-image FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -45,15 +45,16 @@ define stamp
 endef
 
 # $(call run,log name,command): the stage's time goes to times.txt, and an STA warning
-# that an object was not found fails the stage
-define run
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@echo "$(1): $(BUILD)/logs/$(1).log"
-	@start=$$(date +%s); status=0; $(2) > $(BUILD)/logs/$(1).log 2>&1 || status=$$?; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/times.txt; \
-	  if [ $$status -eq 0 ] && grep -E '^\[WARNING STA-[0-9]+\].*not found' $(BUILD)/logs/$(1).log; then status=1; fi; \
-	  if [ $$status -ne 0 ]; then tail -25 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; fi
+# that an object was not found fails the stage; run_in names the build folder
+define run_in
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "$(2): $(1)/logs/$(2).log"
+	@start=$$(date +%s); status=0; $(3) > $(1)/logs/$(2).log 2>&1 || status=$$?; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/logs/times.txt; \
+	  if [ $$status -eq 0 ] && grep -E '^\[WARNING STA-[0-9]+\].*not found' $(1)/logs/$(2).log; then status=1; fi; \
+	  if [ $$status -ne 0 ]; then tail -25 $(1)/logs/$(2).log; echo "$(2) failed"; exit 1; fi
 endef
+run = $(call run_in,$(BUILD),$(1),$(2))
 
 $(BUILD)/synth.md5: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -153,13 +154,18 @@ $(BUILD)/final.md5: $(BUILD)/open_nets.odb flow/final.tcl flow/stream.py flow/fi
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)
-	$(call run,stream,klayout -zz -r flow/stream.py -rd top=ramie_chip -rd def_file=$(BUILD)/final.def \
-	  -rd macros="$$(cat $(BUILD)/final.macros)" -rd gds_file=$(BUILD)/final_unsealed.gds)
-	$(call run,sealring,PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py -rd input=$(BUILD)/final_unsealed.gds \
-	  -rd output=$(BUILD)/final_sealed.gds -rd width=$$(cat $(BUILD)/final.die) -rd height=$$(cat $(BUILD)/final.die))
-	$(call run,fill,klayout -zz -r flow/fill.py -rd input=$(BUILD)/final_sealed.gds -rd output=$(BUILD)/final_filled.gds)
-	@mv $(BUILD)/final_filled.gds $@
+	$(call stream_seal_fill,$(BUILD))
+
+# $(call stream_seal_fill,folder): final.def of the folder to its final.gds
+define stream_seal_fill
+	$(call run_in,$(1),stream,klayout -zz -r flow/stream.py -rd top=ramie_chip -rd def_file=$(1)/final.def \
+	  -rd macros="$$(cat $(1)/final.macros)" -rd gds_file=$(1)/final_unsealed.gds)
+	$(call run_in,$(1),sealring,PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py -rd input=$(1)/final_unsealed.gds \
+	  -rd output=$(1)/final_sealed.gds -rd width=$$(cat $(1)/final.die) -rd height=$$(cat $(1)/final.die))
+	$(call run_in,$(1),fill,klayout -zz -r flow/fill.py -rd input=$(1)/final_sealed.gds -rd output=$(1)/final_filled.gds)
+	@mv $(1)/final_filled.gds $(1)/final.gds
+endef
 
 # hand-off views: GDS, LEF, netlist and SDC, then Liberty and SPEF one corner a session
 $(BUILD)/views.md5: $(BUILD)/final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
@@ -199,17 +205,92 @@ ci-flow: $(BUILD)/stitch.odb flow/ci_checks.tcl flow/lib/checks.tcl flow/lib/pad
 	$(call run,ci_check_floorplan,STAGE=stitch LEGALIZE=1 $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -3 $(BUILD)/logs/ci_check_floorplan.log
 
+# ECO 1 of release 1.2: STATUS.OUTPUT_CLIPPED on the release 1.1 database. The patched
+# sources are a copy, synthesised on their own; the cells that the change needs are taken
+# from that netlist and placed and routed on the released final database.
+CLIP ?= build/clip
+CLIP_SOURCES := eco/clip_source.sh eco/clip_rtl.patch eco/clip_bench.patch design.json $(RTL_FILES) \
+  $(sort $(wildcard tb/*.sv model/*.py tests/cases/*))
+$(CLIP)/source.md5: $(CLIP_SOURCES) FORCE
+	$(stamp)
+$(CLIP)/src.md5: $(CLIP)/source.md5
+	@mkdir -p $(@D)
+	bash eco/clip_source.sh
+	@cd $(CLIP) && find src -type f -not -path '*/__pycache__/*' | sort | xargs md5sum > src.md5.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+clip-source: $(CLIP)/src.md5
+
+$(CLIP)/synth.md5: $(CLIP)/src.md5 flow/synth.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(CLIP)/synth.v: $(CLIP)/synth.md5
+	$(call run_in,$(CLIP),clip_synth,BUILD_DIR=$(CLIP) RTL_FILES="$$(ls $(CLIP)/src/rtl/*.sv | sort)" yosys -c flow/synth.tcl)
+
+$(CLIP)/edits.md5: $(BUILD)/final.odb $(CLIP)/synth.v flow/write_netlist.tcl flow/flatten_netlist.tcl flow/patch_cells.py FORCE
+	$(stamp)
+$(CLIP)/edits.tcl: $(CLIP)/edits.md5
+	$(call run_in,$(CLIP),release_netlist,DATABASE=$(BUILD)/final.odb NETLIST=$(CLIP)/release.v $(OPENROAD) flow/write_netlist.tcl)
+	$(call run_in,$(CLIP),flatten_release,NETLIST=$(CLIP)/release.v JSON=$(CLIP)/release.json yosys -c flow/flatten_netlist.tcl)
+	$(call run_in,$(CLIP),flatten_patched,NETLIST=$(CLIP)/synth.v JSON=$(CLIP)/patched.json yosys -c flow/flatten_netlist.tcl)
+	$(call run_in,$(CLIP),patch_cells,python3 flow/patch_cells.py --liberty $$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --patched $(CLIP)/patched.json --database $(CLIP)/release.json --prefix clip --tcl $@ --report $(CLIP)/reports/clip_cells.rpt)
+	@head -20 $(CLIP)/reports/clip_cells.rpt
+
+# The check reads the routed ECO on extracted parasitics and gives a new cell the next
+# drive strength where it misses the setup margin or a slew or capacitance limit. The ECO
+# round then runs again with those sizes, up to three rounds.
+$(CLIP)/eco.md5: $(BUILD)/final.odb $(CLIP)/edits.tcl flow/clip_eco.tcl flow/clip_check.tcl flow/lib/extract.tcl \
+  flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(CLIP)/final.def: $(CLIP)/eco.md5
+	@rm -f $(CLIP)/resizes.tcl $(CLIP)/resizes_next.tcl $(CLIP)/final.odb
+	@for round in 1 2 3; do \
+	  echo "clip_eco round $$round: $(CLIP)/logs/clip_eco_$$round.log"; \
+	  BUILD_DIR=$(CLIP) BASE_DB=$(BUILD)/final.odb EDITS=$(CLIP)/edits.tcl RESIZES=$(CLIP)/resizes.tcl \
+	    $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/clip_eco_$$round.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(CLIP) $(OPENROAD) flow/clip_check.tcl > $(CLIP)/logs/clip_check_$$round.log 2>&1 || exit 1; \
+	  grep -hE '^(cells added|nets routed|register|repair resized|new pin)' \
+	    $(CLIP)/logs/clip_eco_$$round.log $(CLIP)/logs/clip_check_$$round.log; \
+	  if [ -f $(CLIP)/final.odb ]; then exit 0; fi; \
+	  mv $(CLIP)/resizes_next.tcl $(CLIP)/resizes.tcl; \
+	done; echo "the ECO check still resizes cells after three rounds"; exit 1
+
+$(CLIP)/gds.md5: $(CLIP)/final.def flow/stream.py flow/fill.py FORCE
+	$(stamp)
+$(CLIP)/final.gds: $(CLIP)/gds.md5
+	$(call stream_seal_fill,$(CLIP))
+$(CLIP)/final.odb: $(CLIP)/final.gds
+	@test -f $@
+
+$(CLIP)/views.md5: $(CLIP)/final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(CLIP)/views/ramie_chip.lef: $(CLIP)/views.md5
+	$(call run_in,$(CLIP),views,BUILD_DIR=$(CLIP) $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(CLIP),views_slow,BUILD_DIR=$(CLIP) CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(CLIP),views_typ,BUILD_DIR=$(CLIP) CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(CLIP),views_fast,BUILD_DIR=$(CLIP) CORNER=fast $(OPENROAD) flow/views.tcl)
+
+clip: $(CLIP)/final.gds
+clip-views: $(CLIP)/views/ramie_chip.lef
+
 # the test command that CI runs
 test:
 	bash tests/ci.sh
 
 # the whole chip to GDS and its views, then the sign-off command and the project's checks
 # (SIGNOFF_ARGS=--record writes runs/signoff.csv)
+# Release 1.2 signs off both levels. With make -j2 the release's sign-off runs while the
+# ECO is built, since the ECO starts from the release's final database.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
+signoff: signoff-release signoff-clip
+signoff-release: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \
 	  bash scripts/run_checks.sh $(BUILD)/final.odb || status=1; \
+	  exit $$status
+signoff-clip: $(CLIP)/final.gds $(CLIP)/views/ramie_chip.lef
+	@status=0; \
+	  signoff run signoff/ramie_clip.toml $(SIGNOFF_ARGS) || status=1; \
+	  CHECK_LOGS=build/checks_clip FREEZE_DB=$(BUILD)/scan.odb bash scripts/run_checks.sh $(CLIP)/final.odb || status=1; \
 	  exit $$status
 
 # stamps are kept between runs

@@ -2,7 +2,7 @@
 set -u -o pipefail
 
 netlist=${NETLIST:-build/flow/synth.v}
-out=build/checks/four_state
+out=${CHECK_LOGS:-build/checks}/four_state
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

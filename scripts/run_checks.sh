@@ -10,7 +10,8 @@ build=$(dirname "$db")
 freeze_db=${FREEZE_DB:-$build/scan.odb}
 netlist=${NETLIST:-$build/synth.v}
 limit=${UTILIZATION_LIMIT:-52}
-logs=build/checks
+logs=${CHECK_LOGS:-build/checks}
+export CHECK_LOGS=$logs
 mkdir -p $logs
 
 # a check passes only when it exits 0 and its last verdict line says PASS

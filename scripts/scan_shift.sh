@@ -2,7 +2,7 @@
 set -u -o pipefail
 
 db=${DB:-}
-out=build/checks/scan_shift
+out=${CHECK_LOGS:-build/checks}/scan_shift
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

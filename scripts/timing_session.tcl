@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/lib/load.tcl
 
 set check_threads 4
-set check_dir build/checks
+set check_dir [expr {[info exists ::env(CHECK_LOGS)] ? $::env(CHECK_LOGS) : "build/checks"}]
 file mkdir $check_dir
 
 proc fail_now {message} {

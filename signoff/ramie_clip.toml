@@ -1,0 +1,36 @@
+include = "signoff/ramie_common.toml"
+name = "ramie-clip"
+design = "build/clip/src/design.json"
+
+# the released build, and the copy and database of the output-clip ECO
+[vars]
+build = "build/flow"
+clip = "build/clip"
+
+[files]
+synth = "$clip/synth.v"
+odb = "$clip/final.odb"
+gds = "$clip/final.gds"
+
+[frozen]
+start = "$build/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.2 is release 1.1 with STATUS.OUTPUT_CLIPPED added by a functional ECO on its final database"
+
+# the change: two registers and eleven gates (build/clip/reports/clip_cells.rpt), and no
+# start cell moved or removed
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
