@@ -153,37 +153,62 @@ foreach inst $new_insts {
 }
 
 # clock, reset and scan of the new registers
+# Each of the clock, reset and scan enable pins joins the net of the nearest register that
+# shares it in the patched netlist and whose driver still has a load to spare under the
+# kit's fanout limit of 8 (antenna diodes are not loads). The register goes into the chain
+# just ahead of the nearest such register, so that chain grows by one.
+set max_fanout 8
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 dict for {name candidates} $new_registers {
   set inst [$block findInst $name]
   lassign [cell_center $inst] x y
-  set nearest ""
+  set by_distance {}
   foreach candidate $candidates {
     set other [$block findInst [db_name $candidate]]
     if {$other eq "NULL" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
       continue
     }
     lassign [cell_center $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $other
-      set best $distance
-    }
+    lappend by_distance [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
   }
-  if {$nearest eq ""} {
+  set by_distance [lsort -integer -index 0 $by_distance]
+  if {[llength $by_distance] == 0} {
     error "no scan register to take the clock of $name from"
   }
   foreach pin {CLK RESET_B SCE} {
-    set net [[$nearest findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    lappend touched_nets [$net getName]
+    set chosen ""
+    foreach entry $by_distance {
+      lassign $entry distance other
+      set net [[$other findITerm $pin] getNet]
+      if {[net_loads $net] < $max_fanout} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "no $pin net with a load to spare for $name"
+    }
+    [$inst findITerm $pin] connect $chosen
+    lappend touched_nets [$chosen getName]
+    puts [format "register %s takes %s from %s (%d loads), %.1f um away" $name $pin [$chosen getName] \
+      [net_loads $chosen] [ord::dbu_to_microns $distance]]
   }
+  lassign [lindex $by_distance 0] distance nearest
   set chain_net [[$nearest findITerm SCD] getNet]
   lappend touched_nets [$chain_net getName]
   [$nearest findITerm SCD] disconnect
   [$inst findITerm SCD] connect $chain_net
   [$nearest findITerm SCD] connect [[$inst findITerm Q] getNet]
-  puts [format "register %s takes clock, reset and scan enable from %s, %.1f um away, and precedes it in its chain" \
-    $name [$nearest getName] [ord::dbu_to_microns $best]]
+  puts [format "register %s precedes %s in its chain, %.1f um away" $name [$nearest getName] \
+    [ord::dbu_to_microns $distance]]
 }
 
 # only new cells move

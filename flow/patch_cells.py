@@ -241,6 +241,7 @@ def main():
     parser.add_argument('--prefix', required=True, help='name prefix of new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8)
     arguments = parser.parse_args()
 
     library = liberty_functions(arguments.liberty)
@@ -270,14 +271,26 @@ def main():
         return (bool(buffered), len(database.names.get(bit, '')), database.names.get(bit, ''))
 
     proofs = []
+    added_loads = {}
+    net_bits = {}
+
+    def fanout(bit):
+        loads = [cell for cell, pin in database.loads.get(bit, [])
+                 if not database.cells[cell]['type'].startswith(('sg13g2_antenna', 'sg13g2_fill'))]
+        return len(loads) + added_loads.get(bit, 0)
 
     def database_net(bit, inverted):
+        # a net whose driver has no load to spare is passed over, and the gate is copied instead
         word = patched.value(bit)
-        for choice in sorted(known.get(MASK ^ word if inverted else word, []), key=rank)[:4]:
+        choices = [choice for choice in known.get(MASK ^ word if inverted else word, [])
+                   if fanout(choice) < arguments.max_fanout]
+        for choice in sorted(choices, key=rank)[:4]:
             equal = proved_equal(patched, bit, database, choice, inverted)
             proofs.append(f'  {"proved" if equal else "refuted"}: {patched.names.get(bit, bit)} = '
                           f'{"not " if inverted else ""}{database.names[choice]}')
             if equal:
+                added_loads[choice] = added_loads.get(choice, 0) + 1
+                net_bits[database.names[choice]] = choice
                 return choice
         return None
 
@@ -409,6 +422,17 @@ def main():
         for pin in ('D', 'Q'):
             if patched.cells[target_name]['connections'][pin][0] in inverters:
                 used_inverters.add(patched.cells[target_name]['connections'][pin][0])
+
+    # every new load on a database net within the fanout limit
+    uses = {}
+    for line in cell_lines:
+        for name in re.findall(r'\{([^{} ]+)\}', line.split(' ', 3)[3].rsplit(' {', 1)[0]):
+            if name in net_bits:
+                uses[name] = uses.get(name, 0) + 1
+    for name, count in uses.items():
+        bit = net_bits[name]
+        if fanout(bit) - added_loads.get(bit, 0) + count > arguments.max_fanout:
+            sys.exit(f'{name} would drive {fanout(bit) - added_loads.get(bit, 0) + count} loads')
 
     lines = []
     report = []

@@ -31,6 +31,10 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The change connects 35 nets: the new cells' own nets, the nets where they meet the
+# released logic, and each new register's clock, reset, scan enable and chain nets. The
+# detailed router also rips up and routes again a few neighbours of those wires to clear
+# its own violations (26 in the trial on route-6), so the bound is twice the count.
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 70
