@@ -153,11 +153,13 @@ foreach inst $new_insts {
 }
 
 # clock, reset and scan of the new registers
-# Each of the clock, reset and scan enable pins joins the net of the nearest register that
-# shares it in the patched netlist and whose driver still has a load to spare under the
-# kit's fanout limit of 8 (antenna diodes are not loads). The register goes into the chain
+# The clock and reset pins join the net of the nearest register that shares them in the
+# patched netlist, and the scan enable that of the nearest scan register, each on a net
+# whose driver still has a load to spare under the kit's fanout limit of 8 (antenna diodes
+# are not loads). The register goes into the chain
 # just ahead of the nearest such register, so that chain grows by one.
 set max_fanout 8
+set leaf_reach 200.0
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -183,14 +185,48 @@ dict for {name candidates} $new_registers {
   if {[llength $by_distance] == 0} {
     error "no scan register to take the clock of $name from"
   }
+  # every scan register shares the scan enable
+  set all_by_distance {}
+  foreach other [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$other getMaster] getName]] && $other ne $inst} {
+      lassign [cell_center $other] ox oy
+      lappend all_by_distance [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+  }
+  set all_by_distance [lsort -integer -index 0 $all_by_distance]
   foreach pin {CLK RESET_B SCE} {
     set chosen ""
-    foreach entry $by_distance {
+    foreach entry [expr {$pin eq "SCE" ? $all_by_distance : $by_distance}] {
       lassign $entry distance other
+      if {$pin ne "CLK" && $distance > [ord::microns_to_dbu $leaf_reach]} {
+        break
+      }
       set net [[$other findITerm $pin] getNet]
       if {[net_loads $net] < $max_fanout} {
         set chosen $net
+        set where [format "a leaf %.1f um away" [ord::dbu_to_microns $distance]]
         break
+      }
+    }
+    # A reset or scan enable tree with no leaf to spare within 200 um is joined one level
+    # up, at the input of the nearest leaf buffer.
+    if {$chosen eq "" && $pin ne "CLK"} {
+      set net [[[lindex $by_distance 0 1] findITerm $pin] getNet]
+      while {$chosen eq ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+        if {[net_loads $net] < $max_fanout} {
+          set chosen $net
+          set where "one level up the tree"
+        }
       }
     }
     if {$chosen eq ""} {
@@ -198,8 +234,8 @@ dict for {name candidates} $new_registers {
     }
     [$inst findITerm $pin] connect $chosen
     lappend touched_nets [$chosen getName]
-    puts [format "register %s takes %s from %s (%d loads), %.1f um away" $name $pin [$chosen getName] \
-      [net_loads $chosen] [ord::dbu_to_microns $distance]]
+    puts [format "register %s takes %s from %s (%d loads), %s" $name $pin [$chosen getName] \
+      [net_loads $chosen] $where]
   }
   lassign [lindex $by_distance 0] distance nearest
   set chain_net [[$nearest findITerm SCD] getNet]

@@ -453,12 +453,7 @@ def main():
         if not neighbour:
             sys.exit(f'no database register shares the clock and reset of {name}')
         if kind == 'new':
-            scope = name
-            nearby = []
-            while '/' in scope and not nearby:
-                scope = scope.rsplit('/', 1)[0]
-                nearby = sorted(other for other in neighbour if other.startswith(scope + '/'))[:400]
-            lines.append(f'eco_register {{{name}}} {{{d_net}}} {{{register_net(name)}}} {{{" ".join(nearby)}}}')
+            lines.append(f'eco_register {{{name}}} {{{d_net}}} {{{register_net(name)}}} {{{" ".join(sorted(neighbour))}}}')
         else:
             lines.append(f'eco_reconnect {{{name}}} D {{{d_net}}}')
     added = sum(1 for line in lines if line.startswith('eco_cell')) + \

@@ -17,11 +17,12 @@ start = "$build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 is release 1.1 with STATUS.OUTPUT_CLIPPED added by a functional ECO on its final database"
 
-# the change: two registers and eleven gates (build/clip/reports/clip_cells.rpt), and no
-# start cell moved or removed
+# The change takes two registers and eleven gates (build/clip/reports/clip_cells.rpt). The
+# antenna repair of the ECO's routing may add a diode on a new long net (one in the trial
+# on route-6), so three are allowed for. No start cell moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 13
+max = 16
 
 [[goal]]
 figure = "cells_moved"
