@@ -63,9 +63,28 @@ proc eco_cell {name master pins origin} {
 # A new register is the kit's scan register on the clock, reset and scan enable nets of the
 # nearest register that shares its clock and reset in the patched netlist. It goes into the
 # chain just ahead of that register, so that chain grows by one.
+# A new register keeps its name from the patched netlist, and goes into the module
+# hierarchy that the name gives, so that the timer finds it by that name. A level that the
+# release lacks (u_output_clipped) gets a module of its own.
+proc place_in_hierarchy {inst} {
+  set block [ord::get_db_block]
+  set module [$block getTopModule]
+  set path ""
+  foreach part [lrange [split [$inst getName] /] 0 end-1] {
+    set path [expr {$path eq "" ? $part : "$path/$part"}]
+    set child [$module findModInst $part]
+    if {$child eq "NULL"} {
+      set child [odb::dbModInst_create $module [odb::dbModule_create $block "eco_$path"] $part]
+    }
+    set module [$child getMaster]
+  }
+  $module addInst $inst
+}
+
 proc eco_register {name d_net q_net candidates} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] $name]
+  place_in_hierarchy $inst
   [$inst findITerm D] connect [eco_net $d_net]
   [$inst findITerm Q] connect [eco_net $q_net]
   dict set ::new_registers $name $candidates
