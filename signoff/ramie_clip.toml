@@ -17,12 +17,14 @@ start = "$build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 is release 1.1 with STATUS.OUTPUT_CLIPPED added by a functional ECO on its final database"
 
-# The change takes two registers and eleven gates (build/clip/reports/clip_cells.rpt). The
-# antenna repair of the ECO's routing may add a diode on a new long net (one in the trial
-# on route-6), so three are allowed for. No start cell moves or goes.
+# The change takes two registers and eleven gates (build/clip/reports/clip_cells.rpt), on
+# 13 nets of its own. The antenna repair of the ECO's routing adds diodes on long new
+# wires (one in the second trial on route-6, six on four nets in the clean build of
+# route-7), and one diode for each of the change's own nets is allowed for. No start cell
+# moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 26
 
 [[goal]]
 figure = "cells_moved"
