@@ -293,8 +293,10 @@ signoff-clip: $(CLIP)/final.gds $(CLIP)/views/ramie_chip.lef
 	  CHECK_LOGS=build/checks_clip FREEZE_DB=$(BUILD)/scan.odb bash scripts/run_checks.sh $(CLIP)/final.odb || status=1; \
 	  exit $$status
 
-# stamps are kept between runs
+# stamps are kept between runs, and a target whose recipe fails is deleted, since a
+# recipe of several sessions (the views) writes its target in the first of them
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 clean-flow:
 	rm -rf $(BUILD)
