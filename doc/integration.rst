@@ -8,7 +8,9 @@ south. Its function, pins, registers and timing at the pins are specified in *Ra
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
 the board and the system around the chip must provide, and what was measured at the
 converter ports and in simulation. The measured figures are from build route-6 and its whole
-sign-off run signoff-6 (release 1.1), recorded in ``runs/``.
+sign-off run signoff-6 (release 1.1), recorded in ``runs/``. Release 1.2 adds
+STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output) by an ECO that leaves the pins, the pad
+ring, the placement of every release 1.1 cell and the port timing as they are.
 
 Pad ring and pinout
 -------------------
@@ -143,7 +145,8 @@ A host brings the chip up over SPI in this order:
    runs.
 
 While running, STATUS, OVERRUN_COUNT, REFLECTOR_FLAGS and UPDATE_CYCLES report the chip's
-health. A sine table can be reloaded only with RUN at 0. An RCS word can be written between
+health. From release 1.2, STATUS.OUTPUT_CLIPPED is set when a DAC word was clamped to 14
+bits, so a host can raise OUTPUT_SHIFT until the bit stays clear after a write of 1. A sine table can be reloaded only with RUN at 0. An RCS word can be written between
 passes, and a write that meets a pass is dropped and flagged as refused. Reflector
 registers can be written at any time, and a write that arrives during a pass takes effect
 when the pass ends.
@@ -281,7 +284,9 @@ Hand-off views
 --------------
 
 The hand-off views are built from a clean checkout by ``make views``, which writes them to
-``views/`` in the build folder from the final database and GDS. None of them is committed.
+``views/`` in the build folder from the final database and GDS. Release 1.2 hands over the
+views of its ECO database, which ``make clip-views`` writes to ``build/clip/views`` in the
+same way. None of them is committed.
 The layout views come from one OpenROAD session, and each timing corner has a session of
 its own, so that no view mixes corners.
 
@@ -305,7 +310,8 @@ its own, so that no view mixes corners.
      - ``ramie_chip_slow.lib``, ``ramie_chip_typ.lib``, ``ramie_chip_fast.lib``
      - timing model of the chip in the functional mode at slow (1.08 V, 125 C), typical
        (1.20 V, 25 C) and fast (1.32 V, -40 C), from that corner's SPEF and
-       ``constraints/ramie_func.sdc`` with test_mode and scan_en at 0
+       ``constraints/ramie_func.sdc`` with test_mode and scan_en at 0, without the dac_clk
+       definition
    * - netlist
      - ``ramie_chip.v``
      - final gate-level Verilog with the pad ring and scan chains, without filler cells,
@@ -319,18 +325,29 @@ its own, so that no view mixes corners.
      - the constraints of both modes, each mode file reading the common one
 
 The skew of every converter lane and of both converter clocks at the slow and fast corners
-is given in *Ramie skew table*. The Liberty model has arcs from adc_clk to every dac_d pin,
-but the arcs of its dac_clk pin refer to dac_clk itself, and OpenSTA skips them with a
-warning. The forwarded clock is therefore not timed through the model, and the DAC port is
-specified by the skew table and by the port budget that sign-off times.
+is given in *Ramie skew table*. The Liberty model gives every DAC output, dac_clk included,
+a clock-to-output arc from each edge of adc_clk. A timing model cannot hold a generated
+clock, so it is written with the dac_clk definition removed, and dac_clk is timed like the
+data. A board run defines dac_clk again on the chip's dac_clk pin, as
+``ramie_common.sdc`` does on the port, and takes its latency through these arcs. Each arc
+folds the adc_clk tree, the launch registers and the pad into one delay that depends on the
+load, so a board run cannot remove the common clock path, and with 5% derating it reads
+the DAC window more pessimistically than sign-off (-0.295 and -0.293 ns of setup and hold at
+slow, against -0.107 and -0.118 ns, for the views of route-6). The DAC port is therefore
+specified by the skew table and by the port budget that sign-off times. The views of
+release 1.1 gave the dac_clk pin arcs from dac_clk itself, which OpenSTA disables as a loop
+(warning 1212).
 
 ``scripts/check_views.py`` runs with the project's checks (``scripts/run_checks.sh``). It
 fails unless every view is present, the LEF outline equals the bounding box of the GDS top
 cell, every LEF pin rectangle holds a label and a pin shape of that pin in the GDS top cell,
 the GDS holds its seal ring and fill, the netlist's ports are exactly the LEF's signal pins
 with the same directions, and each Liberty file loads in OpenSTA with exactly the LEF's
-pins. The supply pins are compared with the GDS and the Liberty only, because the netlist
-has no supply ports. The check reads only the headers of the SPEF files and does not
+pins. Each Liberty file must load without any warning, every DAC output must have an arc
+from adc_clk that OpenSTA keeps in use, and every dac_d pin must be timed against dac_clk
+in setup and hold when the view is read under a one-instance top with
+``ramie_func.sdc``. The supply pins are compared with the GDS and the Liberty only, because
+the netlist has no supply ports. The check reads only the headers of the SPEF files and does not
 compare the SDC files with the design.
 
 The SRAMs have the kit's Liberty views at all three corners, so no timing figure rests on a
@@ -343,6 +360,12 @@ boxes.
 
 Sign-off status
 ---------------
+
+Release 1.2 adds STATUS.OUTPUT_CLIPPED by a functional ECO on the database of release
+1.1, and is signed off as the configuration ``ramie-clip``. The run signoff-clip-r6 on that
+ECO passed every check but slack, open at the same DAC pins, and the goal on rerouted
+nets, whose bound was then raised (``runs/eco_clip.rst``). Its slack at every other
+endpoint equals release 1.1's within 4 ps. The figures below are those of release 1.1.
 
 The chip is not signed off. Run signoff-6 (release 1.1) passed every check of the
 sign-off command except slack, whose only open items are the DAC window, listed in
