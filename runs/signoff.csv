@@ -18,3 +18,23 @@ ramie,setup_slack_ns,-0.168754
 ramie,synth_cells,35299
 ramie,timed_endpoints,35740
 ramie,wire_length_um,2.45337e+06
+ramie-clip,bench_latency_samples,11.5
+ramie-clip,bench_latency_spread_samples,0
+ramie-clip,bench_reflectors,6
+ramie-clip,bench_throughput_msps,40.002
+ramie-clip,bench_update_cycles,41
+ramie-clip,bench_workload_clipped,1
+ramie-clip,cell_area_um2,835377
+ramie-clip,core_area_um2,2.61779e+06
+ramie-clip,die_area_um2,5.2808e+06
+ramie-clip,excepted_endpoints,12668
+ramie-clip,exceptions,22
+ramie-clip,hold_slack_ns,-0.118248
+ramie-clip,max_delays_ns,8.333
+ramie-clip,multicycles,2
+ramie-clip,period_ns,8.333
+ramie-clip,power_mw,26.6366
+ramie-clip,setup_slack_ns,-0.168462
+ramie-clip,synth_cells,35316
+ramie-clip,timed_endpoints,35752
+ramie-clip,wire_length_um,2.45741e+06
