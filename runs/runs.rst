@@ -422,3 +422,43 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
      - 835,148 (56.4%)
      - :doc:`signoff_route6`
+   * - clip-t1 to clip-t3
+     - c5f6981 with eco/clip_rtl.patch
+     - ECO 1 trials on route-6's final database (``runs/eco_clip.rst``): DRT-1010 after extraction, a read-path gate placed away from its path (-0.148 ns), four pins at a fanout of 9
+     - +0.092 / not read (clip-t2, ``--only``)
+     - -0.107 (dac_d)
+     - not reported
+     - -0.118 (dac_d, slow)
+     - 0 router violations
+     - 835,148 and 13 cells
+     - :doc:`eco_clip`
+   * - clip-r6, signoff-clip-r6
+     - c5f6981 with eco/clip_rtl.patch
+     - ``make signoff-clip SIGNOFF_ARGS=--record`` at 067923c on route-6: ECO in one round, GDS, views; SIGNOFF FAIL (slack at the DAC pins, not yet listed for ramie-clip, and nets_rerouted 79 over 70)
+     - +0.093 / +0.786
+     - -0.169 (dac_d, typical), -0.103 (slow)
+     - not reported
+     - -0.118 (dac_d, slow), core_clk +0.033 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 13 cells added, 0 moved or removed
+     - :doc:`eco_clip`
+   * - route-7, signoff-7
+     - c5f6981
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` on a clean clone of 023767c, release build to GDS and views; SIGNOFF OPEN (slack only)
+     - +0.059 / +0.825
+     - -0.168 (dac_d, typical), -0.103 (slow)
+     - not reported
+     - -0.121 (dac_d, slow), core_clk +0.025 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 834,840
+     - :doc:`eco_clip`
+   * - clip-7, signoff-clip-7
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-7; SIGNOFF FAIL under the configuration it read (DAC window not yet listed for ramie-clip, nets_rerouted 72 over 70)
+     - +0.059 / +0.824
+     - -0.170 (dac_d, typical), -0.103 (slow)
+     - not reported
+     - -0.118 (dac_d, slow), core_clk +0.025 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 13 cells and 6 antenna diodes added, 0 moved or removed
+     - :doc:`eco_clip`

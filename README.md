@@ -45,7 +45,7 @@ every landing.
 | reflectors | 6 | 6 | bench `test=workload` | yes |
 | scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | signoff-6 checks | yes |
 | no unknown control output after reset (Icarus) | none | none in 13,610 samples | signoff-6 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 3.524 ns at slow on the final database, 5 levels for 3,542 sinks (scan_en 9 levels, 5.680 ns) | signoff-6 checks | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 3.524 ns at slow on the final database, 5 levels for 3,542 sinks (3,535 registers, 2 gates and 5 antenna diodes, `runs/reset_tree.rst`; scan_en 9 levels, 5.680 ns) | signoff-6 checks | yes |
 | DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-6 | yes |
 | LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-6 | yes |
 | antennas | clean | clean | signoff-6 | yes |
@@ -91,6 +91,37 @@ The chip is one flat sign-off level, so flat timing across a hierarchy does not 
 
 ## Releases
 
+Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED, which tells the host that the sum of the
+reflectors was saturated to 14 bits (`doc/interface.rst`, Output). It is made as a
+functional ECO on release 1.1's final database (ECO 1, `runs/eco_clip.rst`): 11 gates and 2
+registers taken from the synthesis of the patched RTL (`eco/clip_rtl.patch`), placed in
+free sites with every start cell fixed, each new register linked into a core_clk scan
+chain (chains of 1778, 1778, 1780, 322 and 145 registers), and 35 nets routed. Its
+sign-off configuration is `signoff/ramie_clip.toml` (name `ramie-clip`), with the same
+locked limits, a `[frozen]` table against the release database and goals on the cells
+added, moved and removed and the nets rerouted; its bench is the patched copy with the run
+`test=clip`. Release 1.2 hands over the ECO database's views (`make clip-views`).
+
+Release 1.2 was run whole by `make -j2 THREADS=8 signoff SIGNOFF_ARGS=--record` on a clean
+clone of 023767c with an empty build folder, from 20:05 to 00:20 on a machine that was
+busy with other runs. The ECO scripts of the clone were brought to 067923c, and its
+`signoff/ramie_clip.toml` most likely to 7b03a37, before its ECO stage started; the
+release's sources and flow are the same in all of these. The release build route-7 reached
+its GDS in 2 h 32 min. Its first divergence from route-6 is the order of the tree nets at
+placement (`runs/route_6.rst`), so its figures differ from signoff-6 by a few ps, with
+core_clk setup at +0.059 ns. The ECO (clip-7) added the same 13 cells, and its route added
+6 antenna diodes and rebuilt 72 nets. Verdict lines:
+
+    SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL ramie-clip (not signed off): 28 passed; failed: slack, goals; not applicable: rebuilt, levels, faults, record
+
+ramie-clip failed only where the configuration it read was older than the landed one: its
+slack misses are the DAC window alone, which `signoff/pending` now lists for ramie-clip as
+well, and nets_rerouted read 72 against a bound of 70, now 105. The chip is therefore
+**not signed off** at release 1.2 either, and a clean run of the landed commit has not
+been made. The project's checks passed 7 of 7 on route-7, and on the ECO database of the
+trial clip-r6. `runs/eco_clip.rst` gives the figures of both runs and what was not run.
+
 Release 1.1 is commit f05431d, tagged `v1.1` in this repository. Its build is route-6 and
 its whole run signoff-6: `make` from an empty build folder on a clean clone of 4414faf (3 h
 15 min on 8 threads, 10:44 to 13:59), then, at f05431d, `make signoff
@@ -124,6 +155,7 @@ port timing as measured, the latency and what is and is not signed off.
 | `tb/` | the self-checking testbench `ramie_tb` |
 | `constraints/` | `ramie_func.sdc` and `ramie_shift.sdc`, with `ramie_common.sdc` sourced by both |
 | `flow/` | the Tcl flow for Yosys and OpenROAD, one script a stage, procedures in `flow/lib/` |
+| `eco/` | the RTL and bench changes of release 1.2 as patches, and the script that applies them to a copy |
 | `scripts/` | the project's own checks of the targets that `signoff` does not measure |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
@@ -143,7 +175,10 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make doc/skew_table.rst RUN_NAME=NAME` | the skew table of the converter ports from the final database |
 | `make chip-image` | the picture of the routed chip from the final GDS (`runs/ramie_chip.png`) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make clip-source` | the patched copy of release 1.2 under `build/clip/src` (RTL, bench, model and cases) |
+| `make clip` | the ECO of release 1.2 on the final database: the patched synthesis, the cells that the change needs, their placement, scan links and routes, the check on extracted parasitics, fill, seal ring and GDS under `build/clip/` |
+| `make clip-views` | the hand-off views of the ECO database (`build/clip/views`) |
+| `make -j2 signoff` | everything from a clean checkout to both GDS, then `signoff run` on `ramie` and on `ramie-clip` and the project's checks on both databases (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); with `-j2` the release's sign-off runs while the ECO is built |
 
 Every stage writes its own database under `build/flow/` and reruns only when the content of
 its inputs changes.
