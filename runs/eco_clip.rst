@@ -290,8 +290,16 @@ cells_added read 13, cells_moved and cells_removed 0, frozen, equiv, DRC (3,887 
 electrical and the bench passed, with power 26.62 mW and mutants 26 of 30 and 17 of 20.
 ``runs/signoff.csv`` holds the figures of this run for both configurations. The project's
 checks passed 7 of 7 on route-7's final database (core_clk insertion 3.221 / 1.419 ns,
-skew 0.566 / 0.260 ns, ADC lane spread 0.226 ns, datapath reset tree 2.462 ns). A clean run
-of the landed commit, which should give SIGNOFF OPEN for ramie-clip, has not been made.
+skew 0.566 / 0.260 ns, ADC lane spread 0.226 ns, datapath reset tree 2.462 ns). On clip-7's final database they passed 7 of 7 too, with chains of 1778, 1778, 1780, 322
+and 145 registers. The run ended at 00:14. In its clone, brought to the landed
+configuration and pending list, ``signoff run signoff/ramie_clip.toml --only slack,frozen``
+read::
+
+  PASS  frozen       5 of 5 items passed, 90 s
+  OPEN  slack        35 of 39 items passed, 92 s
+
+A whole clean run of the landed commit, which should give SIGNOFF OPEN for ramie-clip, has
+not been made.
 
 What was not run
 ----------------
