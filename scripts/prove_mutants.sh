@@ -1,0 +1,710 @@
+#!/bin/bash
+set -u -o pipefail
+
+out=${OUT:-build/checks/prove_mutants}
+rtl=${RTL:-rtl}
+seconds=${PROOF_SECONDS:-3600}
+threads=${THREADS:-4}
+
+fail() {
+  echo "FAIL prove_mutants: $1"
+  exit 1
+}
+
+command -v yosys >/dev/null || fail "yosys not found"
+command -v yosys-abc >/dev/null || fail "yosys-abc not found"
+[ -r $rtl/upd_engine.sv ] || fail "$rtl/upd_engine.sv not found"
+rm -rf "$out"
+mkdir -p "$out"
+
+# Every proof compares two copies in one cycle model of core_clk: the kit's clock gate cell is
+# replaced by its latch-and-AND function and formalff turns the gates into enables. Reset is
+# asserted in the first cycle, scan_en is held low, and registers without reset start anywhere.
+# An SRAM port is replaced by a stand-in whose read value is a free input shared by both
+# copies, so the copies must also make the same accesses in every cycle.
+
+# kit cells and macros
+cat > $out/stand_ins.sv <<'EOF'
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic latched;
+
+  always_latch begin
+    if (!CLK) latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & latched;
+endmodule
+
+module sram_port #(
+  parameter int ADDRESS = 9,
+  parameter int DATA = 16
+) (
+  input  logic               clk,
+  input  logic               men,
+  input  logic               wen,
+  input  logic               ren,
+  input  logic [ADDRESS-1:0] address,
+  input  logic [DATA-1:0]    din,
+  input  logic [DATA-1:0]    bm,
+  input  logic [5:0]         ties,
+  output logic [DATA-1:0]    dout
+);
+  logic [DATA-1:0] fetched;
+  logic [DATA-1:0] power_up;
+  logic [DATA-1:0] held;
+  logic            loaded = 1'b0;
+  logic            access;
+  logic            write;
+  logic [ADDRESS+4*DATA+8:0] request;
+
+  assign access = men & (wen | ren);
+  assign write = men & wen;
+  assign request = {access, write, access ? address : '0, write ? din : '0, write ? bm : '0, ties,
+                    loaded, loaded ? held : '0};
+
+  always_ff @(posedge clk) begin
+    if (men & ren) begin
+      held <= fetched;
+      loaded <= 1'b1;
+    end
+  end
+
+  assign dout = loaded ? held : power_up;
+endmodule
+
+module RM_IHPSG13_1P_512x16_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [8:0]  A_ADDR,
+  input  logic [15:0] A_DIN, A_BM,
+  output logic [15:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [15:0] A_BIST_DIN, A_BIST_BM
+);
+  sram_port #(.ADDRESS(9), .DATA(16)) u_a (
+    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
+    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
+    .dout (A_DOUT)
+  );
+endmodule
+
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN, A_BM,
+  output logic [31:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN, A_BIST_BM
+);
+  sram_port #(.ADDRESS(9), .DATA(32)) u_a (
+    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
+    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
+    .dout (A_DOUT)
+  );
+endmodule
+
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN, A_BM,
+  output logic [31:0] A_DOUT,
+  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN, A_BIST_BM,
+  input  logic        B_CLK, B_MEN, B_WEN, B_REN, B_DLY,
+  input  logic [8:0]  B_ADDR,
+  input  logic [31:0] B_DIN, B_BM,
+  output logic [31:0] B_DOUT,
+  input  logic        B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN,
+  input  logic [8:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN, B_BIST_BM
+);
+  sram_port #(.ADDRESS(9), .DATA(32)) u_a (
+    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
+    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
+    .dout (A_DOUT)
+  );
+
+  sram_port #(.ADDRESS(9), .DATA(32)) u_b (
+    .clk (B_CLK), .men (B_MEN), .wen (B_WEN), .ren (B_REN), .address (B_ADDR), .din (B_DIN),
+    .bm (B_BM), .ties ({B_DLY, B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN}),
+    .dout (B_DOUT)
+  );
+endmodule
+EOF
+
+# update engine, one view per copy
+cat > $out/engine_view.sv <<'EOF'
+module engine_view_@COPY@
+  import ramie_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pass_start,
+  input  logic [15:0] beat_slope,
+  input  logic [3:0]  reflector_config,
+  input  logic [23:0] reflector_range,
+  input  logic [15:0] reflector_range_step,
+  input  logic [15:0] reflector_az,
+  input  logic [15:0] reflector_az_step,
+  input  logic [15:0] reflector_el,
+  input  logic [15:0] reflector_el_step,
+  input  logic [31:0] reflector_doppler,
+  input  logic [15:0] reflector_gain,
+  input  logic [31:0] reflector_phase,
+  input  logic [31:0] reflector_phase_step,
+  input  logic        reflector_map_error,
+  input  logic        reflector_range_error,
+  input  logic        rcs_request,
+  input  logic        rcs_write,
+  input  logic [10:0] rcs_address,
+  input  logic [15:0] rcs_write_data
+);
+  logic        pass_done;
+  logic        reflector_read;
+  logic [3:0]  reflector_index;
+  logic        writeback;
+  logic [3:0]  writeback_index;
+  logic [23:0] writeback_range;
+  logic [15:0] writeback_az;
+  logic [15:0] writeback_el;
+  logic [31:0] writeback_phase;
+  logic        writeback_map_error;
+  logic        writeback_range_error;
+  logic        shadow_write;
+  logic [1:0]  shadow_lane;
+  logic [1:0]  shadow_slot;
+  param_set_t  shadow_data;
+  logic        rcs_done;
+  logic [15:0] rcs_read_data;
+  logic [5:0]  step;
+  logic [299:0] seen_ports;
+  logic [699:0] seen_state;
+  logic [799:0] seen_datapath;
+
+  @ENGINE@ u_engine (.*, .scan_en (1'b0));
+
+  // shadow_slot and shadow_data count only with shadow_write, rcs_read_data only with rcs_done
+  assign seen_ports = 300'({pass_done, reflector_read, reflector_index, writeback, writeback_index,
+      writeback_range, writeback_az, writeback_el, writeback_phase, writeback_map_error,
+      writeback_range_error, shadow_write, shadow_lane, rcs_done,
+      shadow_write ? {shadow_slot, shadow_data} : '0,
+      rcs_done ? rcs_read_data : 16'd0});
+
+  // The registers below are compared too, which makes the property inductive. Most must agree
+  // in every cycle, rcs_word only while the engine clock runs in both copies, and the multiplier
+  // pipelines only in the steps of a pass whose operands came from that pass (step is
+  // 3 * interval + phase).
+  assign seen_state = 700'({u_engine.active, u_engine.phase, u_engine.early_read, u_engine.late_read,
+      u_engine.reflector_index, u_engine.beat_slope_q, u_engine.writeback, u_engine.writeback_index,
+      u_engine.shadow_write, u_engine.shadow_lane, u_engine.pass_done, u_engine.table_state,
+      u_engine.table_bank, u_engine.rcs_done, u_engine.bank_enable, u_engine.bank_write,
+      u_engine.bank_address[0], u_engine.bank_address[1], u_engine.bank_address[2],
+      u_engine.bank_address[3], u_engine.bank_write_data,
+      u_engine.early_az, u_engine.early_el, u_engine.early_map, u_engine.fraction_az,
+      u_engine.fraction_el, u_engine.fraction_el_late, u_engine.parity, u_engine.shadow_tap,
+      u_engine.shadow_start, u_engine.writeback_az, u_engine.writeback_el,
+      u_engine.writeback_map_error, u_engine.late_range, u_engine.late_range_step,
+      u_engine.late_gain, u_engine.late_tap, u_engine.late_start, u_engine.late_phase_step,
+      u_engine.late_mute, u_engine.held_tap, u_engine.held_start, u_engine.held_mute,
+      u_engine.active ? {u_engine.interval, u_engine.shadow_slot} : 6'd0,
+      u_engine.active || u_engine.table_state != 2'd0
+        ? {u_engine.rcs_word[0], u_engine.rcs_word[1], u_engine.rcs_word[2], u_engine.rcs_word[3]}
+        : 64'd0});
+
+  assign step = u_engine.active
+              ? (6'(u_engine.interval) << 1) + 6'(u_engine.interval) + 6'(u_engine.phase) : 6'd63;
+
+  assign seen_datapath = 800'({
+      step inside {2, 3, [5:35]} ? {u_engine.m1_a, u_engine.m1_b, u_engine.m1_c} : 59'd0,
+      step inside {3, 4, [6:35]}
+        ? {u_engine.m1_partial_low, u_engine.m1_partial_high, u_engine.m1_c_late} : 78'd0,
+      step inside {4, 5, [7:35]} ? {u_engine.m1_low, u_engine.m1_high} : 56'd0,
+      step inside {5, 6, [8:35]} ? u_engine.m1_product : 18'd0,
+      step inside {[6:35]} ? u_engine.top : 16'd0,
+      step inside {[11:35]} ? u_engine.level : 16'd0,
+      step inside {2, 3, 5, 6, 8, 9, [11:35]} ? {u_engine.m2_a, u_engine.m2_b, u_engine.m2_c} : 64'd0,
+      step inside {3, 4, 6, 7, 9, 10, [12:35]}
+        ? {u_engine.m2_low, u_engine.m2_high, u_engine.m2_c_late} : 80'd0,
+      step inside {4, 5, 7, 8, 10, 11, [13:35]} ? u_engine.m2_product : 32'd0,
+      step inside {[5:35]} ? u_engine.beat_high : 32'd0,
+      step inside {[6:35]} ? u_engine.shadow_inc : 32'd0,
+      step inside {[7:35]} ? u_engine.third_base : 39'd0,
+      step inside {[8:35]} ? u_engine.shadow_third : 32'd0,
+      step inside {[16:35]} ? u_engine.shadow_gain : 16'd0});
+endmodule
+EOF
+{
+  sed 's/@COPY@/gold/; s/@ENGINE@/upd_engine/' $out/engine_view.sv
+  sed 's/@COPY@/mutant/; s/@ENGINE@/upd_engine_mutant/' $out/engine_view.sv
+} > $out/engine_views.sv
+
+cat > $out/engine_pair.sv <<'EOF'
+module engine_pair
+  import ramie_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              pass_start,
+  input  logic [15:0]       beat_slope,
+  input  logic [3:0]        reflector_config,
+  input  logic [23:0]       reflector_range,
+  input  logic [15:0]       reflector_range_step,
+  input  logic [15:0]       reflector_az,
+  input  logic [15:0]       reflector_az_step,
+  input  logic [15:0]       reflector_el,
+  input  logic [15:0]       reflector_el_step,
+  input  logic [31:0]       reflector_doppler,
+  input  logic [15:0]       reflector_gain,
+  input  logic [31:0]       reflector_phase,
+  input  logic [31:0]       reflector_phase_step,
+  input  logic              reflector_map_error,
+  input  logic              reflector_range_error,
+  input  logic              rcs_request,
+  input  logic              rcs_write,
+  input  logic [10:0]       rcs_address,
+  input  logic [15:0]       rcs_write_data,
+  input  logic [3:0][15:0]  fetched,
+  input  logic [3:0][15:0]  power_up,
+  input  logic [1:0][23:0]  partial_low,
+  input  logic [1:0][24:0]  partial_high,
+  input  logic [1:0][23:0]  gain_low,
+  input  logic [1:0][23:0]  gain_high,
+  input  logic [1:0][38:0]  third_base,
+  output logic              trigger
+);
+  logic started = 1'b0;
+  logic reset_n;
+  logic fault;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  engine_view_gold gold (.*, .rst_n (reset_n));
+  engine_view_mutant mutant (.*, .rst_n (reset_n));
+
+  // Each product register takes a free value instead of its product, the same in both copies
+  // when their operands agree. A proof for any such function holds for the multiplier, and
+  // the solver no longer has to show that two multipliers agree.
+  (* keep *) logic [23:0] gold_partial_low;
+  (* keep *) logic [23:0] mutant_partial_low;
+  (* keep *) logic [24:0] gold_partial_high;
+  (* keep *) logic [24:0] mutant_partial_high;
+  (* keep *) logic [23:0] gold_gain_low;
+  (* keep *) logic [23:0] mutant_gain_low;
+  (* keep *) logic [23:0] gold_gain_high;
+  (* keep *) logic [23:0] mutant_gain_high;
+  (* keep *) logic [38:0] gold_third_base;
+  (* keep *) logic [38:0] mutant_third_base;
+
+  assign gold_partial_low = partial_low[0];
+  assign mutant_partial_low = mutant.u_engine.m1_a == gold.u_engine.m1_a
+                              && mutant.u_engine.m1_b[5:0] == gold.u_engine.m1_b[5:0]
+                              ? partial_low[0] : partial_low[1];
+  assign gold_partial_high = partial_high[0];
+  assign mutant_partial_high = mutant.u_engine.m1_a == gold.u_engine.m1_a
+                               && mutant.u_engine.m1_b[12:6] == gold.u_engine.m1_b[12:6]
+                               ? partial_high[0] : partial_high[1];
+  assign gold_gain_low = gain_low[0];
+  assign mutant_gain_low = mutant.u_engine.m2_a == gold.u_engine.m2_a
+                           && mutant.u_engine.m2_b[7:0] == gold.u_engine.m2_b[7:0]
+                           ? gain_low[0] : gain_low[1];
+  assign gold_gain_high = gain_high[0];
+  assign mutant_gain_high = mutant.u_engine.m2_a == gold.u_engine.m2_a
+                            && mutant.u_engine.m2_b[15:8] == gold.u_engine.m2_b[15:8]
+                            ? gain_high[0] : gain_high[1];
+  assign gold_third_base = third_base[0];
+  assign mutant_third_base = mutant.u_engine.shadow_inc == gold.u_engine.shadow_inc
+                             ? third_base[0] : third_base[1];
+
+  // invariants of the unmutated engine, proved with the rest
+  assign fault = !((!gold.u_engine.early_read
+                    || gold.u_engine.active && gold.u_engine.phase == 2'd0
+                       && gold.u_engine.interval <= 4'd5)
+                   && (!gold.u_engine.late_read
+                       || gold.u_engine.active && gold.u_engine.phase == 2'd1
+                          && gold.u_engine.interval >= 4'd4 && gold.u_engine.interval <= 4'd9)
+                   && (!(gold.u_engine.writeback || gold.u_engine.shadow_write
+                         || gold.u_engine.pass_done) || gold.u_engine.active)
+                   && (gold.u_engine.bank_enable == 4'd0 || gold.u_engine.active
+                       || gold.u_engine.table_state == 2'd1)
+                   && (!gold.u_engine.rcs_done || gold.u_engine.table_state == 2'd3)
+                   && (!gold.u_engine.bank_write || gold.u_engine.table_state == 2'd1)
+                   && (gold.u_engine.active
+                       ? gold.u_engine.phase != 2'd3 && gold.u_engine.interval <= 4'd11
+                       : gold.u_engine.phase == 2'd0));
+
+  assign trigger = fault
+                || gold.seen_ports != mutant.seen_ports
+                || gold.seen_state != mutant.seen_state
+                || gold.seen_datapath != mutant.seen_datapath
+                || gold.u_engine.u_rcs_0.u_ram.u_a.request != mutant.u_engine.u_rcs_0.u_ram.u_a.request
+                || gold.u_engine.u_rcs_1.u_ram.u_a.request != mutant.u_engine.u_rcs_1.u_ram.u_a.request
+                || gold.u_engine.u_rcs_2.u_ram.u_a.request != mutant.u_engine.u_rcs_2.u_ram.u_a.request
+                || gold.u_engine.u_rcs_3.u_ram.u_a.request != mutant.u_engine.u_rcs_3.u_ram.u_a.request;
+endmodule
+EOF
+
+# The engine proof compares shadow_slot, shadow_data and rcs_read_data only while they are
+# taken. The lane and register pairs show that the readers ignore them otherwise, and the fanout
+# check below that ramie_core has no other reader.
+
+# lanes: shadow_slot and shadow_data replaced while shadow_write is low
+cat > $out/lane_pair.sv <<'EOF'
+module lane_pair
+  import ramie_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [1:0]        slot,
+  input  sample_t           sample,
+  input  logic              run,
+  input  logic              shadow_write,
+  input  logic [1:0]        shadow_slot,
+  input  param_set_t        shadow_data,
+  input  logic [1:0]        idle_slot,
+  input  param_set_t        idle_data,
+  input  logic              swap,
+  input  logic [1:0]        swap_wait,
+  input  logic              table_request,
+  input  logic              table_write,
+  input  logic [8:0]        table_address,
+  input  logic [31:0]       table_write_data,
+  input  logic [2:0][31:0]  fetched,
+  input  logic [2:0][31:0]  power_up,
+  output logic              trigger
+);
+  logic               started = 1'b0;
+  logic               reset_n;
+  logic               gold_table_done;
+  logic [31:0]        gold_table_read_data;
+  logic               gold_sum_valid;
+  logic signed [30:0] gold_sum_re;
+  logic signed [30:0] gold_sum_im;
+  logic               idle_table_done;
+  logic [31:0]        idle_table_read_data;
+  logic               idle_sum_valid;
+  logic signed [30:0] idle_sum_re;
+  logic signed [30:0] idle_sum_im;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  `define LANE_PORTS(copy) \
+    .clk, .rst_n (reset_n), .scan_en (1'b0), .slot, .sample, .run, .shadow_write, .swap, \
+    .swap_wait, .table_request, .table_write, .table_address, .table_write_data, \
+    .table_done (copy``_table_done), .table_read_data (copy``_table_read_data), \
+    .sum_valid (copy``_sum_valid), .sum_re (copy``_sum_re), .sum_im (copy``_sum_im)
+
+  lane #(.INDEX(INDEX)) gold (
+    `LANE_PORTS(gold),
+    .shadow_slot (shadow_slot),
+    .shadow_data (shadow_data)
+  );
+
+  lane #(.INDEX(INDEX)) idle (
+    `LANE_PORTS(idle),
+    .shadow_slot (shadow_write ? shadow_slot : idle_slot),
+    .shadow_data (shadow_write ? shadow_data : idle_data)
+  );
+
+  assign trigger = {gold_table_done, gold_table_read_data, gold_sum_valid, gold_sum_re, gold_sum_im}
+                   != {idle_table_done, idle_table_read_data, idle_sum_valid, idle_sum_re, idle_sum_im}
+                || gold.u_sin.u_ram.u_a.request != idle.u_sin.u_ram.u_a.request
+                || gold.u_dl.u_ram.u_a.request != idle.u_dl.u_ram.u_a.request
+                || gold.u_dl.u_ram.u_b.request != idle.u_dl.u_ram.u_b.request;
+endmodule
+EOF
+
+# registers: rcs_read_data replaced while rcs_done is low
+cat > $out/regs_pair.sv <<'EOF'
+module regs_pair
+  import ramie_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request_toggle,
+  input  logic             request_write,
+  input  logic [14:0]      request_address,
+  input  logic [31:0]      request_data,
+  input  logic [3:0]       fifo_error,
+  input  logic             adc_fifo_running,
+  input  logic             dac_fifo_running,
+  input  logic             pass_busy,
+  input  logic             swap,
+  input  logic             overrun,
+  input  logic             update_cycles_valid,
+  input  logic [7:0]       update_cycles,
+  input  logic             reflector_read,
+  input  logic [3:0]       reflector_index,
+  input  logic             writeback,
+  input  logic [3:0]       writeback_index,
+  input  logic [23:0]      writeback_range,
+  input  logic [15:0]      writeback_az,
+  input  logic [15:0]      writeback_el,
+  input  logic [31:0]      writeback_phase,
+  input  logic             writeback_map_error,
+  input  logic             writeback_range_error,
+  input  logic [LANES-1:0] table_done,
+  input  logic [31:0]      table_read_data [LANES],
+  input  logic             rcs_done,
+  input  logic [15:0]      rcs_read_data,
+  input  logic [15:0]      idle_read_data,
+  // read by regs from release 1.2 on
+  input  logic             output_clipped,
+  output logic             trigger
+);
+  logic started = 1'b0;
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  `define REGS_OPEN \
+    .answer_toggle (), .answer_refused (), .answer_data (), .run (), .core_reset (), \
+    .adc_reset (), .dac_reset (), .output_shift (), .beat_slope (), .reflector_config (), \
+    .reflector_range (), .reflector_range_step (), .reflector_az (), .reflector_az_step (), \
+    .reflector_el (), .reflector_el_step (), .reflector_doppler (), .reflector_gain (), \
+    .reflector_phase (), .reflector_phase_step (), .reflector_map_error (), \
+    .reflector_range_error (), .table_request (), .table_write (), .table_address (), \
+    .table_write_data (), .rcs_request (), .rcs_write (), .rcs_address (), .rcs_write_data ()
+
+  `define REGS_OUTPUTS(copy) {copy.answer_toggle, copy.answer_refused, copy.answer_data, copy.run, \
+    copy.core_reset, copy.adc_reset, copy.dac_reset, copy.output_shift, copy.beat_slope, \
+    copy.reflector_config, copy.reflector_range, copy.reflector_range_step, copy.reflector_az, \
+    copy.reflector_az_step, copy.reflector_el, copy.reflector_el_step, copy.reflector_doppler, \
+    copy.reflector_gain, copy.reflector_phase, copy.reflector_phase_step, copy.reflector_map_error, \
+    copy.reflector_range_error, copy.table_request, copy.table_write, copy.table_address, \
+    copy.table_write_data, copy.rcs_request, copy.rcs_write, copy.rcs_address, copy.rcs_write_data}
+
+  regs gold (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0), .rcs_read_data (rcs_read_data));
+
+  regs idle (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0),
+             .rcs_read_data (rcs_done ? rcs_read_data : idle_read_data));
+
+  assign trigger = `REGS_OUTPUTS(gold) != `REGS_OUTPUTS(idle);
+endmodule
+EOF
+
+# mutants of release 1.1 as written edits: number, changed diff lines, perl substitution.
+# Signoff drops a reset by tying the register's reset pin off, so 100 and 103 move the register
+# into an always_ff without reset, where it still takes its next value while rst_n is low.
+edits=(
+  # bit 2 of interval held at 0 while no pass runs
+  "93|4|s/^    interval_next = interval;\n/    interval_next = {interval[3], active && interval[2], interval[1:0]};\n/m"
+  # engine clock gate always open
+  "96|4|s/^  assign engine_enable = pass_start .*\n/  assign engine_enable = 1'b1;\n/m"
+  # shadow_slot without reset
+  "100|15|s/^      shadow_slot <= 2'd0;\n//m; s/^        shadow_slot <= 2'd0;\n//m;
+    s/^          shadow_slot <= 2'd0;\n        end else begin\n          shadow_slot <= shadow_slot \+ 2'd1;\n//m;
+    s/^(  \/\/ RCS table access from the host\n)/  always_ff \@(posedge engine_clk) begin\n    if (pass_start) begin\n      shadow_slot <= 2'd0;\n    end else if (shadow_write) begin\n      shadow_slot <= shadow_slot == 2'd2 ? 2'd0 : shadow_slot + 2'd1;\n    end\n  end\n\n\$1/m"
+  # late_read without reset
+  "103|8|s/^      late_read <= 1'b0;\n//m; s/^      late_read <= late_read_next;\n//m;
+    s/^(  assign reflector_read = )/  always_ff \@(posedge engine_clk) begin\n    late_read <= late_read_next;\n  end\n\n\$1/m"
+)
+# 93, 96 and 100 survive the bench and must be equivalent at the ports; 103 is caught by
+# test=resets and must be seen, which shows that the comparison is not vacuous
+declare -A expected=([93]=hidden [96]=hidden [100]=hidden [103]=seen)
+selected=("$@")
+[ ${#selected[@]} -gt 0 ] || selected=(93 96 100 103)
+
+for entry in "${edits[@]}"; do
+  number=${entry%%|*}
+  rest=${entry#*|}
+  lines=${rest%%|*}
+  substitution=${rest#*|}
+  perl -0pe "s/^module upd_engine\$/module upd_engine_mutant/m; $substitution" $rtl/upd_engine.sv \
+    > $out/upd_engine_$number.sv || fail "edit of mutant $number failed"
+  changed=$(diff $rtl/upd_engine.sv $out/upd_engine_$number.sv | grep -c '^[<>]')
+  [ "$changed" = "$lines" ] || fail "edit of mutant $number changes $changed lines, not $lines"
+done
+
+for number in "${selected[@]}"; do
+  [ -n "${expected[$number]:-}" ] || fail "no edit for mutant $number"
+done
+
+# yosys: proof model of a pair, written as an AIGER miter whose only output is trigger
+model() {
+  local name=$1 top=$2 files connects=$4 options=${5:-}
+  files=$(echo $3)
+  {
+    echo "read_slang --top $top --ignore-assertions $options $files"
+    echo "proc"
+    echo "cd $top"
+    [ -z "$connects" ] || printf '%s\n' "$connects"
+    echo "cd .."
+    cat <<'EOF'
+opt_clean
+opt -keepdc
+formalff -declockgate
+opt_clean
+select -assert-none t:$dlatch t:$adlatch t:$dlatchsr %u %u
+select -assert-none t:$adff t:$adffe t:$dff t:$dffe t:$aldff t:$aldffe %u %u %u %u %u %x:+[CLK] w:* %i w:clk %d
+async2sync
+formalff -clk2ff
+select -assert-none t:$dff t:$dffe t:$adff t:$adffe t:$aldff t:$aldffe t:$sdff t:$dffsr %u %u %u %u %u %u %u
+opt_expr -mux_undef
+setundef -zero
+techmap
+opt -fast
+aigmap
+opt_clean
+EOF
+    echo "write_aiger -zinit -miter $out/$name.aig"
+  } > $out/$name.ys
+  yosys -q -l $out/$name.yosys.log $out/$name.ys > /dev/null 2>&1
+}
+
+# the SRAM stand-ins of both copies read the pair's shared values
+shared_reads() {
+  local second=$1 width=$2 copy index port
+  shift 2
+  for copy in gold $second; do
+    index=0
+    for port in "$@"; do
+      echo "connect -set $copy.$port.fetched fetched[$((index * width + width - 1)):$((index * width))]"
+      echo "connect -set $copy.$port.power_up power_up[$((index * width + width - 1)):$((index * width))]"
+      index=$((index + 1))
+    done
+  done
+}
+
+# pdr for the engine, dprove (register correspondence first) for the pairs of identical copies
+solve() {
+  local name=$1 engine=$2 command
+  case $engine in
+    pdr) command="read_aiger $out/$name.aig; strash; pdr -T $seconds" ;;
+    dprove) command="read_aiger $out/$name.aig; strash; dprove" ;;
+  esac
+  echo "yosys-abc -c '$command'" > $out/$name.abc.log.cmd
+  timeout $((seconds + 120)) yosys-abc -c "$command" > $out/$name.abc.log 2>&1
+}
+
+verdict() {
+  local log=$out/$1.abc.log
+  if grep -qE '^Property proved|^Networks are equivalent' $log; then
+    echo proved
+  elif grep -qE 'was asserted in frame|Networks are (NOT EQUIVALENT|not equivalent)' $log; then
+    echo "seen in cycle $(grep -oE 'asserted in frame [0-9]+' $log | head -1 | grep -oE '[0-9]+$')"
+  else
+    echo undecided
+  fi
+}
+
+connects_engine=$(
+  for register in m1_partial_low:partial_low m1_partial_high:partial_high m2_low:gain_low \
+                  m2_high:gain_high third_base:third_base; do
+    for copy in gold mutant; do
+      echo "connect -port \$driver\$$copy.u_engine.${register%%:*} D ${copy}_${register##*:}"
+    done
+  done
+  shared_reads mutant 16 u_engine.u_rcs_0.u_ram.u_a u_engine.u_rcs_1.u_ram.u_a \
+    u_engine.u_rcs_2.u_ram.u_a u_engine.u_rcs_3.u_ram.u_a
+  echo "opt_clean"
+  echo "select -assert-none t:\$mul"
+)
+connects_lane=$(shared_reads idle 32 u_sin.u_ram.u_a u_dl.u_ram.u_a u_dl.u_ram.u_b)
+
+# models
+sources=$(echo $rtl/ramie_pkg.sv $(ls $rtl/*.sv | grep -v '/ramie_pkg\.sv$'))
+tasks=()
+for number in "${selected[@]}"; do
+  model mutant_$number engine_pair \
+    "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x16.sv $rtl/upd_engine.sv $out/upd_engine_$number.sv
+     $out/stand_ins.sv $out/engine_views.sv $out/engine_pair.sv" \
+    "$connects_engine" || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
+  tasks+=("mutant_$number pdr")
+done
+lanes=$(grep -oE 'LANES = [0-9]+' $rtl/ramie_pkg.sv | grep -oE '[0-9]+') || fail "LANES not found"
+pairs=()
+for ((index = 0; index < lanes; index++)); do
+  model lane_shadow_$index lane_pair \
+    "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x32.sv $rtl/ram_dp512x32.sv $rtl/complex_mac.sv
+     $rtl/signed_mult.sv $rtl/gated_register.sv $rtl/lane.sv $out/stand_ins.sv $out/lane_pair.sv" \
+    "$connects_lane" "-G INDEX=$index" || fail "lane model failed, see $out/lane_shadow_$index.yosys.log"
+  tasks+=("lane_shadow_$index dprove")
+  pairs+=(lane_shadow_$index)
+done
+model regs_rcs regs_pair "$sources $out/stand_ins.sv $out/regs_pair.sv" "" \
+  || fail "regs model failed, see $out/regs_rcs.yosys.log"
+tasks+=("regs_rcs dprove")
+pairs+=(regs_rcs)
+
+# ramie_core hands shadow_slot and shadow_data only to the lanes, whose shadow_write input
+# implies the engine's, and rcs_read_data only to the registers
+cat > $out/core_fanout.ys <<EOF
+read_slang --top ramie_core --keep-hierarchy --ignore-assertions $sources $out/stand_ins.sv
+cd ramie_core
+select -set lanes c:lane_slot[*].u_lane
+select -assert-min 1 @lanes
+select -assert-none w:shadow_slot %co1 c:* %i @lanes %d
+select -assert-none @lanes w:shadow_slot %co1 %d
+select -assert-none w:shadow_data %co1 c:* %i @lanes %d
+select -assert-none @lanes w:shadow_data %co1 %d
+select -assert-none @lanes w:shadow_write %co1 t:\$logic_and %i %co2:+[Y,shadow_write] %d
+select -assert-none w:rcs_read_data %co1 c:* %i c:u_regs %d
+select -assert-count 1 w:rcs_read_data %co1 c:u_regs %i
+EOF
+if yosys -q -l $out/core_fanout.yosys.log $out/core_fanout.ys > /dev/null 2>&1; then
+  fanout=PASS
+else
+  fanout=FAIL
+fi
+
+# proofs, at most $threads at a time
+for task in "${tasks[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n
+  done
+  solve $task &
+done
+wait
+
+echo "mutant proofs on $rtl at $(git rev-parse --short HEAD 2>/dev/null || echo unknown), logs in $out"
+failed=0
+for number in "${selected[@]}"; do
+  result=$(verdict mutant_$number)
+  seconds_used=$(grep -oE 'Time = +[0-9.]+ sec' $out/mutant_$number.abc.log | tail -1 | grep -oE '[0-9.]+')
+  if [ "${expected[$number]}" = hidden ] && [ "$result" = proved ]; then
+    echo "PASS $number: no difference at the ports of upd_engine (pdr, ${seconds_used:-?} s)"
+  elif [ "${expected[$number]}" = seen ] && [ "${result%% *}" = seen ]; then
+    echo "PASS $number: control, $result as the bench sees it"
+  else
+    echo "FAIL $number: $result, expected ${expected[$number]}"
+    failed=1
+  fi
+done
+for name in "${pairs[@]}"; do
+  result=$(verdict $name)
+  if [ "$result" = proved ]; then
+    echo "PASS $name: the qualified input is ignored while its qualifier is low"
+  else
+    echo "FAIL $name: $result"
+    failed=1
+  fi
+done
+echo "$fanout core_fanout: ramie_core connects these outputs only as the proofs assume"
+[ $fanout = PASS ] || failed=1
+
+if [ $failed -ne 0 ]; then
+  echo "FAIL prove_mutants"
+  exit 1
+fi
+echo "PASS prove_mutants"
