@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views clean-flow skew-table chip-image FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views prove-mutants prove-mutants-clip clean-flow skew-table chip-image FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -271,6 +271,13 @@ $(CLIP)/views/ramie_chip.lef: $(CLIP)/views.md5
 
 clip: $(CLIP)/final.gds
 clip-views: $(CLIP)/views/ramie_chip.lef
+
+# proofs that the mutants check's survivors cannot be seen at their module's ports, for
+# release 1.1 and for the patched copy of release 1.2 (outside CI, about 10 minutes each)
+prove-mutants:
+	bash scripts/prove_mutants.sh
+prove-mutants-clip: clip-source
+	OUT=build/checks_clip/prove_mutants RTL=$(CLIP)/src/rtl bash scripts/prove_mutants.sh
 
 # the test command that CI runs
 test:

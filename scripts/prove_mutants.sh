@@ -430,9 +430,10 @@ module lane_pair
 endmodule
 EOF
 
-# registers: rcs_read_data replaced while rcs_done is low
-cat > $out/regs_pair.sv <<'EOF'
-module regs_pair
+# registers: two copies with every output compared, the second one a mutant or given
+# other read data while rcs_done is low
+cat > $out/regs_pair.in <<'EOF'
+module @PAIR@
   import ramie_pkg::*;
 (
   input  logic             clk,
@@ -496,12 +497,15 @@ module regs_pair
 
   regs gold (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0), .rcs_read_data (rcs_read_data));
 
-  regs idle (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0),
-             .rcs_read_data (rcs_done ? rcs_read_data : idle_read_data));
+  @SECOND@ second (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0), .rcs_read_data (@READ@));
 
-  assign trigger = `REGS_OUTPUTS(gold) != `REGS_OUTPUTS(idle);
+  assign trigger = `REGS_OUTPUTS(gold) != `REGS_OUTPUTS(second);
 endmodule
 EOF
+sed 's/@PAIR@/regs_pair/; s/@SECOND@/regs/; s/@READ@/rcs_done ? rcs_read_data : idle_read_data/' \
+  $out/regs_pair.in > $out/regs_pair.sv
+sed 's/@PAIR@/regs_mutant_pair/; s/@SECOND@/regs_mutant/; s/@READ@/rcs_read_data/' \
+  $out/regs_pair.in > $out/regs_mutant_pair.sv
 
 # mutants of release 1.1 as written edits: number, changed diff lines, perl substitution.
 # Signoff drops a reset by tying the register's reset pin off, so 100 and 103 move the register
@@ -522,8 +526,24 @@ edits=(
 # 93, 96 and 100 survive the bench and must be equivalent at the ports; 103 is caught by
 # test=resets and must be seen, which shows that the comparison is not vacuous
 declare -A expected=([93]=hidden [96]=hidden [100]=hidden [103]=seen)
+
+# mutants of release 1.2 in status_read of regs. 24 survives the bench of the patched RTL and
+# must be equivalent at the ports of regs. Its control holds the same term at 0, which drops
+# OUTPUT_CLIPPED from every STATUS read, and must be seen.
+term="state != STATE_RCS"
+declare -A stuck=([24]="1'b1" [24-zero]="1'b0")
+expected+=([24]=hidden [24-zero]=seen)
+
 selected=("$@")
-[ ${#selected[@]} -gt 0 ] || selected=(93 96 100 103)
+skipped=
+if [ ${#selected[@]} -eq 0 ]; then
+  selected=(93 96 100 103)
+  if grep -q status_read $rtl/regs.sv; then
+    selected+=(24 24-zero)
+  else
+    skipped="SKIP 24 and 24-zero: $rtl/regs.sv has no status_read, which came with release 1.2"
+  fi
+fi
 
 for entry in "${edits[@]}"; do
   number=${entry%%|*}
@@ -538,6 +558,17 @@ done
 
 for number in "${selected[@]}"; do
   [ -n "${expected[$number]:-}" ] || fail "no edit for mutant $number"
+done
+
+for number in "${selected[@]}"; do
+  [ -n "${stuck[$number]:-}" ] || continue
+  count=$(grep -oF "$term" $rtl/regs.sv | wc -l)
+  [ "$count" = 1 ] || fail "'$term' found $count times in $rtl/regs.sv, not once"
+  TERM="$term" STUCK="${stuck[$number]}" \
+    perl -pe 's/^module regs$/module regs_mutant/; s/\Q$ENV{TERM}\E/$ENV{STUCK}/' $rtl/regs.sv \
+    > $out/regs_$number.sv || fail "edit of mutant $number failed"
+  changed=$(diff $rtl/regs.sv $out/regs_$number.sv | grep -c '^[<>]')
+  [ "$changed" = 4 ] || fail "edit of mutant $number changes $changed lines, not 4"
 done
 
 # yosys: proof model of a pair, written as an AIGER miter whose only output is trigger
@@ -626,6 +657,13 @@ connects_lane=$(shared_reads idle 32 u_sin.u_ram.u_a u_dl.u_ram.u_a u_dl.u_ram.u
 sources=$(echo $rtl/ramie_pkg.sv $(ls $rtl/*.sv | grep -v '/ramie_pkg\.sv$'))
 tasks=()
 for number in "${selected[@]}"; do
+  if [ -n "${stuck[$number]:-}" ]; then
+    model mutant_$number regs_mutant_pair \
+      "$sources $out/regs_$number.sv $out/stand_ins.sv $out/regs_mutant_pair.sv" "" \
+      || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
+    tasks+=("mutant_$number pdr")
+    continue
+  fi
   model mutant_$number engine_pair \
     "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x16.sv $rtl/upd_engine.sv $out/upd_engine_$number.sv
      $out/stand_ins.sv $out/engine_views.sv $out/engine_pair.sv" \
@@ -682,10 +720,13 @@ failed=0
 for number in "${selected[@]}"; do
   result=$(verdict mutant_$number)
   seconds_used=$(grep -oE 'Time = +[0-9.]+ sec' $out/mutant_$number.abc.log | tail -1 | grep -oE '[0-9.]+')
+  unit=upd_engine
+  bench=" as the bench sees it"
+  [ -z "${stuck[$number]:-}" ] || { unit=regs; bench=; }
   if [ "${expected[$number]}" = hidden ] && [ "$result" = proved ]; then
-    echo "PASS $number: no difference at the ports of upd_engine (pdr, ${seconds_used:-?} s)"
+    echo "PASS $number: no difference at the ports of $unit (pdr, ${seconds_used:-?} s)"
   elif [ "${expected[$number]}" = seen ] && [ "${result%% *}" = seen ]; then
-    echo "PASS $number: control, $result as the bench sees it"
+    echo "PASS $number: control, $result$bench"
   else
     echo "FAIL $number: $result, expected ${expected[$number]}"
     failed=1
@@ -702,6 +743,7 @@ for name in "${pairs[@]}"; do
 done
 echo "$fanout core_fanout: ramie_core connects these outputs only as the proofs assume"
 [ $fanout = PASS ] || failed=1
+[ -z "$skipped" ] || echo "$skipped"
 
 if [ $failed -ne 0 ]; then
   echo "FAIL prove_mutants"

@@ -179,6 +179,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 | `make clip-source` | the patched copy of release 1.2 under `build/clip/src` (RTL, bench, model and cases) |
 | `make clip` | the ECO of release 1.2 on the final database: the patched synthesis, the cells that the change needs, their placement, scan links and routes, the check on extracted parasitics, fill, seal ring and GDS under `build/clip/` |
 | `make clip-views` | the hand-off views of the ECO database (`build/clip/views`) |
+| `make prove-mutants`, `make prove-mutants-clip` | the proofs that the mutants check's survivors 93, 96 and 100, and 24 of release 1.2, cannot be seen at their module's ports (`runs/mutant_proofs.rst`; outside CI, 15 to 20 minutes) |
 | `make -j2 signoff` | everything from a clean checkout to both GDS, then `signoff run` on `ramie` and on `ramie-clip` and the project's checks on both databases (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); with `-j2` the release's sign-off runs while the ECO is built |
 
 Every stage writes its own database under `build/flow/` and reruns only when the content of
