@@ -311,7 +311,9 @@ its own, so that no view mixes corners.
      - timing model of the chip in the functional mode at slow (1.08 V, 125 C), typical
        (1.20 V, 25 C) and fast (1.32 V, -40 C), from that corner's SPEF and
        ``constraints/ramie_func.sdc`` with test_mode and scan_en at 0, without the dac_clk
-       definition
+       definition and without the input driving cell, since a board run sets its own
+       drivers (the views of release 1.1 kept the driving cell, which added up to 0.36 ns
+       to each arc from an input at slow)
    * - netlist
      - ``ramie_chip.v``
      - final gate-level Verilog with the pad ring and scan chains, without filler cells,

@@ -308,8 +308,11 @@ What was not run
   bench sweeps a clear in one-cycle steps across a single clipped word and checks that the
   bit reads 1 and then 0, switching once, which a clear that won would also give (one step
   earlier). The patched ``sticky_flag`` therefore asserts that a set is followed by the
-  flag in the next cycle, in every bench run. That assertion was not shown failing on a
-  patched RTL in which the clear wins.
+  flag in the next cycle, in every bench run. With the flag's update changed so that the
+  clear wins, the sign-off bench's own Verilator build and run of ``test=clip`` (seed 10)
+  stopped at 315.351 us with ``Assertion failed in
+  ramie_tb.dut.u_core.u_regs.u_output_clipped``. The variant was built in a scratch folder
+  outside the repository and is not part of any check.
 - The specification does not say whether words made during DAC_RESET, ADC_RESET or a FIFO
   restart set the bit, and the bench does not check a STATUS read that depends on them.
 - ``flow/clip_check.tcl`` asked for no resize in either trial, so a second round of the
