@@ -298,8 +298,98 @@ read::
   PASS  frozen       5 of 5 items passed, 90 s
   OPEN  slack        35 of 39 items passed, 92 s
 
-A whole clean run of the landed commit, which should give SIGNOFF OPEN for ramie-clip, has
-not been made.
+Release run of d6df315
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 THREADS=8 signoff SIGNOFF_ARGS=--record`` ran on a clean clone of d6df315 with
+an empty build folder, from 01:31 to 05:47 (4 h 16 min), with nothing brought in during the
+run.
+The commit differs from the landed configuration of the clean run above only in the
+Liberty views, which no longer carry the constraints' driving cell. The machine also ran
+proofs, a CI run and an antenna deck beside it. The release build route-8 reached its GDS
+in 2 h 27 min of stage time (detailed routing 33 min, the DAC port 18 min, the two eco
+rounds 29 and 39 min), and its views took 3 minutes. The ECO stage (clip-8) then took
+28 minutes while the release's sign-off ran, and each sign-off run took about 80 minutes,
+most of it in DRC (4,388 s and 4,298 s). Verdicts::
+
+  SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+For both, the four slack items that miss are the DAC window (DR3) and nothing else, as
+listed in ``signoff/pending``. ramie-clip passes frozen (ports, pins, pin order, outline
+and placement without a change) and its goals: cells_added 13 (at most 26), cells_moved 0,
+cells_removed 0, cells_resized 0 and nets_rerouted 83 (at most 105). The ECO derived the
+same 13 cells as in every earlier run, its antenna repair put 8 diodes on 5 new wires, and
+clip_check asked for no resize. Equivalence,
+DRC, LVS (27 of 27), antennas, electrical and the bench pass on both, with power 26.59 and
+26.62 mW and a drop of 0.30% on each rail. The mutants check caught 27 of 30 and 16 of 20
+on ramie, and 26 of 30 and 16 of 20 on ramie-clip, whose survivors are 2, 4, 20, 24, 91,
+93, 96 and 100, all listed. ``runs/signoff.csv`` holds the figures of this run.
+
+Worst slack in ns, setup / hold, on route-8 (signoff-8) and on clip-8 (signoff-clip-8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - mode
+     - corner
+     - core_clk, signoff-8 / signoff-clip-8
+     - adc_clk
+     - spi_sck
+     - dac_clk
+   * - func
+     - slow
+     - +0.093 / +0.093, +0.093 / +0.097
+     - +2.271 / +0.246, +2.272 / +0.246
+     - +5.848 / +0.476, +5.848 / +0.476
+     - -0.105 / -0.113, -0.104 / -0.113
+   * - func
+     - typ
+     - +3.092 / +0.074, +3.092 / +0.079
+     - +2.103 / +0.136, +2.104 / +0.136
+     - +9.152 / +0.280, +9.152 / +0.280
+     - -0.168 / +0.098, -0.168 / +0.098
+   * - func
+     - fast
+     - +4.844 / +0.024, +4.844 / +0.025
+     - +2.030 / +0.061, +2.030 / +0.061
+     - +10.889 / +0.167, +10.889 / +0.167
+     - -0.164 / +0.258, -0.164 / +0.257
+   * - shift
+     - slow
+     - +20.940 / +0.144, +20.943 / +0.152
+     - +1.924 / +0.086, +1.922 / +0.086
+     - +0.848 / +0.476, +0.848 / +0.476
+     - not timed
+   * - shift
+     - typ
+     - +24.266 / +0.074, +24.268 / +0.079
+     - +4.692 / +0.136, +4.691 / +0.136
+     - +4.152 / +0.280, +4.152 / +0.280
+     - not timed
+   * - shift
+     - fast
+     - +25.970 / +0.024, +25.972 / +0.025
+     - +6.091 / +0.061, +6.091 / +0.061
+     - +5.889 / +0.167, +5.889 / +0.167
+     - not timed
+
+route-8 came out closer to route-6 than route-7 did (core_clk setup +0.093 against +0.092
+and +0.059), because the tree nets' order at placement changes from build to build
+(:doc:`route_6`). Its datapath reset tree reads 2.462 ns, as in signoff-5, against
+3.524 ns in signoff-6 (:doc:`reset_tree`).
+
+The project's checks passed 7 of 7 on both final databases. On route-8: core_clk insertion
+3.215 / 1.419 ns and skew 0.565 / 0.260 ns at slow and fast, ADC lane spread 0.231 ns,
+chains of 1778, 1778, 1778, 322 and 145 registers. On clip-8: core_clk
+insertion 3.212 / 1.418 ns and skew 0.565 / 0.260 ns, ADC lane spread 0.230 ns, no
+unknown control output in 13,610 samples of the patched netlist, chains of 1778, 1778,
+1780, 322 and 145 registers, and the datapath reset tree at 2.462 ns for 3,542 sinks. The
+views
+check's board run, which reads the Liberty views of route-8 under ``ramie_func.sdc``, gives
+the DAC pins -0.258 ns of setup and -0.260 ns of hold at slow, against -0.294 and -0.300 ns
+with the views of route-7, which still held the driving cell.
 
 What was not run
 ----------------

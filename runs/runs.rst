@@ -462,3 +462,28 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
      - 13 cells and 6 antenna diodes added, 0 moved or removed
      - :doc:`eco_clip`
+   * - route-8, signoff-8
+     - c5f6981
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` on a clean clone of d6df315, release build to GDS and views; SIGNOFF OPEN (slack only)
+     - +0.093 / +0.848
+     - -0.168 (dac_d, typical), -0.105 (slow)
+     - not reported
+     - -0.113 (dac_d, slow), core_clk +0.024 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 834,842
+     - :doc:`eco_clip`
+   * - clip-8, signoff-clip-8
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-8; SIGNOFF OPEN (slack only), frozen and goals pass
+     - +0.093 / +0.848
+     - -0.168 (dac_d, typical), -0.104 (slow)
+     - not reported
+     - -0.113 (dac_d, slow), core_clk +0.025 (fast)
+     - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
+     - 13 cells added, 0 moved or removed, 83 nets rerouted
+     - :doc:`eco_clip`
+
+Runs that are not flow runs have records of their own: the reset tree's growth between
+signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
+prove-mutants-1 to -3 (:doc:`mutant_proofs`), and the antenna deck without diode credit on
+route-8 and clip-8, antenna-8 (:doc:`antenna_strict`).
