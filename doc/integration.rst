@@ -334,8 +334,8 @@ data. A board run defines dac_clk again on the chip's dac_clk pin, as
 ``ramie_common.sdc`` does on the port, and takes its latency through these arcs. Each arc
 folds the adc_clk tree, the launch registers and the pad into one delay that depends on the
 load, so a board run cannot remove the common clock path, and with 5% derating it reads
-the DAC window more pessimistically than sign-off (-0.295 and -0.293 ns of setup and hold at
-slow, against -0.107 and -0.118 ns, for the views of route-6). The DAC port is therefore
+the DAC window more pessimistically than sign-off (-0.258 and -0.260 ns of setup and hold at
+slow, against -0.105 and -0.113 ns, for the views of route-8). The DAC port is therefore
 specified by the skew table and by the port budget that sign-off times. The views of
 release 1.1 gave the dac_clk pin arcs from dac_clk itself, which OpenSTA disables as a loop
 (warning 1212).
@@ -364,10 +364,11 @@ Sign-off status
 ---------------
 
 Release 1.2 adds STATUS.OUTPUT_CLIPPED by a functional ECO on the database of release
-1.1, and is signed off as the configuration ``ramie-clip``. The run signoff-clip-r6 on that
-ECO passed every check but slack, open at the same DAC pins, and the goal on rerouted
-nets, whose bound was then raised (``runs/eco_clip.rst``). Its slack at every other
-endpoint equals release 1.1's within 4 ps. The figures below are those of release 1.1.
+1.1, and is signed off as the configuration ``ramie-clip``. In the release run of
+release 1.2 (signoff-clip-8, ``runs/eco_clip.rst``) the ECO passed every check but slack,
+open at the same DAC pins, with frozen and its goals passing. Its slack at every other
+endpoint equals that of the release build under it (signoff-8) within 8 ps. The figures
+below are those of release 1.1.
 
 The chip is not signed off. Run signoff-6 (release 1.1) passed every check of the
 sign-off command except slack, whose only open items are the DAC window, listed in

@@ -12,45 +12,45 @@ SRAMs and about 35,000 standard cells inside a pad ring.
 ![routed chip, drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
-Every other check of the sign-off command passes in signoff-6 (see the status below).
+Every other check of the sign-off command passes on release 1.2 and on the build of
+release 1.1 under it, in the release run of d6df315 (see the status below).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. Run route-6 is
-`make` on a clean clone of commit 4414faf in an empty build folder (`runs/route_6.rst`).
-Run signoff-6 is `make signoff SIGNOFF_ARGS=--record` in the same clone at commit f05431d,
-which changes only the pending list, so it rebuilt nothing (`runs/signoff_route6.rst`). It
-runs the sign-off command and then the project's checks (`scripts/run_checks.sh
-build/flow/final.odb`). The bench figures come from signoff-6 too, and CI repeats them on
-every landing.
+Figures come from the release run of release 1.2, recorded in `runs/eco_clip.rst`: `make
+-j2 THREADS=8 signoff SIGNOFF_ARGS=--record` on a clean clone of d6df315 with an empty
+build folder. It builds route-8 (release 1.1's sources and flow) and the ECO clip-8 on it,
+runs the sign-off command on both (signoff-8 for `ramie`, signoff-clip-8 for `ramie-clip`)
+and then the project's checks (`scripts/run_checks.sh`) on both final databases. Where two
+figures are given, the second is clip-8's. CI repeats the bench figures on every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-6 | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion, 52.1% at placement (720,819 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (835,148 um2 of cells) | route-6 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.092 ns, shift +0.787 ns; DAC pins -0.107 ns | signoff-6 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.032 ns at fast, +0.088 ns at slow; DAC pins -0.118 ns at slow | signoff-6 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-6 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.209 slow, 1.426 fast (extracted RC scaled by 1.11 and 0.89) | signoff-6 checks | yes |
-| core_clk skew | 0.6 ns | 0.561 slow, 0.266 fast | signoff-6 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.260 slow, 0.101 fast | signoff-6 checks, `doc/skew_table.rst` | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.172 slow, 0.088 fast | signoff-6 checks, `doc/skew_table.rst` | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.251 rise and 0.070 fall at slow, 0.082 and 0.033 at fast | signoff-6 checks, `doc/skew_table.rst` | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.107 ns and hold -0.118 ns at slow, setup -0.169 ns at typical and -0.164 ns at fast (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-6, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.30% (3.61 mV) on the worse rail | signoff-6 | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with the ECO's change (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-8, signoff-clip-8 | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (834,842 um2 of cells; 835,108 with the ECO) | signoff-8 checks, signoff-clip-8 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.093 ns, shift +0.848 ns; DAC pins -0.105 ns (-0.104 ns) | signoff-8, signoff-clip-8 | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.024 ns (+0.025 ns) at fast, +0.093 ns at slow; DAC pins -0.113 ns at slow | signoff-8, signoff-clip-8 | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-8 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 3.215 slow, 1.419 fast (3.212 and 1.418; extracted RC scaled by 1.11 and 0.89) | signoff-8 checks, signoff-clip-8 checks | yes |
+| core_clk skew | 0.6 ns | 0.565 slow, 0.260 fast (the same with the ECO) | signoff-8 checks, signoff-clip-8 checks | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.237 slow, 0.088 fast | signoff-8 checks | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.167 slow, 0.086 fast | signoff-8 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.231 rise and 0.067 fall at slow, 0.072 and 0.031 at fast | signoff-8 checks | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.105 ns and hold -0.113 ns at slow, setup -0.168 ns at typical and -0.164 ns at fast, the same with the ECO (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-8, signoff-clip-8, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.30% (3.58 mV) on the worse rail | signoff-8, signoff-clip-8 | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers | signoff-6 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples | signoff-6 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 3.524 ns at slow on the final database, 5 levels for 3,542 sinks (3,535 registers, 2 gates and 5 antenna diodes, `runs/reset_tree.rst`; scan_en 9 levels, 5.680 ns) | signoff-6 checks | yes |
-| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-6 | yes |
-| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-6 | yes |
-| antennas | clean | clean | signoff-6 | yes |
-| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner (one pin at 301.2 fF against 300 fF in signoff-5, two over the 2.5 ns slew limit in signoff-4) | signoff-6 | yes |
-| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-6 checks | yes |
+| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers (1778, 1778, 1780, 322, 145 with the ECO) | signoff-8 checks, signoff-clip-8 checks | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on both netlists | signoff-8 checks, signoff-clip-8 checks | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 2.462 ns at slow on the final database, 5 levels for 3,541 sinks (3.524 ns in signoff-6, `runs/reset_tree.rst`; scan_en 9 levels, 5.679 ns) | signoff-8 checks | yes |
+| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-8, signoff-clip-8 | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-8, signoff-clip-8 | yes |
+| antennas | clean | clean; one SRAM address net at a ratio of 211 in a stricter reading without diode credit (`runs/antenna_strict.rst`) | signoff-8, signoff-clip-8, antenna-8 | yes |
+| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-8, signoff-clip-8 | yes |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-8 checks, signoff-clip-8 checks | yes |
 
 ## Status
 
@@ -61,9 +61,10 @@ setup at -0.148 ns in the update engine's interpolation multiply, and the three 
 to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second stage of the
 gain multiplier and form the range and phase advances behind the late-read registers
 (`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
-DAC words are unchanged. The bench takes 38.4 s of simulation in signoff-6. The mutants check
-catches 27 of 30 in its full draw and 16 of 20 in its control draw, and each survivor is
-described in `signoff/pending`.
+DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 16 of 20
+in its control draw (26 of 30 and 16 of 20 on release 1.2), and each survivor is described
+in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
+at their module's ports by `make prove-mutants` (`runs/mutant_proofs.rst`).
 
 The chip is placed and routed on a 1,618.08 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
@@ -73,18 +74,17 @@ nets are buffer trees. core_clk setup is met on the routed database before any r
 (+0.066 ns at slow on the flow's extraction). After routing, the DAC port is rebuilt with a
 driver in front of every pad, its registers on a clock branch of their own and a delay for
 each dac_clk edge (`runs/dac_window.rst`). Two eco rounds then repair hold, slew (with a
-10% margin) and capacitance (with a 20% margin) on the extracted database, and a last stage routes any net
-that they left without a wire (none in route-6).
+10% margin) and capacitance (with a 20% margin) on the extracted database, and a last stage
+routes any net that they left without a wire (none in route-6).
 
-The whole run signoff-6 ended with SIGNOFF OPEN after 91 minutes: 28 checks pass, and
-slack is open only at the DAC pins. The DAC window (DR3) stays open after three attempts,
-at -0.107 ns setup and -0.118 ns hold at slow and about -0.17 ns setup at typical and fast:
-the pads' own variation and rise-fall difference take 1.10 ns of the 1.20 ns window at
-slow, and a delay cell on the forwarded clock centres each edge at one corner only. It is
-listed in `signoff/pending`, so the chip is **not signed off**. The capacitance pin that
-release 1.0 left open (301.2 fF against 300 fF in signoff-5) is closed by the eco rounds'
-20% capacitance margin (`runs/eco_cap_margin.rst`), and signoff-6 passes every electrical
-item.
+The release run of d6df315 ended with SIGNOFF OPEN for both configurations: every check
+passes but slack, and slack is open only at the DAC pins. The DAC window (DR3) stays open
+after three attempts, at -0.105 ns setup and -0.113 ns hold at slow and about -0.17 ns
+setup at typical and fast: the pads' own variation and rise-fall difference take 1.10 ns
+of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres each edge at
+one corner only. It is listed in `signoff/pending`, so the chip is **not signed off**. The
+capacitance pin that release 1.0 left open (301.2 fF against 300 fF in signoff-5) is
+closed by the eco rounds' 20% capacitance margin (`runs/eco_cap_margin.rst`).
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
@@ -102,28 +102,28 @@ locked limits, a `[frozen]` table against the release database and goals on the 
 added, moved and removed and the nets rerouted; its bench is the patched copy with the run
 `test=clip`. Release 1.2 hands over the ECO database's views (`make clip-views`).
 
-Release 1.2 was run whole by `make -j2 THREADS=8 signoff SIGNOFF_ARGS=--record` on a clean
-clone of 023767c with an empty build folder, from 20:05 to 00:14 on a machine that was
-busy with other runs. The ECO scripts of the clone were brought to 067923c, and its
-`signoff/ramie_clip.toml` most likely to 7b03a37, before its ECO stage started; the
-release's sources and flow are the same in all of these. The release build route-7 reached
-its GDS in 2 h 32 min. Its first divergence from route-6 is the order of the tree nets at
-placement (`runs/route_6.rst`), so its figures differ from signoff-6 by a few ps, with
-core_clk setup at +0.059 ns. The ECO (clip-7) added the same 13 cells, and its route added
-6 antenna diodes and rebuilt 72 nets. Verdict lines:
+Release 1.2 is built from commit d6df315. Its release run is `make -j2 THREADS=8 signoff
+SIGNOFF_ARGS=--record` on a clean clone of d6df315 with an empty build folder, from 01:31
+to 05:47 (4 h 16 min) on 15 cores that also ran other jobs. Commits after d6df315 change
+only documents, run records, the pending list's text, and the proof script with its two
+make targets, none of which the run uses. The release build route-8 reached its GDS in 2 h
+27 min, the ECO stage (clip-8) took 28 minutes beside the release's sign-off, and each
+sign-off run took about 80 minutes, most of it in DRC. The ECO added the same 13 cells as
+every earlier run (and 8 antenna diodes, which sign-off does not count), moved and removed
+none, and its routing rebuilt 83 nets (goals: at most 26 cells added and 105 nets). Verdict
+lines:
 
     SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL ramie-clip (not signed off): 28 passed; failed: slack, goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
 
-ramie-clip failed only where the configuration it read was older than the landed one: its
-slack misses are the DAC window alone, which `signoff/pending` now lists for ramie-clip as
-well, and nets_rerouted read 72 against a bound of 70, now 105. The chip is therefore
-**not signed off** at release 1.2 either, and a clean run of the landed commit has not
-been made. The run ended at 00:14. The project's checks passed 7 of 7 on both of its final
-databases. With the landed configuration, `signoff run --only slack,frozen` on the same
-ECO database reads slack OPEN and frozen PASS. `runs/eco_clip.rst` gives the figures of both runs and what was not run.
+For both, slack misses only at the DAC pins, ramie-clip passes frozen and its goals, and
+the project's checks pass 7 of 7 on both final databases. The chip is therefore **not
+signed off** at release 1.2 either. `runs/eco_clip.rst` gives the slack of both databases
+by clock, mode and corner, the earlier trial and clean runs (route-7 and clip-7, whose
+ramie-clip verdict was FAIL under an older configuration), and what was not run. From
+release 1.2 the Liberty views carry no input driving cell (`doc/integration.rst`).
 
-Release 1.1 is commit f05431d, tagged `v1.1` in this repository. Its build is route-6 and
+Release 1.1 is commit f05431d. Its build is route-6 and
 its whole run signoff-6: `make` from an empty build folder on a clean clone of 4414faf (3 h
 15 min on 8 threads, 10:44 to 13:59), then, at f05431d, `make signoff
 SIGNOFF_ARGS=--record` (91 minutes for the sign-off command, 14:00 to 15:31, then the
@@ -131,7 +131,7 @@ project's checks). f05431d changes only the pending list against 4414faf. Its ve
 
     SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Release 1.0 is commit 6010dc3, tagged `v1.0`, with build route-5 and release run
+Release 1.0 is commit 6010dc3, with build route-5 and release run
 signoff-5 (`runs/route_5.rst`, `runs/signoff_route5.rst`), which left the DAC window and
 one capacitance pin open:
 
