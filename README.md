@@ -123,9 +123,9 @@ by clock, mode and corner, the earlier trial and clean runs (route-7 and clip-7,
 ramie-clip verdict was FAIL under an older configuration), and what was not run. From
 release 1.2 the Liberty views carry no input driving cell (`doc/integration.rst`).
 
-Release 1.1 is commit f05431d. Its build is route-6 and
-its whole run signoff-6: `make` from an empty build folder on a clean clone of 4414faf (3 h
-15 min on 8 threads, 10:44 to 13:59), then, at f05431d, `make signoff
+Release 1.1 is commit f05431d. Its build is route-6 and its whole run signoff-6: `make`
+from an empty build folder on a clean clone of 4414faf (3 h 15 min on 8 threads, 10:44 to
+13:59, on a machine that was busy with other runs), then, at f05431d, `make signoff
 SIGNOFF_ARGS=--record` (91 minutes for the sign-off command, 14:00 to 15:31, then the
 project's checks). f05431d changes only the pending list against 4414faf. Its verdict line:
 
