@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views prove-mutants prove-mutants-clip clean-flow skew-table chip-image FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -73,7 +73,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.md5
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)
 
 # the flow leaves scan_en and test_mode free, so that shift paths are timed too
-$(BUILD)/global_place.md5: $(BUILD)/scan.odb flow/global_place.tcl flow/lib/pads.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/global_place.md5: $(BUILD)/scan.odb flow/global_place.tcl flow/lib/pads.tcl flow/lib/clock.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global_place.odb: $(BUILD)/global_place.md5
 	$(call run,global_place,TEST_PINS_FREE=1 $(OPENROAD) flow/global_place.tcl)
@@ -189,6 +189,14 @@ $(BUILD)/reports/%_timing.rpt: $(BUILD)/timing_%.md5
 check-floorplan: $(BUILD)/place.odb
 	$(call run,check_floorplan,STAGE=place $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -3 $(BUILD)/logs/check_floorplan.log
+
+# every stage database of one build folder against another's, written as DEF
+# (make compare-builds FIRST=build/flow SECOND=../other/build/flow). STAGES picks the
+# stages and COMPARE_DIR takes the DEFs.
+FIRST ?= $(BUILD)
+SECOND ?=
+compare-builds:
+	bash scripts/compare_builds.sh $(FIRST) $(SECOND)
 
 $(BUILD)/image.md5: $(BUILD)/place.odb flow/layout_boxes.tcl flow/layout_image.py FORCE
 	$(stamp)

@@ -109,7 +109,8 @@ foreach inst [$block getInsts] {
 foreach port {scan_en test_mode} {
   lappend tree_nets [[[pad_of_port $port] findITerm p2c] getNet]
 }
-foreach net [lsort -unique $tree_nets] {
+foreach name [lsort -unique [lmap net $tree_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] > $tree_fanout + 1} {
     unset_dont_touch [get_nets [$net getName]]
     build_tree $net
