@@ -1,5 +1,7 @@
 # standard-cell area of each stage database by the step that added the cell
 # usage: DATABASE=build/flow/cts.odb openroad -no_init -no_splash -exit scripts/area_classes.tcl
+# With POWER set to a sign-off power table (power/instances.tsv), that table's power is
+# summed by the same classes, with pads, SRAMs and fill apart.
 # The class follows from the names that the flow and the repair commands give new cells.
 # Every other cell came from synthesis or scan insertion and counts as logic, resized or not.
 
@@ -71,3 +73,56 @@ append header [format " %11s %7s" total cells]
 append line [format " %11.0f %7d" $total $cells]
 puts "area $header"
 puts "area $line"
+
+if {![info exists ::env(POWER)]} {
+  return
+}
+set table [open $::env(POWER)]
+set columns [split [gets $table] \t]
+if {[lrange $columns 0 1] ne {instance cell} || [lindex $columns end] ne "total_w"} {
+  error "$::env(POWER) is not a power table: [join $columns]"
+}
+set power_order [concat $order pad macro other]
+foreach class $power_order {
+  set power($class) 0.0
+}
+set rows 0
+while {[gets $table row] >= 0} {
+  lassign [split $row \t] name master_name
+  set total_w [lindex [split $row \t] end]
+  if {![string is double -strict $total_w]} {
+    error "unread line in $::env(POWER): $row"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "$name: no master $master_name"
+  }
+  if {[$master isPad] || [string match sg13g2_IOPad* $master_name]} {
+    set class pad
+  } elseif {[$master isBlock]} {
+    set class macro
+  } elseif {![string match CORE* [$master getType]] || [string match sg13g2_fill* $master_name]
+            || [string match sg13g2_decap* $master_name]} {
+    set class other
+  } else {
+    set class [class_of $name $master_name]
+  }
+  set power($class) [expr {$power($class) + $total_w * 1.0e3}]
+  incr rows
+}
+close $table
+if {$rows == 0} {
+  error "$::env(POWER) holds no instances"
+}
+set header [format "%-12s" mW]
+set line [format "%-12s" [file rootname [file tail $::env(DATABASE)]]]
+set total 0.0
+foreach class $power_order {
+  append header [format " %11s" $class]
+  append line [format " %11.3f" $power($class)]
+  set total [expr {$total + $power($class)}]
+}
+append header [format " %11s" total]
+append line [format " %11.3f" $total]
+puts "power $header"
+puts "power $line"
