@@ -52,6 +52,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none -repair_clock_nets -balance_levels
 attach_macro_clocks $macro_clocks $macro_clock_buffer
+
+# smaller leaves, and smaller buffers below the clock gates
+resize_clock_buffers $clock_leaf_buffer $clock_gated_buffer
 global_connect
 detailed_placement
 
@@ -71,7 +74,7 @@ foreach pass {1 2} {
 # adc capture and DAC launch registers to one arrival, then the earliest core_clk registers
 pad_early_registers [port_registers adc_d*] 0.08 sg13g2_buf_1
 pad_early_registers [port_registers dac_*] 0.08 sg13g2_buf_1
-pad_early_registers [clock_registers core_clk] $core_clk_spread sg13g2_buf_1
+pad_early_registers [clock_registers core_clk] $core_clk_spread sg13g2_buf_1 1
 
 detailed_placement
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
 source flow/lib/pads.tcl
+source flow/lib/clock.tcl
 
 read_physical
 load_design $build_dir/scan.odb
@@ -9,7 +10,7 @@ read_mode_constraints func
 setup_layers_and_rc
 hold_dac_port
 
-# one tie cell beside each load
+# one tie cell for each load, shared after placement
 foreach {cell port} [concat $tie_high $tie_low] {
   repair_tie_fanout -separation 2 [lindex [get_lib_pins */$cell/$port] 0]
 }
@@ -141,8 +142,27 @@ puts "[llength $read_registers] sram read registers held, [llength $channel_bloc
 # net, which has the standard cells' slew limit instead of the SRAM's. Nets of more than 16
 # pins are the test and reset nets, which get their own trees at placement.
 set sram_input_buffer sg13g2_buf_2
+
+# A diode in the first row in front of each input pin. The kit's antenna deck credits no
+# diffusion that only a higher metal joins to the pin, and one address net of route-8 read
+# 210.9 against 200 there while the flow's own antenna check passed it.
+proc pin_diodes {net pins y} {
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  set diodes {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x
+    set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+    set diode [odb::dbInst_create [ord::get_db_block] $master "[[$iterm getInst] getName]_${pin}_diode"]
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $diode setPlacementStatus FIRM
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+  }
+  return $diodes
+}
 set input_registers {}
 set input_buffers {}
+set input_diodes {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -151,6 +171,8 @@ foreach macro [$block getInsts] {
   set pins_low [expr {[$macro getOrient] eq "R0"}]
   set y [expr {$pins_low ? [$box yMin] - [ord::microns_to_dbu $register_depth]
     : [$box yMax] + [ord::microns_to_dbu $register_depth]}]
+  set diode_depth [ord::microns_to_dbu [expr {$macro_halo + $row_height / 2}]]
+  set diode_y [expr {$pins_low ? [$box yMin] - $diode_depth : [$box yMax] + $diode_depth}]
   set pins_of_net [dict create]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -188,6 +210,7 @@ foreach macro [$block getInsts] {
       $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $driver setPlacementStatus FIRM
       lappend input_registers $driver
+      lappend input_diodes {*}[pin_diodes $net $pins $diode_y]
       continue
     }
 
@@ -201,9 +224,11 @@ foreach macro [$block getInsts] {
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus FIRM
     lappend input_buffers $buffer
+
+    lappend input_diodes {*}[pin_diodes [[$buffer findITerm X] getNet] $pins $diode_y]
   }
 }
-puts "[llength $input_registers] sram input registers held, [llength $input_buffers] sram input buffers held"
+puts "[llength $input_registers] sram input registers held, [llength $input_buffers] sram input buffers held, [llength $input_diodes] pin diodes"
 
 # reset and test nets left unbuffered
 # Timing-driven placement keeps the buffers of its trial repairs, which string these nets
@@ -222,7 +247,8 @@ foreach inst [$block getInsts] {
 foreach port {scan_en test_mode} {
   lappend tree_nets [[[pad_of_port $port] findITerm p2c] getNet]
 }
-foreach net [lsort -unique $tree_nets] {
+foreach name [lsort -unique [lmap net $tree_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] > 9} {
     set_dont_touch [get_nets [$net getName]]
   }
@@ -230,13 +256,71 @@ foreach net [lsort -unique $tree_nets] {
 
 # timing-driven placement keeps the buffers of its trial repairs
 global_placement -density $place_density -timing_driven -routability_driven
-foreach inst [concat $pad_cells $read_registers $input_registers $input_buffers] {
+foreach inst [concat $pad_cells $read_registers $input_registers $input_buffers $input_diodes] {
   $inst setPlacementStatus PLACED
 }
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 release_dac_port
+
+# tie cells shared within the fanout limit
+# repair_tie_fanout gives every load a tie cell of its own (its -max_fanout is read and
+# ignored). Once placed, the loads of each kind of tie are grouped by position, at most
+# tie_fanout loads within tie_span um, and each group keeps one tie cell at its centre.
+# Ties in front of a pad stay alone, since scan stitching removes them.
+set span [ord::microns_to_dbu $tie_span]
+foreach {cell port} [concat $tie_high $tie_low] {
+  set items {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    set loads {}
+    set pad_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad_load 1
+      }
+    }
+    if {$pad_load || [llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    lappend items [list $x $y [list $inst [lindex $loads 0]]]
+  }
+  set kept 0
+  foreach group [split_by_location $items $tie_fanout $span] {
+    lassign [lindex $group 0 2] tie
+    set net [[$tie findITerm $port] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y entry
+      lassign $entry other load
+      incr sum_x $x
+      incr sum_y $y
+      if {$other eq $tie} {
+        continue
+      }
+      set other_net [$load getNet]
+      $load disconnect
+      $load connect $net
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+    }
+    set master [$tie getMaster]
+    $tie setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    incr kept
+  }
+  puts "$cell: [llength $items] loads share $kept tie cells"
+}
 global_connect
 
 estimate_parasitics -placement

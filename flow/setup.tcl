@@ -42,6 +42,8 @@ proc corner_libs {corner} {
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set tie_fanout 8
+set tie_span 40.0
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 set abc_period_ps 8333
@@ -108,6 +110,8 @@ set trunk_spacing 200.0
 set trunk_layers {Metal3 Metal4 Metal5}
 set macro_clock_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_buffer sg13g2_buf_8
+set clock_gated_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100

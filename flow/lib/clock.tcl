@@ -241,18 +241,21 @@ proc tree_nets {net} {
   return $nets
 }
 
-# groups of at most size items {x y payload}, cut in halves across their longer side
-proc split_by_location {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# groups of at most size items {x y payload}, cut in halves across their longer side, and
+# with a span given, cut further until no group is wider or taller than it
+proc split_by_location {items size {span 0}} {
   set xs [lsort -real [lmap item $items {lindex $item 0}]]
   set ys [lsort -real [lmap item $items {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $size && ($span == 0 || max($width, $height) <= $span))} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set items [lsort -real -index $axis $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_by_location [lrange $items 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $items $half end] $size]]
+  return [concat [split_by_location [lrange $items 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $items $half end] $size $span]]
 }
 
 # A clock gate in front of hundreds of registers spread over a lane gets a deep subtree of
@@ -462,7 +465,7 @@ proc port_registers {pattern} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [lmap name [lsort -unique [lmap inst $registers {$inst getName}]] {[ord::get_db_block] findInst $name}]
 }
 
 # registers on one clock, either edge
@@ -479,8 +482,10 @@ proc clock_registers {clock} {
 # Each register whose clock, counted from its own edge at the pin, arrives more than a step
 # before the latest gets a buffer in front of its clock pin, or in front of its own
 # inverter, until all of them sample within one step. A row of capture registers along a
-# pad edge, for one, is reached at its ends later than in its middle.
-proc pad_early_registers {registers step master} {
+# pad edge, for one, is reached at its ends later than in its middle. With shared set, a
+# leaf buffer whose registers are all early gets one buffer in front of it instead of one
+# for each register, which costs an eighth of the clock power.
+proc pad_early_registers {registers step master {shared 0}} {
   foreach pass {1 2 3 4 5 6} {
     set arrivals {}
     foreach inst $registers {
@@ -490,20 +495,46 @@ proc pad_early_registers {registers step master} {
       lappend arrivals [list $arrival $inst]
     }
     set latest [lindex [lsort -real -index 0 $arrivals] end 0]
-    set padded 0
+    set early [dict create]
     foreach entry $arrivals {
       lassign $entry arrival inst
-      if {$latest - $arrival <= $step} {
+      if {$latest - $arrival > $step} {
+        dict set early [$inst getName] 1
+      }
+    }
+    set padded 0
+    set padded_leaves [dict create]
+    foreach entry $arrivals {
+      lassign $entry arrival inst
+      if {![dict exists $early [$inst getName]]} {
         continue
       }
       set pin [$inst findITerm CLK]
       set driver [net_driver [$pin getNet]]
-      if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
-          && [llength [clock_pin_loads [$pin getNet]]] == 1} {
-        set pin [[$driver getInst] findITerm A]
+      set driver_inst [$driver getInst]
+      set place_at $inst
+      if {$shared && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+        set all_early 1
+        foreach load [clock_pin_loads [$pin getNet]] {
+          if {![dict exists $early [[$load getInst] getName]]} {
+            set all_early 0
+          }
+        }
+        if {$all_early} {
+          if {[dict exists $padded_leaves [$driver_inst getName]]} {
+            continue
+          }
+          dict set padded_leaves [$driver_inst getName] 1
+          set pin [$driver_inst findITerm A]
+          set place_at $driver_inst
+        }
       }
-      lassign [$inst getLocation] x y
-      set name "[$inst getName]_clock_delay_$pass"
+      if {$place_at eq $inst && [string match sg13g2_inv_* [[$driver_inst getMaster] getName]]
+          && [llength [clock_pin_loads [$pin getNet]]] == 1} {
+        set pin [$driver_inst findITerm A]
+      }
+      lassign [$place_at getLocation] x y
+      set name "[$place_at getName]_clock_delay_$pass"
       set buffer [new_cell $master $name $x $y]
       set net [new_clock_net $name]
       [$buffer findITerm A] connect [$pin getNet]
@@ -512,10 +543,63 @@ proc pad_early_registers {registers step master} {
       $pin connect $net
       incr padded
     }
-    puts [format "pass %d: %d registers padded, latest %.3f ns" $pass $padded $latest]
+    puts [format "pass %d: %d registers early, %d buffers added (%d before leaves), latest %.3f ns" \
+      $pass [dict size $early] $padded [dict size $padded_leaves] $latest]
     if {$padded == 0} {
       break
     }
     estimate_parasitics -placement
+  }
+}
+
+# true when the buffers above a clock buffer lead up to a clock gate
+proc below_clock_gate {inst} {
+  while {1} {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+# The tree builder gives every buffer that it adds the size of its characterization buffer.
+# Every buffer below a clock gate, whose registers mostly hold, takes the gated master, and
+# the leaves of the free-running tree, which drive only clock pins, take the leaf master.
+# The smaller leaves delay the free-running registers towards the gated ones, which the
+# padding after the tree would otherwise do with a buffer at each register.
+proc resize_clock_buffers {leaf_master gated_master} {
+  set db [ord::get_db]
+  set resized [dict create $leaf_master 0 $gated_master 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [clock_pin_loads [[$inst findITerm X] getNet]] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {[below_clock_gate $inst]} {
+      set master $gated_master
+    } elseif {$leaf} {
+      set master $leaf_master
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      dict incr resized $master
+    }
+  }
+  dict for {master count} $resized {
+    puts "$count clock buffers resized to $master"
   }
 }
