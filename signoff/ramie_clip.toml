@@ -15,7 +15,7 @@ gds = "$clip/final.gds"
 [frozen]
 start = "$build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 is release 1.1 with STATUS.OUTPUT_CLIPPED added by a functional ECO on its final database"
+reason = "ECO 1 adds STATUS.OUTPUT_CLIPPED by a functional ECO on the final database of the same build of the base"
 
 # The change takes two registers and eleven gates (build/clip/reports/clip_cells.rpt), on
 # 13 nets of its own. The antenna repair of the ECO's routing adds diodes on long new
@@ -42,3 +42,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 105
+
+# power and area recovery of release 1.3: 8% and 4% below release 1.2, whose release run
+# of d6df315 (signoff-clip-8) read 26.62 mW and 835,108 um2 of standard cells
+[[goal]]
+figure = "power_mw"
+max = 24.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 801000
