@@ -61,18 +61,22 @@ if {$cells == 0} {
   error "$::env(DATABASE) holds no standard cells"
 }
 
-set header [format "%-12s" database]
-set line [format "%-12s" [file rootname [file tail $::env(DATABASE)]]]
-set total 0.0
-foreach class $order {
-  append header [format " %11s" $class]
-  append line [format " %11.0f" $area($class)]
-  set total [expr {$total + $area($class)}]
+# a header and a line of figures by class, with their total
+proc print_classes {tag first classes figures format} {
+  set header [format "%-12s" $first]
+  set line [format "%-12s" [file rootname [file tail $::env(DATABASE)]]]
+  set total 0.0
+  foreach class $classes {
+    append header [format " %11s" $class]
+    append line [format " $format" [dict get $figures $class]]
+    set total [expr {$total + [dict get $figures $class]}]
+  }
+  puts "$tag $header [format %11s total]"
+  puts "$tag $line [format $format $total]"
 }
-append header [format " %11s %7s" total cells]
-append line [format " %11.0f %7d" $total $cells]
-puts "area $header"
-puts "area $line"
+
+print_classes area database $order [array get area] %11.0f
+puts "area cells $cells"
 
 if {![info exists ::env(POWER)]} {
   return
@@ -114,15 +118,4 @@ close $table
 if {$rows == 0} {
   error "$::env(POWER) holds no instances"
 }
-set header [format "%-12s" mW]
-set line [format "%-12s" [file rootname [file tail $::env(DATABASE)]]]
-set total 0.0
-foreach class $power_order {
-  append header [format " %11s" $class]
-  append line [format " %11.3f" $power($class)]
-  set total [expr {$total + $power($class)}]
-}
-append header [format " %11s" total]
-append line [format " %11.3f" $total]
-puts "power $header"
-puts "power $line"
+print_classes power mW $power_order [array get power] %11.3f
