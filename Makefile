@@ -296,7 +296,7 @@ test:
 # Release 1.2 signs off both levels. With make -j2 the release's sign-off runs while the
 # ECO is built, since the ECO starts from the release's final database.
 SIGNOFF_ARGS ?=
-signoff: signoff-release signoff-clip
+signoff: signoff-release signoff-clip doc/skew_table.rst runs/ramie_chip.png
 signoff-release: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \
@@ -322,19 +322,20 @@ FORCE:
 $(BUILD)/final.odb: $(BUILD)/final.gds
 	@test -f $@
 
-# the skew table of the converter ports, a committed document, from the final database;
-# RUN_NAME names the run in it (make doc/skew_table.rst RUN_NAME=route-5)
+# the skew table of the converter ports, a committed document, and the picture of the
+# routed chip, both from the released database, which is the ECO's (RELEASED=build/flow for
+# the base); RUN_NAME names the run in the table (make doc/skew_table.rst RUN_NAME=route-5)
+RELEASED ?= $(CLIP)
 RUN_NAME ?=
-$(BUILD)/skew_table.md5: $(BUILD)/final.odb scripts/skew_table.tcl scripts/timing_session.tcl $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
+$(RELEASED)/skew_table.md5: $(RELEASED)/final.odb scripts/skew_table.tcl scripts/timing_session.tcl $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
 	$(stamp)
 skew-table: doc/skew_table.rst
-doc/skew_table.rst: $(BUILD)/skew_table.md5
-	$(call run,skew_table,DB=$(BUILD)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
-	@grep -E '^(PASS|FAIL) skew_table' $(BUILD)/logs/skew_table.log
+doc/skew_table.rst: $(RELEASED)/skew_table.md5
+	$(call run_in,$(RELEASED),skew_table,DB=$(RELEASED)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
+	@grep -E '^(PASS|FAIL) skew_table' $(RELEASED)/logs/skew_table.log
 
-# picture of the routed chip, drawn from its GDS
-$(BUILD)/chip_image.md5: $(BUILD)/final.gds flow/chip_image.py FORCE
+$(RELEASED)/chip_image.md5: $(RELEASED)/final.gds flow/chip_image.py FORCE
 	$(stamp)
 chip-image: runs/ramie_chip.png
-runs/ramie_chip.png: $(BUILD)/chip_image.md5
-	$(call run,chip_image,klayout -zz -r flow/chip_image.py -rd gds=$(BUILD)/final.gds -rd image=$@)
+runs/ramie_chip.png: $(RELEASED)/chip_image.md5
+	$(call run_in,$(RELEASED),chip_image,klayout -zz -r flow/chip_image.py -rd gds=$(RELEASED)/final.gds -rd image=$@)
