@@ -1,12 +1,18 @@
-ECO 1: STATUS.OUTPUT_CLIPPED on release 1.1
-============================================
+ECO 1: STATUS.OUTPUT_CLIPPED
+============================
 
 Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED (*Ramie interface*, Output), as a functional
-ECO on the final database of release 1.1. The RTL, model and bench changes are patches in
-``eco/``, applied to a copy by ``make clip-source``, and the ECO stage is ``make clip``
-(``flow/patch_cells.py``, ``flow/clip_eco.tcl``, ``flow/clip_check.tcl``). This record
-covers the trials on route-6's final database, which is release 1.1's, and the figures
-that decided the stage.
+ECO on the final database of the base that the same build makes. The RTL, model and bench
+changes are patches in ``eco/``, applied to a copy by ``make clip-source``, and the ECO
+stage is ``make clip`` (``flow/patch_cells.py``, ``flow/clip_eco.tcl``,
+``flow/clip_check.tcl``). This record covers the trials on route-6's final database, which
+is release 1.1's, and the figures that decided the stage.
+
+The ECO was designed on route-6, but every release run builds its base again from the
+sources. Release 1.2's figures therefore come from route-8, the base that its release run
+of d6df315 built, and from clip-8, the ECO on route-8. Route-8 has release 1.1's sources and
+flow, but it is not route-6's database (see ``runs/repeatability.rst``), so release 1.2 is
+not an ECO on the database that release 1.1 handed over.
 
 Cells that the change needs
 ---------------------------
