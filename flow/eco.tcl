@@ -60,6 +60,45 @@ foreach pin $slow_clock_pins {
 # DAC port as built
 hold_dac_port
 
+# nets over the fanout limit into a held DAC register
+# Repair splits such a net with one buffer in front of all its loads, which the held pin
+# refuses (RSZ-3006 on a reset tree net of the first build of release 1.3, which an antenna
+# diode of the global route had taken to 9 loads). The other loads get that buffer here.
+set fanout_limit 8
+set held_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend held_nets [[$iterm getNet] getName]
+    }
+  }
+}
+foreach name [lsort -unique $held_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] isDoNotTouch]} {
+      incr held
+    } else {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] > 0 && $held + [llength $loads] > $fanout_limit} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name held_fanout
+    puts "net $name: [llength $loads] loads beside $held held pins get a buffer"
+  }
+}
+
 # chains of rebuffers that the repair at global route strung along side paths, up to 30
 # in a row, are taken out first
 remove_buffer_chains
