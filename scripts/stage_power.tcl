@@ -1,7 +1,8 @@
 # power of a stage database at the typical corner, with the sign-off workload's activity
 # usage: DATABASE=build/flow/cts.odb ACTIVITY=build/signoff/ramie/activity/activity.tcl [TABLE=power.tsv] \
 #   SDC_FUNC=constraints/ramie_func.sdc openroad -no_init -no_splash -exit scripts/stage_power.tcl
-# Parasitics are estimated from placement, or read from SPEF where given. Cells that the
+# Parasitics are estimated from placement, read from SPEF, or extracted from a routed
+# database into the file that EXTRACT names. Cells that the
 # workload's netlist does not have (a new tree, new repair buffers) get clock activity on
 # clock nets and the tool's default elsewhere, so a stage figure is an estimate.
 source flow/setup.tcl
@@ -27,6 +28,11 @@ set ::clock_tree_built 1
 read_mode_constraints func
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(EXTRACT)
+  read_spef $::env(EXTRACT)
 } else {
   estimate_parasitics -placement
 }
