@@ -154,10 +154,34 @@ expected, in the names of the tree buffers::
 
   place         differs at line 1126 of the DEF: "    - tree13053 sg13g2_buf_2 + SOURCE TIMING + PLACED ( 1001280 427140 ) S ;" against "    - tree13309 sg13g2_buf_2 + SOURCE TIMING + PLACED ( 1001280 427140 ) S ;"
 
+Two builds of the new base
+--------------------------
+
+Two clean clones of a2622ba, which carries the fix and the base changes of release 1.3, were
+built from empty build folders at the same time, each with ``THREADS=7``: route-9, the
+build of the release run (``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record``), and
+repeat-9 (``make THREADS=7 route``). Both reached their routed database, route-9 in 58 min
+and repeat-9 in 58 min of stage time. ``make compare-builds`` then read::
+
+  floorplan     same
+  scan          same
+  global_place  same
+  stitch        same
+  place         same
+  clock_tree    same
+  cts           same
+  grt           same
+  route         same
+  9 stages compared, 0 differ or failed (route-9 against repeat-9)
+
+The ``place.odb``, ``cts.odb``, ``grt.odb`` and ``route.odb`` files of the two builds also
+have the same md5 sums, so the databases are equal byte for byte through detailed routing,
+the threaded global placement and detailed routing included.
+
 Not checked
 -----------
 
-A whole build through detailed routing has not yet been compared with the fixed flow, so
-the stages from grt on and the threaded steps of their tools are not shown to repeat. Two
-runs that match do not prove that the old flow would have parted, since route-7 and
-route-8 built their trees in the same order.
+The stages after detailed routing (the DAC port, the eco rounds and the ECO) were not
+compared, since repeat-9 stopped at its routed database. The comparison holds at one thread
+count. Two runs that match do not prove that the old flow would have parted, since route-7
+and route-8 built their trees in the same order.
