@@ -482,6 +482,26 @@ clocks are propagated, and overflow and DRC only after routing.
      - 0 router violations, 0 DRC items, 0 antennas, LVS clean, electrical clean
      - 13 cells added, 0 moved or removed, 83 nets rerouted
      - :doc:`eco_clip`
+   * - route-10, signoff-10 (not finished)
+     - c5f6981
+     - ``make -j2 THREADS=7`` to views on a clean clone of 5d41e93, then ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` at eb6ad3e; release 1.3's base, stopped before DRC and LVS ended
+     - +0.032 / +1.852
+     - -0.161 (dac_d, typical), -0.082 (slow)
+     - not reported
+     - -0.104 (dac_d, slow), adc_d -0.050 (shift, slow), core_clk +0.043 (fast)
+     - routing clean; DRC, LVS not finished
+     - 789,422; 24.488 mW
+     - :doc:`release_13`
+   * - clip-10, signoff-clip-10 (not finished)
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-10; routing fails on two open core_clk trunk nets
+     - +0.027 / +1.852
+     - -0.158 (dac_d, typical), -0.076 (slow)
+     - not reported
+     - -0.106 (dac_d, slow), adc_d -0.050 (shift, slow), core_clk +0.043 (fast)
+     - 2 open nets, 2 Metal3 min-area items; DRC, LVS not finished
+     - 789,656; 24.497 mW; 15 cells added
+     - :doc:`release_13`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors

@@ -91,9 +91,32 @@ The chip is one flat sign-off level, so flat timing across a hierarchy does not 
 
 ## Releases
 
+Release 1.3, the power and area recovery of the base (`runs/power_area.rst`), is **not
+released**. Its first release run (route-10 and its ECO clip-10, `runs/release_13.rst`):
+`make -j2 THREADS=7` to the views on a clean clone of 5d41e93 (3 h 1 min), then `make -j2
+THREADS=7 signoff SIGNOFF_ARGS=--record` at eb6ad3e, which rebuilt nothing. The power and
+area goals are met in both configurations: 24.488 mW and 789,422 um2 on ramie, 24.497 mW
+and 789,656 um2 on ramie-clip, against 26.594 mW and 834,842 um2 in release 1.2 (power by
+sign-off's power check, area by `scripts/area_classes.tcl` on the final databases). But
+the base misses hold in the shift mode at slow on five ADC capture registers (-0.050 ns),
+after its adc_clk leaves were resized, and the ECO database has two core_clk trunk nets
+open (routing and parasitics fail on ramie-clip). The sign-off run's DRC and LVS had not
+finished when the run was recorded, so there is no verdict line. The build repeats: two
+builds of a2622ba at 7 threads gave equal databases through detailed routing
+(`runs/repeatability.rst`, `make compare-builds`). Release 1.2 below stays the released
+version, and its figures above are still those of the table.
+
+Each release is built from its commit on a clean clone with an empty build folder: release
+1.2 by `make -j2 THREADS=8 signoff` at d6df315, release 1.1 by `make` and then `make
+signoff` at f05431d, release 1.0 likewise at 6010dc3. The databases of each release's
+figures are named below: route-8 and clip-8 for release 1.2, route-6 for release 1.1,
+route-5 for release 1.0.
+
 Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED, which tells the host that the sum of the
 reflectors was saturated to 14 bits (`doc/interface.rst`, Output). It is made as a
-functional ECO on release 1.1's final database (ECO 1, `runs/eco_clip.rst`): 11 gates and 2
+functional ECO on the final database of release 1.1's flow (ECO 1, `runs/eco_clip.rst`);
+its release figures come from the ECO clip-8 on route-8, a new build of that flow, not on
+route-6: 11 gates and 2
 registers taken from the synthesis of the patched RTL (`eco/clip_rtl.patch`), placed in
 free sites with every start cell fixed, each new register linked into a core_clk scan
 chain (chains of 1778, 1778, 1780, 322 and 145 registers), and 35 nets routed. Its
