@@ -172,13 +172,15 @@ Items that passed before the record was written
 
 On both: lock, design, size, bench, placement, structure, antenna, grid, electrical,
 crossings, corners, coverage, constrained, clocks, sdc, exceptions, macros, equiv, gatesim,
-mutants, power and ir; on ramie also parasitics and routing; on ramie-clip frozen (5 of 5).
+mutants, power, ir and rtl; on ramie also parasitics, routing and LVS (27 of 27); on
+ramie-clip frozen (5 of 5). LVS fails on ramie-clip (26 of 27) on the same two open trunk
+nets, each in two pieces.
 Slack is open on both, with the shift-mode hold miss outside the pending rows.
 
 Not run
 -------
 
-- The sign-off command's DRC, LVS, levels, goals and record items, and the project's checks,
+- The sign-off command's DRC, levels, goals and record items, and the project's checks,
   did not finish before this record was written.
 - The antenna deck without diode credit (:doc:`antenna_strict`) was started on route-10's
   GDS at 14:17 and stopped at 14:49 without a report (the process had ended, with its
