@@ -90,7 +90,7 @@ remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_buffering
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold_both_modes $hold_margin
 global_connect
 detailed_placement
 check_placement

@@ -148,7 +148,7 @@ set eco_setup_margin 0.05
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold_both_modes $hold_margin
 
 # only new and resized cells move
 set held {}

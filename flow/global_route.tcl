@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_buffering -max_iterations 1000
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold_both_modes $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

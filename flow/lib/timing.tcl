@@ -25,6 +25,35 @@ proc setup_layers_and_rc {} {
   set_dont_use $dont_use
 }
 
+# Hold repair runs on the functional constraints, with the inputs whose shift-mode hold is
+# the tighter one given the shift mode's minimum arrival. In scan shift the tester holds
+# every input for 5% of the 40 ns period (constraints/ramie_shift.sdc, after the
+# specification's limits for shift-mode ports), which is 2.0 ns against the ADC data's
+# 2.5 ns and the SPI pins' 5.0 ns in operation. Repaired on the functional figures alone,
+# five ADC capture registers missed shift-mode hold by 0.050 ns at the slow corner in the
+# first build of release 1.3. The functional constraints are read again after the repair.
+proc repair_hold_both_modes {margin} {
+  set sdc [open $::env(SDC_SHIFT)]
+  set text [read $sdc]
+  close $sdc
+  foreach {clock ports edges} {
+    adc_clk {adc_d[*]} {rise fall}
+    spi_sck {spi_mosi spi_cs_n scan_in[4]} {rise}
+  } {
+    if {![regexp -line "^set ${clock}_period (\\S+)\$" $text -> period]} {
+      error "$::env(SDC_SHIFT) sets no ${clock}_period"
+    }
+    set shift_min [expr {0.05 * $period}]
+    foreach edge $edges {
+      set edge_flag [expr {$edge eq "fall" ? "-clock_fall" : ""}]
+      set_input_delay -clock $clock {*}$edge_flag -min $shift_min -add_delay [get_ports $ports]
+    }
+    puts [format "hold repair: %s against %s at the shift mode's minimum of %.3f ns" $ports $clock $shift_min]
+  }
+  repair_timing -hold -hold_margin $margin -max_utilization $::max_utilization
+  read_mode_constraints func
+}
+
 # worst setup slack of each clock at each corner, then of the recovery and max delay groups
 proc report_clock_slack {mode file} {
   set report [open $file a]
