@@ -287,7 +287,17 @@ foreach inst $new_insts {
 global_connect
 
 # routes of the changed nets alone
+# A net with a non-default rule (the core_clk trunk) is routed whole from its guide. Read
+# back from the database and ripped up in part by the detailed router beside the ECO's new
+# wires, core_clk_trunk_9_net lost a Metal3 piece and was left open together with
+# core_clk_trunk_8_net (the ECO on route-10, and again on a second build of its commit,
+# signoff --only routing).
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_clip.rpt
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend touched_nets [$net getName]
+  }
+}
 set touched_nets [lsort -unique $touched_nets]
 foreach name $touched_nets {
   set net [$block findNet $name]
