@@ -57,6 +57,32 @@ foreach pin $slow_clock_pins {
     -buffer_name clock_slew
 }
 
+# clock gate outputs over the clock slew limit
+# A gate copy can stand far from the first buffer of its subtree: lane 1's u_cell_clone_9,
+# an sg13g2_slgcp_1, is 268 um from it, and its output read 1.11 ns of slew at the slow
+# corner on the routed database (0.31 ns on the placement estimate of the tree stage). Its
+# registers were clocked up to 1.24 ns after the earliest core_clk register (the project's
+# clock check on the first build of 9f2ce76). Each gate output over the limit gets a buffer
+# beside the gate, which then drives only that buffer.
+set gate_buffer sg13g2_buf_8
+set gate_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  dict set gate_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "direction == output"]
+}
+foreach name [lsort [dict keys $gate_pins]] {
+  set gclk [dict get $gate_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $gclk]]
+  set slew [get_property $gclk slew_max]
+  if {$slew <= $clock_pin_slew_limit} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]
+  lassign [$inst getLocation] x y
+  puts [format "clock gate %s at %.3f ns slew gets a buffer beside it for %d loads" $name $slew [llength $loads]]
+  insert_buffer -buffer_cell $gate_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name gate_slew
+}
+
 # DAC port as built
 hold_dac_port
 
@@ -144,8 +170,69 @@ foreach cell [get_cells -hierarchical *u_ram] {
 # (signoff-4: 2.614 ns). The slew margin of 10% repairs to 2.25 ns. Capacitance grows the
 # same way: a 10% margin left a buf_1 at 301.2 fF after the last routing (signoff-5), and
 # 20% left none.
-set eco_setup_margin 0.05
+# Setup moves the same way, and the flow's extraction reads some paths better than
+# sign-off's: in the first build of 9f2ce76, eco_2 started at +0.060 ns on core_clk at slow,
+# the path into u_regs/table_request[1] read +0.021 ns on the flow's extraction of the final
+# database and -0.018 ns in sign-off. A setup margin of 0.1 ns covers both.
+set eco_setup_margin 0.1
 repair_design -slew_margin 10 -cap_margin 20
+
+# repair_design leaves some drivers at their capacitance limit: the buf_1 place11638 in
+# lane 1 drove 298.8 fF at the slow corner on the flow's extraction of eco_1, and 301.5 fF
+# against its 300 fF in sign-off (first build of 9f2ce76), with eco_2's repair passing it
+# by. Each standard cell output over 80% of its slow-corner limit takes the next drive
+# strength of its function.
+set cap_limit_share 0.8
+set liberty [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cap_limits [dict create]
+set cell ""
+while {[gets $liberty line] >= 0} {
+  if {[regexp {^\s*cell \((\S+)\)} $line -> name]} {
+    set cell $name
+    dict set cap_limits $cell $default_cap_limit
+  } elseif {$cell ne "" && [regexp {max_capacitance : ([0-9.]+)} $line -> limit]} {
+    dict set cap_limits $cell [expr {min([dict get $cap_limits $cell], $limit)}]
+  } elseif {$cell eq "" && [regexp {default_max_capacitance : ([0-9.]+)} $line -> limit]} {
+    set default_cap_limit $limit
+  }
+}
+close $liberty
+set slow_scene [lindex [get_scenes slow] 0]
+set least_limit [tcl::mathfunc::min {*}[dict values $cap_limits]]
+set upsized 0
+set near_limit {}
+foreach net [get_nets -hierarchical *] {
+  set load [expr {[sta::Net_capacitance $net $slow_scene max] * 1e12}]
+  if {$load > $cap_limit_share * $least_limit} {
+    lappend near_limit [list [get_full_name $net] $net $load]
+  }
+}
+foreach entry [lsort -index 0 $near_limit] {
+  lassign $entry name net load
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![dict exists $cap_limits $master] || [[$inst getMaster] isBlock]
+        || ![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      continue
+    }
+    set limit [dict get $cap_limits $master]
+    if {$load <= $cap_limit_share * $limit} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      set next [[ord::get_db] findMaster ${family}_$larger]
+      if {$larger > $drive && $next ne "NULL" && [dict exists $cap_limits ${family}_$larger]} {
+        $inst swapMaster $next
+        incr upsized
+        puts [format "%s %s drives %.1f fF against %.1f fF: now %s" [$inst getName] $master \
+          [expr {$load * 1000}] [expr {$limit * 1000}] ${family}_$larger]
+        break
+      }
+    }
+  }
+}
+puts "$upsized drivers near their capacitance limit upsized"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -repair_tns 100 \
   -skip_pin_swap
 repair_hold_both_modes $hold_margin
