@@ -180,30 +180,42 @@ repair_design -slew_margin 10 -cap_margin 20
 # repair_design leaves some drivers at their capacitance limit: the buf_1 place11638 in
 # lane 1 drove 298.8 fF at the slow corner on the flow's extraction of eco_1, and 301.5 fF
 # against its 300 fF in sign-off (first build of 9f2ce76), with eco_2's repair passing it
-# by. Each standard cell output over 80% of its slow-corner limit takes the next drive
-# strength of its function.
+# by. Each standard cell output outside the clock trees over 80% of its slow-corner limit
+# takes the next drive strength of its function.
 set cap_limit_share 0.8
 set liberty [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set cap_limits [dict create]
+set cells {}
 set cell ""
 while {[gets $liberty line] >= 0} {
   if {[regexp {^\s*cell \((\S+)\)} $line -> name]} {
     set cell $name
-    dict set cap_limits $cell $default_cap_limit
+    lappend cells $name
   } elseif {$cell ne "" && [regexp {max_capacitance : ([0-9.]+)} $line -> limit]} {
-    dict set cap_limits $cell [expr {min([dict get $cap_limits $cell], $limit)}]
+    if {[dict exists $cap_limits $cell]} {
+      set limit [expr {min([dict get $cap_limits $cell], $limit)}]
+    }
+    dict set cap_limits $cell $limit
   } elseif {$cell eq "" && [regexp {default_max_capacitance : ([0-9.]+)} $line -> limit]} {
     set default_cap_limit $limit
   }
 }
 close $liberty
+foreach name $cells {
+  if {![dict exists $cap_limits $name]} {
+    dict set cap_limits $name $default_cap_limit
+  }
+}
+if {[dict size $cap_limits] == 0} {
+  error "no capacitance limit read from the slow-corner Liberty"
+}
 set slow_scene [lindex [get_scenes slow] 0]
 set least_limit [tcl::mathfunc::min {*}[dict values $cap_limits]]
 set upsized 0
 set near_limit {}
 foreach net [get_nets -hierarchical *] {
   set load [expr {[sta::Net_capacitance $net $slow_scene max] * 1e12}]
-  if {$load > $cap_limit_share * $least_limit} {
+  if {$load > $cap_limit_share * $least_limit && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
     lappend near_limit [list [get_full_name $net] $net $load]
   }
 }
