@@ -175,7 +175,14 @@ foreach cell [get_cells -hierarchical *u_ram] {
 # the path into u_regs/table_request[1] read +0.021 ns on the flow's extraction of the final
 # database and -0.018 ns in sign-off. A setup margin of 0.1 ns covers both.
 set eco_setup_margin 0.1
+# A buffer that repair adds here has no parasitics of its own until the next routing, and
+# the smallest one can end far over its limit there: route-12's eco_2 split a reset tree
+# net that an antenna diode had taken to nine pins with an sg13g2_buf_1 (fanout15463),
+# which drove eight tree buffers over 600 um and read 360 fF against 300 fF in sign-off.
+# The repair here therefore starts from sg13g2_buf_2.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 10 -cap_margin 20
+unset_dont_use [get_lib_cells */sg13g2_buf_1]
 
 # repair_design leaves some drivers at their capacitance limit: the buf_1 place11638 in
 # lane 1 drove 298.8 fF at the slow corner on the flow's extraction of eco_1, and 301.5 fF
