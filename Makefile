@@ -294,9 +294,11 @@ test:
 # the whole chip to GDS and its views, then the sign-off command and the project's checks
 # (SIGNOFF_ARGS=--record writes runs/signoff.csv)
 # Release 1.2 signs off both levels. With make -j2 the release's sign-off runs while the
-# ECO is built, since the ECO starts from the release's final database.
+# ECO is built, since the ECO starts from the release's final database. The skew table and
+# the picture come first: listed last, they were never made in route-12's run, since make
+# starts nothing new once a sign-off run has failed.
 SIGNOFF_ARGS ?=
-signoff: signoff-release signoff-clip doc/skew_table.rst runs/ramie_chip.png
+signoff: doc/skew_table.rst runs/ramie_chip.png signoff-release signoff-clip
 signoff-release: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \

@@ -50,3 +50,19 @@ pin whose net is long on Metal3, or keep the buffers closer to the pins. The ECO
 The same deck on clip-8's GDS, the ECO of release 1.2 (48 minutes), reports the same net
 and nothing else, so the ECO's new wires, on which its antenna repair put 8 diodes, add no
 item.
+
+Release 1.3: clip-12 (antenna-12)
+---------------------------------
+
+Release 1.3's base puts an antenna diode in front of every SRAM input pin (292 of them).
+The same deck, written by the same command from the kit's ``antenna.drc``, ran on the GDS of
+clip-12, the ECO database of release 1.3's release run (:doc:`release_13`), with
+``-rd threads=4``: 21:24 to 21:46, exit 0, report ``clip12.lyrdb`` (not committed).
+
+The SRAM address net above is no longer reported. One cell is: two poly pieces of
+``u_core/lane_slot[1].u_lane/_3487_`` (an ``sg13g2_nand2_1``) at (1147.87, 922.9 to
+925.5) um, with a cumulative ratio through Metal4 of 200.37 against 200 (Metal4 178.37,
+Metal3 20.11, Metal2 1.29, Metal1 0.59) and no diode, listed under Ant.b for Metal4 and for
+each layer above (8 items in all). It stays below the 220 that ``signoff help closing``
+allows in this reading; no change is made for it. The first attempt, on route-10's GDS,
+ended at rule Ant.i without a report and has no result.

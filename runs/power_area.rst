@@ -256,6 +256,7 @@ What is left is mostly fixed by the design: 7.12 mW in the pads (the DAC's 30 mA
 8 pF), 5.69 mW in the registers' own clock pins, the upper levels of the free-running tree,
 and the padding that the gated subtrees' late arrivals call for.
 
-The first release run did not release: the resized adc_clk leaves leave a shift-mode hold
-miss of 0.050 ns at five ADC capture registers, and the ECO database has two core_clk trunk
-nets open (:doc:`release_13`).
+The first release run did not release: the flow's hold repair, which read only the
+functional constraints, left a shift-mode hold miss of 0.050 ns at five ADC capture
+registers, and the ECO database has two core_clk trunk nets open. The causes, the second
+build (route-11, whose ECO read 24.504 mW) and the release run are in :doc:`release_13`.

@@ -1,13 +1,16 @@
-First release run of release 1.3 (route-10, clip-10)
-====================================================
+Release runs of release 1.3 (route-10 to route-12)
+==================================================
 
 Release 1.3 is the power and area recovery of the base (:doc:`power_area`). This is the
-record of its first whole release run. It did **not** release: the base misses hold on
-five ADC capture registers in the shift mode, and the ECO database has two clock trunk
-nets open. Release 1.2 (d6df315) stays the released version.
+record of its release runs. None released, and release 1.2 (d6df315) stays the released
+version. The first (route-10, clip-10) missed hold on five ADC capture registers in the
+shift mode, and its ECO database had two clock trunk nets open. After the causes were
+mended, the second build (route-11) showed a clock gate's slow output, one capacitance pin
+and one setup path, and the release run (route-12, clip-12) ends with one capacitance pin
+on a buffer that the last eco round added, and ramie-clip 0.007 mW over the power goal.
 
-What ran
---------
+First release run (route-10, clip-10)
+-------------------------------------
 
 On a clean clone of 5d41e93 with an empty build folder:
 ``make -j2 THREADS=7 build/flow/views/ramie_chip.lef build/clip/views/ramie_chip.lef``,
@@ -26,7 +29,7 @@ this record was written: its DRC and LVS were still running, so no verdict line,
 sign-off command had printed.
 
 Power and area
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +109,7 @@ dac_port 788,315, eco_1 789,135, eco_2 789,422. The place and cts figures equal 
 of the previous attempt, a third build of the same base stages.
 
 Slack
------
+~~~~~
 
 Worst slack by clock group, read from the sign-off command's path reports
 (``build/signoff/NAME/timing/MODE/CORNER/{setup,hold}.rpt``), in ns:
@@ -155,7 +158,7 @@ registers' delays were set for the larger leaf; the fix is to leave the converte
 trees out of the resize, or to resize before the port padding.
 
 Routing of the ECO database
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's routing check fails on clip-10 (4 of 6 items) and passes on
 route-10 (6 of 6). Two nets of the core_clk trunk are open:
@@ -168,7 +171,7 @@ of release 1.2 on route-8 left the trunk whole. Why the trunk opened here was no
 into.
 
 Items that passed before the record was written
------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On both: lock, design, size, bench, placement, structure, antenna, grid, electrical,
 crossings, corners, coverage, constrained, clocks, sdc, exceptions, macros, equiv, gatesim,
@@ -178,7 +181,7 @@ nets, each in two pieces.
 Slack is open on both, with the shift-mode hold miss outside the pending rows.
 
 Not run
--------
+~~~~~~~
 
 - The sign-off command's DRC, levels, goals and record items, and the project's checks,
   did not finish before this record was written.
@@ -187,3 +190,126 @@ Not run
   log at rule Ant.i); it has no result.
 - The skew table and the layout picture were not made from route-10 or clip-10, so
   ``doc/skew_table.rst`` and ``runs/ramie_chip.png`` remain release 1.2's.
+
+Causes found after the first run, and the second build (route-11, clip-11)
+--------------------------------------------------------------------------
+
+Three faults were traced and mended in the next session, each judged on a build of its
+own before the release run:
+
+- **Shift-mode hold at the ADC pins.** The flow repairs hold on the functional
+  constraints only, where the ADC data arrive 2.5 ns after their edge; in the shift mode
+  the tester holds every input for 5% of the 40 ns period, 2.0 ns. The adc_clk leaves
+  were not the cause: ``resize_clock_buffers`` runs before the port padding in
+  ``flow/clock.tcl``. On the tree database of a second build of df4b124 (repeat-10), the
+  worst ``adc_d`` hold read +0.190 ns on the functional figures and -0.310 ns with the
+  shift mode's. Since 9f2ce76 each hold repair (tree stage, global route, eco rounds) gives
+  the ADC data and the SPI inputs the shift mode's minimum of 2.0 ns and reads the
+  functional constraints again afterwards (``repair_hold_both_modes`` in
+  ``flow/lib/timing.tcl``). It added 12 hold buffers at the tree stage.
+- **Open trunk nets on the ECO.** repeat-10 repeated clip-10's fault exactly (``signoff run
+  signoff/ramie_clip.toml --only routing``: the same two nets open, the same two Metal3
+  minimum-area items). Its DEF against route-10's final one shows every core_clk trunk net
+  rewritten by the ECO's detailed routing although none was touched, and
+  ``core_clk_trunk_9_net`` lost the Metal3 piece from 1173.6 to 1198.56 um at y 1071.0,
+  leaving a stub of zero length: the router ripped up part of a net with a non-default
+  rule that it had read back from the database and did not route it again whole. Since
+  3097f12 the ECO stage destroys the wires of every net with a non-default rule and routes
+  them from their guides, like the nets that it changes. On repeat-10's base the ECO then
+  passes the routing check (6 of 6).
+- **A clock gate copy far from its subtree.** The project's clock check failed on route-11
+  (below): core_clk insertion 3.771 ns and skew 1.242 ns at slow against 3.5 and 0.6. Lane
+  1's gate copy ``u_cell_clone_9`` (``sg13g2_slgcp_1``) stands 268 um from the first buffer
+  of its subtree; its output read 0.31 ns of slew on the placement estimate of the tree
+  stage and 1.11 ns once routed (175 fF), so its registers were clocked up to 1.24 ns after
+  the earliest. Since 577eabb the first eco round puts an ``sg13g2_buf_8`` beside every gate
+  whose output is over the clock slew limit (four gates, 0.235 to 1.111 ns).
+
+route-11 and clip-11 are the build of 9f2ce76 (the hold repair only): a clean clone, ``make
+-j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` from 18:21 to 20:17, with the ECO stage of
+that commit (so clip-11 has the trunk fault). Verdicts: SIGNOFF FAIL on both.
+
+- The shift-mode hold at the ADC pins is met: adc_clk hold +0.286 ns at slow, +0.086 ns at
+  fast, with adc_clk setup at +1.645 ns (func, slow).
+- ramie failed electrical on one capacitance pin (the ``sg13g2_buf_1``
+  ``place11638`` of lane 1 at 301.5 fF against 300 fF) and one core_clk setup path
+  (``u_regs/u_request/data_out[33]`` to ``u_regs/table_request[1]``, -0.018 ns; -0.032 ns on
+  clip-11). The flow's own extraction read that path at +0.021 ns and the driver at
+  298.8 fF, and ``repair_design -cap_margin 20`` in both eco rounds passed the driver by.
+  Since 577eabb and 86d93e1 the eco rounds repair setup to a 0.1 ns margin (was 0.05) and
+  give each standard-cell output that drives over 80% of its slow-corner Liberty limit the
+  next drive strength (nine cells in the first round of the release run).
+- Power by the goals check: 24.492 mW on ramie (met) and 24.504 mW on ramie-clip (missed by
+  0.004 mW); cell area 7.8961e+05 and 7.8986e+05 um2 in the goals check's figures.
+- DRC passed on ramie (3 of 4 on clip-11, the trunk net's two Metal3 minimum-area
+  markers), LVS 27 of 27 on ramie and 26 of 27 on clip-11; the project's checks 6 of 7
+  on ramie (clock insertion failed, as above).
+
+Release run (route-12, clip-12)
+-------------------------------
+
+A clean clone of 3097f12 with an empty build folder ran ``make -j2 THREADS=7 signoff
+SIGNOFF_ARGS=--record`` from 19:54. The run was stopped at 20:29 when its first eco round
+began, after dac_port, once route-11 had shown the clock and capacitance faults above. The
+clone was then brought to 86d93e1, which changes only ``flow/eco.tcl`` against 3097f12, and
+the same command ran on from the eco rounds at 20:32 (the stages through dac_port are kept
+by their content stamps, with the same inputs). So route-12 is the build of 86d93e1, but
+not from one command on a clean checkout. Stage times: synth 29 s, global_place 209 s,
+place 127 s, cts 214 s, grt 105 s, route 918 s, dac_port 476 s, eco_1 890 s, eco_2 852 s,
+fill 79 s. The ECO stage (clip-12) added 16 cells (13 logic cells, 3 antenna diodes) and
+routed 44 nets, the nine core_clk trunk nets among them.
+
+ramie (route-12): **SIGNOFF FAIL**, failed electrical, open slack (the DAC window).
+
+- electrical: one capacitance pin, ``u_core/fanout15463/X``, an ``sg13g2_buf_1`` at 360.4 fF
+  against 300 fF at slow (326.7 fF at typical). eco_2's ``repair_design`` made it to split
+  a reset tree net that an antenna diode of eco_1 had taken to nine pins; it drives eight
+  tree buffers over 600 um. 3a7dd68 bars ``sg13g2_buf_1`` from the repair in the eco
+  rounds (trial below).
+- Every other check passes: lock, design, size, bench, placement, structure, antenna,
+  grid, parasitics, corners, crossings, coverage, clocks, constrained, sdc, exceptions,
+  macros, equiv, gatesim, mutants, power, routing, ir, rtl, LVS 27 of 27, DRC 3 of 3, goals
+  7 of 7 (``power_mw`` 24.489, ``cell_area_um2`` 7.8976e+05).
+- The project's checks pass 7 of 7: core_clk insertion 3.067 ns and skew 0.583 ns at slow
+  (1.305 and 0.229 ns at fast), ADC capture skew 0.322 ns, DAC launch 0.079 ns.
+
+Worst slack by clock group on route-12 (ns, sign-off's path reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core_clk setup / hold
+     - adc_clk setup / hold
+     - spi_sck setup / hold
+     - dac_clk setup / hold (the DAC window)
+   * - func, slow
+     - +0.165 / +0.166
+     - +1.647 / +0.285
+     - +5.734 / +0.455
+     - -0.093 / -0.089
+   * - func, typical
+     - +3.197 / +0.099
+     - +1.705 / +0.162
+     - +9.093 / +0.264
+     - -0.168 / +0.106
+   * - func, fast
+     - +4.935 / +0.044
+     - +1.759 / +0.086
+     - +10.862 / +0.149
+     - -0.163 / +0.260
+   * - shift, slow
+     - +21.290 / +0.166
+     - +1.850 / +0.286
+     - +0.734 / +0.455
+     - not timed
+   * - shift, typical
+     - +24.532 / +0.099
+     - +4.646 / +0.162
+     - +4.093 / +0.264
+     - not timed
+   * - shift, fast
+     - +26.176 / +0.044
+     - +6.055 / +0.086
+     - +5.862 / +0.149
+     - not timed

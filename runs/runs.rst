@@ -502,6 +502,46 @@ clocks are propagated, and overflow and DRC only after routing.
      - 2 open nets, 2 Metal3 min-area items; DRC, LVS not finished
      - 789,656; 24.497 mW; 15 cells added
      - :doc:`release_13`
+   * - route-11, signoff-11
+     - c5f6981
+     - ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of 9f2ce76 (hold repair against both modes' input hold)
+     - -0.018 / +21.291
+     - -0.162 (dac_d, typical), -0.084 (slow)
+     - not reported
+     - -0.100 (dac_d, slow), core_clk +0.042 (fast), adc_clk +0.286 (shift, slow)
+     - routing clean, DRC clean, LVS 27 of 27; electrical fails (301.5 fF, one core_clk path); clock check fails (3.771 ns, 1.242 ns skew)
+     - 7.8961e+05; 24.492 mW
+     - :doc:`release_13`
+   * - clip-11, signoff-clip-11
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-11, with 9f2ce76's ECO stage
+     - -0.032 / +21.308
+     - -0.162 (dac_d, typical), -0.083 (slow)
+     - not reported
+     - -0.101 (dac_d, slow), core_clk +0.041 (fast)
+     - core_clk_trunk_9_net open, 2 Metal3 min-area markers (routing, DRC, LVS 26 of 27)
+     - 7.8986e+05; 24.504 mW
+     - :doc:`release_13`
+   * - route-12, signoff-12
+     - c5f6981
+     - ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of 3097f12, stopped at eco_1 and continued at 86d93e1
+     - +0.165 / +21.290
+     - -0.168 (dac_d, typical), -0.093 (slow)
+     - not reported
+     - -0.089 (dac_d, slow), core_clk +0.044 (fast)
+     - routing, DRC clean, LVS 27 of 27; electrical fails (fanout15463 at 360.4 fF); checks 7 of 7
+     - 7.8976e+05; 24.489 mW
+     - :doc:`release_13`
+   * - clip-12, signoff-clip-12
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-12 (16 cells added, 44 nets routed)
+     - +0.166 / +21.288
+     - -0.165 (dac_d, typical), -0.088 (slow)
+     - not reported
+     - -0.094 (dac_d, slow), core_clk +0.043 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5; electrical fails (fanout15463 at 360.8 fF); power goal fails; checks 7 of 7
+     - 24.507 mW
+     - :doc:`release_13`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
