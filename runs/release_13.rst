@@ -313,3 +313,32 @@ Worst slack by clock group on route-12 (ns, sign-off's path reports):
      - +6.055 / +0.086
      - +5.862 / +0.149
      - not timed
+
+ramie-clip (clip-12): **SIGNOFF FAIL**, failed electrical (the same buffer at 360.8 fF)
+and goals (``power_mw`` 24.507 against 24.5), open slack (the DAC window). Every other
+check passes, frozen 5 of 5, routing 6 of 6, LVS 27 of 27 and DRC 3 of 3 among them; its
+slack is within 3 ps of route-12's (core_clk +0.166 / +0.043 ns at worst), and the
+project's checks pass 7 of 7 (insertion 3.069 ns, skew 0.583 ns, chains of 1778, 1778,
+1780, 322 and 145 registers).
+
+The ECO's own cost in power, from sign-off's instance tables of clip-12 against route-12:
+its 35 new cells (with fill) 0.011 mW, of which its two registers take 0.010 mW, and the
+existing cells 0.008 mW more, most of it in the two clock leaves that now drive the new
+registers. With the ECO adding 0.019 mW, the base has to read at most about 24.48 mW for
+ramie-clip to meet the goal; route-10, route-11 and route-12 read 24.488, 24.492 and
+24.489 mW.
+
+Trial of 3a7dd68's eco rounds (route-13)
+----------------------------------------
+
+3a7dd68 bars ``sg13g2_buf_1`` from ``repair_design`` in the eco rounds. On a copy of
+route-12's build folder in a clone of 3a7dd68, ``make THREADS=7 build/flow/final.gds
+build/clip/final.gds`` ran the eco rounds and everything after them again (route-13,
+clip-13), then ``signoff run ... --only`` with its own ``--out``:
+
+- electrical passes 19 of 19 on both (no pin over a limit in either mode at any corner);
+  routing passes on clip-13.
+- Slack (ramie, ``--only slack``): open only at the DAC window rows (-0.098 ns setup and
+  -0.086 ns hold at slow, -0.170 ns setup at typical, -0.165 ns at fast); core_clk +0.132 /
+  +0.043 ns at worst (setup at slow, hold at fast), adc_clk hold +0.290 ns (shift, slow).
+- Power: 24.492 mW on ramie, 24.511 mW on ramie-clip, so ramie-clip still misses the goal.

@@ -9,7 +9,7 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![routed chip, drawn from its GDS](runs/ramie_chip.png)
+![routed chip of clip-12, release 1.3's release run (not released), drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
 Every other check of the sign-off command passes on release 1.2 and on the build of
@@ -92,19 +92,37 @@ The chip is one flat sign-off level, so flat timing across a hierarchy does not 
 ## Releases
 
 Release 1.3, the power and area recovery of the base (`runs/power_area.rst`), is **not
-released**. Its first release run (route-10 and its ECO clip-10, `runs/release_13.rst`):
-`make -j2 THREADS=7` to the views on a clean clone of 5d41e93 (3 h 1 min), then `make -j2
-THREADS=7 signoff SIGNOFF_ARGS=--record` at eb6ad3e, which rebuilt nothing. The power and
-area goals are met in both configurations: 24.488 mW and 789,422 um2 on ramie, 24.497 mW
-and 789,656 um2 on ramie-clip, against 26.594 mW and 834,842 um2 in release 1.2 (power by
-sign-off's power check, area by `scripts/area_classes.tcl` on the final databases). But
-the base misses hold in the shift mode at slow on five ADC capture registers (-0.050 ns),
-after its adc_clk leaves were resized, and the ECO database has two core_clk trunk nets
-open (routing and parasitics fail on ramie-clip). The sign-off run's DRC and LVS had not
-finished when the run was recorded, so there is no verdict line. The build repeats: two
+released**; release 1.2 below stays the released version, and its figures above are still
+those of the table. Its runs are recorded in `runs/release_13.rst`:
+
+- route-10 and its ECO clip-10 (a clean clone of 5d41e93, `make -j2 THREADS=7`) met both
+  goals (24.488 and 24.497 mW, 789,422 and 789,656 um2 against 24.5 mW and 801,000 um2) but
+  missed shift-mode hold at five ADC capture registers (-0.050 ns), and the ECO left two
+  core_clk trunk nets open.
+- The causes were found and mended: hold repair now meets the shift mode's input hold at
+  the ADC and SPI pins (9f2ce76), the ECO stage routes the trunk's nets whole (3097f12), a
+  clock gate output over the clock slew limit gets a buffer beside the gate, and the eco
+  rounds repair setup to a 0.1 ns margin and upsize drivers near their capacitance limit
+  (577eabb, 86d93e1).
+- The release run route-12 and clip-12 (a clean clone of 3097f12, `make -j2 THREADS=7
+  signoff SIGNOFF_ARGS=--record`, stopped at the first eco round and continued at 86d93e1)
+  ended with SIGNOFF FAIL on both: every check passes but electrical (one reset tree buffer,
+  `u_core/fanout15463`, at 360 fF against 300 fF) and, on ramie-clip, the power goal
+  (24.507 mW against 24.5; ramie reads 24.489 mW); slack is open only at the DAC window;
+  core_clk setup and hold are met in both modes at every corner (+0.165 / +0.044 ns at
+  worst); the project's checks pass 7 of 7 on both (core_clk insertion 3.067 ns, skew
+  0.583 ns); LVS, DRC, routing and ECO 1's frozen table pass on both. The ECO adds
+  0.019 mW (its two registers and their clock leaves), so the base needs about 0.03 mW more
+  before ramie-clip meets 24.5 mW.
+- 3a7dd68 bars the smallest buffer from the eco rounds' electrical repair. Its trial
+  (route-13 and clip-13, the eco rounds run again on route-12's database) passes
+  electrical on both, with slack open only at the DAC window, and reads 24.492 and
+  24.511 mW. The power goal on ramie-clip remains the open item of release 1.3.
+
+`doc/skew_table.rst` and `runs/ramie_chip.png` are now made by `make signoff` from the
+ECO database of the run; the committed ones come from clip-12. The build repeats: two
 builds of a2622ba at 7 threads gave equal databases through detailed routing
-(`runs/repeatability.rst`, `make compare-builds`). Release 1.2 below stays the released
-version, and its figures above are still those of the table.
+(`runs/repeatability.rst`, `make compare-builds`).
 
 Each release is built from its commit on a clean clone with an empty build folder: release
 1.2 by `make -j2 THREADS=8 signoff` at d6df315, release 1.1 by `make` and then `make
