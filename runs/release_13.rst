@@ -342,3 +342,17 @@ clip-13), then ``signoff run ... --only`` with its own ``--out``:
   -0.086 ns hold at slow, -0.170 ns setup at typical, -0.165 ns at fast); core_clk +0.132 /
   +0.043 ns at worst (setup at slow, hold at fast), adc_clk hold +0.290 ns (shift, slow).
 - Power: 24.492 mW on ramie, 24.511 mW on ramie-clip, so ramie-clip still misses the goal.
+
+Then ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` in the same clone (nothing was
+rebuilt but the views, 22:31 to 23:11) gave:
+
+- ramie (route-13): **SIGNOFF OPEN**, 28 checks passed, open only slack at the DAC window
+  rows of the pending list; goals 7 of 7 (``power_mw`` 24.492, ``cell_area_um2``
+  7.8974e+05); DRC 3 of 3, LVS 27 of 27; the project's checks 7 of 7 (core_clk insertion
+  3.078 ns and skew 0.590 ns at slow).
+- ramie-clip (clip-13, 17 cells added, 44 nets routed): **SIGNOFF FAIL**, 28 checks passed,
+  failed only goals (``power_mw`` 24.511 against 24.5, ``cell_area_um2`` 7.8999e+05
+  passes), open slack at the DAC window rows; frozen 5 of 5, DRC 3 of 3, LVS 27 of 27; the
+  project's checks 7 of 7 (insertion 3.079 ns, skew 0.590 ns).
+
+route-13 is a trial on a copied build folder, not a release run.

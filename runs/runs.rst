@@ -542,6 +542,26 @@ clocks are propagated, and overflow and DRC only after routing.
      - routing, DRC clean, LVS 27 of 27, frozen 5 of 5; electrical fails (fanout15463 at 360.8 fF); power goal fails; checks 7 of 7
      - 24.507 mW
      - :doc:`release_13`
+   * - route-13, signoff-13
+     - c5f6981
+     - trial of 3a7dd68: eco rounds onward again on a copy of route-12's build folder, then ``make -j2 THREADS=7 signoff``; SIGNOFF OPEN
+     - +0.132 / +21.291
+     - -0.170 (dac_d, typical), -0.098 (slow)
+     - not reported
+     - -0.086 (dac_d, slow), core_clk +0.043 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 7 of 7
+     - 7.8974e+05; 24.492 mW
+     - :doc:`release_13`
+   * - clip-13, signoff-clip-13
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same trial on route-13 (17 cells added, 44 nets routed); SIGNOFF FAIL on the power goal
+     - not read
+     - not read
+     - not reported
+     - -0.091 (dac_d, slow)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 7 of 7
+     - 7.8999e+05; 24.511 mW
+     - :doc:`release_13`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors

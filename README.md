@@ -115,9 +115,12 @@ those of the table. Its runs are recorded in `runs/release_13.rst`:
   0.019 mW (its two registers and their clock leaves), so the base needs about 0.03 mW more
   before ramie-clip meets 24.5 mW.
 - 3a7dd68 bars the smallest buffer from the eco rounds' electrical repair. Its trial
-  (route-13 and clip-13, the eco rounds run again on route-12's database) passes
-  electrical on both, with slack open only at the DAC window, and reads 24.492 and
-  24.511 mW. The power goal on ramie-clip remains the open item of release 1.3.
+  (route-13 and clip-13: the eco rounds and later stages run again on a copy of route-12's
+  build folder, then `make -j2 THREADS=7 signoff`) gives SIGNOFF OPEN on ramie, open only
+  at the DAC window, with goals 7 of 7 (24.492 mW) and the project's checks 7 of 7; and
+  SIGNOFF FAIL on ramie-clip on the power goal alone (24.511 mW against 24.5), every
+  other check passing. The power goal on ramie-clip is the open item of release 1.3, and a
+  release run from one clean checkout is still to be made.
 
 `doc/skew_table.rst` and `runs/ramie_chip.png` are now made by `make signoff` from the
 ECO database of the run; the committed ones come from clip-12. The build repeats: two
