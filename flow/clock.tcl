@@ -53,6 +53,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -distance_between_buffers $clock_buffer_distance -apply_ndr none -repair_clock_nets -balance_levels
 attach_macro_clocks $macro_clocks $macro_clock_buffer
 
+# dummy loads as inverters of the same input capacitance, not buffers
+lighten_dummy_loads $dummy_load_inverters slow
+
 # smaller leaves, and smaller buffers below the clock gates
 resize_clock_buffers $clock_leaf_buffer $clock_gated_buffer
 global_connect

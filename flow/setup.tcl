@@ -114,4 +114,5 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_gated_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set dummy_load_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_buffer_distance 100

@@ -552,6 +552,66 @@ proc pad_early_registers {registers step master {shared 0}} {
   }
 }
 
+# The tree builder balances a light clock net with a dummy load: a cell with its output
+# unconnected, there only for its input capacitance. Where it took a buffer for that
+# (sg13g2_buf_16 at 17 fF, sg13g2_buf_8 at 8.6 fF), the buffer's output stage switches at
+# every clock edge all the same: route-13 spends 0.62 mW in 51 such buffers. Each is
+# replaced by the inverter whose input capacitance is nearest (read at the corner given),
+# which loads the net within 6 fF, about 1 ps on the tree buffers that drive these nets,
+# for a fraction of the internal power. Dummies are taken in name order.
+proc lighten_dummy_loads {inverters corner} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set capacitance [dict create]
+  foreach master $inverters {
+    dict set capacitance $master [pin_capacitance $master A $corner]
+  }
+  set dummies {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkload* [$inst getName]] || ![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    if {[[$inst findITerm X] getNet] ne "NULL"} {
+      continue
+    }
+    lappend dummies [list [$inst getName] $inst]
+  }
+  set replaced [dict create]
+  foreach entry [lsort -index 0 $dummies] {
+    lassign $entry name inst
+    set master [[$inst getMaster] getName]
+    set load [pin_capacitance $master A $corner]
+    set best ""
+    dict for {inverter cap} $capacitance {
+      set difference [expr {abs($cap - $load)}]
+      if {$best eq "" || $difference < $best_difference} {
+        set best $inverter
+        set best_difference $difference
+      }
+    }
+    set net [[$inst findITerm A] getNet]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbInst_destroy $inst
+    set inverter [new_cell $best $name $x $y]
+    [$inverter findITerm A] connect $net
+    dict incr replaced "$master -> $best"
+  }
+  dict for {change count} $replaced {
+    puts "dummy loads $change: $count"
+  }
+}
+
+proc pin_capacitance {master pin corner} {
+  set lib_pins [get_lib_pins sg13g2_stdcell_${corner}_*/$master/$pin]
+  if {[llength $lib_pins] != 1} {
+    error "no single $corner Liberty pin $master/$pin"
+  }
+  return [get_property [lindex $lib_pins 0] capacitance]
+}
+
 # true when the buffers above a clock buffer lead up to a clock gate
 proc below_clock_gate {inst} {
   while {1} {
