@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# capture and launch registers at the converter pads
+# capture and launch registers at the converter pads, through the buffers and hold delay
+# cells that the tree stage puts on the ADC inputs
 proc pad_registers {pattern} {
   set registers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -93,7 +94,7 @@ proc pad_registers {pattern} {
             if {($pin eq "p2c" && [$other isInputSignal]) || ($pin eq "c2p" && [$other isOutputSignal])} {
               lappend registers [$inst getName]
             }
-          } elseif {$pin eq "p2c" && [$other isInputSignal] && [string match sg13g2_buf_* $master]} {
+          } elseif {$pin eq "p2c" && [$other isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
             lappend queue [[$inst findITerm X] getNet]
           } elseif {$pin eq "c2p" && [$other isOutputSignal] && ![$inst isPad]} {
             foreach input [$inst getITerms] {
