@@ -258,5 +258,123 @@ and the padding that the gated subtrees' late arrivals call for.
 
 The first release run did not release: the flow's hold repair, which read only the
 functional constraints, left a shift-mode hold miss of 0.050 ns at five ADC capture
-registers, and the ECO database has two core_clk trunk nets open. The causes, the second
-build (route-11, whose ECO read 24.504 mW) and the release run are in :doc:`release_13`.
+registers, and the ECO database has two core_clk trunk nets open. The causes, the builds
+that followed (route-11 to route-13, whose ECOs read 24.504 to 24.511 mW) and the release
+run route-14 are in :doc:`release_13`. The last cut, below, was found after route-13.
+
+Dummy loads of the tree builder
+-------------------------------
+
+route-12 and route-13 read 24.489 and 24.492 mW, and the ECO adds 0.019 mW, so ramie-clip
+stayed 0.007 to 0.011 mW over the goal (:doc:`release_13`). The clock network of route-13's
+final database, split by the part of the tree that each cell serves (a walk of the tree from
+the core_clk pad, with each cell's power from sign-off's ``power/instances.tsv`` of that
+run), reads:
+
+.. list-table:: Clock cells of route-13, final database
+   :header-rows: 1
+
+   * - part
+     - cells
+     - power (mW)
+   * - core_clk trunk (``sg13g2_buf_16``)
+     - 9
+     - 0.221
+   * - core_clk free-running tree above the leaves (``sg13g2_buf_16``, ``sg13g2_buf_8``)
+     - 93, 45
+     - 2.880, 0.762
+   * - core_clk free-running leaves, which drive registers (``sg13g2_buf_16``, ``sg13g2_buf_8``)
+     - 49, 118
+     - 1.334, 1.710
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 163
+     - 0.304
+   * - buffers below clock gates (``sg13g2_buf_8``)
+     - 1,469
+     - 0.287
+   * - adc_clk and spi_sck trees
+     - 144
+     - 0.832
+   * - dummy loads, ``sg13g2_buf_16``
+     - 32
+     - 0.460
+   * - dummy loads, ``sg13g2_buf_8``
+     - 19
+     - 0.159
+   * - dummy loads, inverters (``sg13g2_inv_1`` to ``sg13g2_inv_16``)
+     - 233
+     - 0.079
+
+The tree builder hangs a dummy load on a clock net that is lighter than its neighbours, so
+that their delays match; its output is left unconnected and only its input capacitance
+counts. Where the builder took a buffer for it, the buffer's output stage still switches at
+every clock edge: a dummy ``sg13g2_buf_16`` takes 14.4 uW for 17.0 fF of input, while an
+``sg13g2_inv_8`` (22.5 fF) takes 2.3 uW and an ``sg13g2_inv_4`` (11.2 fF) 1.1 uW on the same
+run. Since cdc6d83 the tree stage replaces each dummy buffer by the inverter of the nearest
+input capacitance at the slow corner (``lighten_dummy_loads`` in ``flow/lib/clock.tcl``):
+``sg13g2_buf_16`` by ``sg13g2_inv_8`` (+5.3 fF) and ``sg13g2_buf_8`` by ``sg13g2_inv_4``
+(+2.6 fF). These nets are driven by ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, whose
+delay grows by about 0.2 ps per fF, so the tree's balance holds within about 1 ps. The
+expected saving was about 0.52 mW on the final database (51 cells at 12.1 and 7.3 uW less)
+and about 1,100 um2.
+
+Trial t24 ran the tree stage of cdc6d83 on route-13's ``place.odb`` at 4 threads, then
+``flow/report_clock.tcl`` at both corners and ``scripts/stage_power.tcl`` with the activity
+of route-13's sign-off run, on its tree database and on route-13's:
+
+.. list-table:: Tree stage of route-13 and of trial t24
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - t24
+   * - dummy loads replaced
+     - none
+     - 32 ``sg13g2_buf_16``, 19 ``sg13g2_buf_8``
+   * - core_clk registers padded, latest arrival
+     - 505 registers, 129 buffers, 3.451 ns
+     - the same
+   * - core_clk insertion min / max, skew at slow (nominal delays)
+     - 2.487 / 3.054 ns, 0.567 ns
+     - 2.487 / 3.054 ns, 0.567 ns
+   * - core_clk at fast
+     - (not run)
+     - 1.180 / 1.547 ns, 0.367 ns
+   * - design area (the tree stage's log, with pads and SRAMs)
+     - 1,425,787 um2
+     - 1,423,722 um2
+   * - power by ``scripts/stage_power.tcl`` (placement parasitics)
+     - 24.563 mW (clock network 9.197)
+     - 23.654 mW (clock network 8.288)
+   * - core_clk worst setup after the tree stage's repair (func, slow)
+     - +0.421 ns
+     - +0.421 ns
+
+The saving at the tree stage (0.909 mW) is larger than the 0.52 mW expected from the
+dummies alone. ``resize_clock_buffers`` gives a free-running buffer the leaf size
+(``sg13g2_buf_8``) only when it drives no other buffer, so a leaf whose only buffer load was
+a dummy ``sg13g2_buf_16`` or ``sg13g2_buf_8`` had stayed a ``sg13g2_buf_16``. With the
+dummies now inverters, the stage resized 1,740 clock buffers against route-13's 1,694: 46
+more leaves at ``sg13g2_buf_8``, with the same padding and the same insertion at both ends.
+
+The release run of cdc6d83 (route-14 and clip-14, :doc:`release_13`) measured the cut on
+the final database, against route-13 (built from the same placement, with buffer dummies),
+by ``scripts/area_classes.tcl`` with each run's sign-off power table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - area (um2)
+     - power (mW)
+     - measured by
+   * - dummy loads as inverters, and the 46 leaves that this lets the resize reach
+     - -2,092 (clock tree class), -1,638 in all
+     - -0.907 (clock tree class), -0.908 in all
+     - route-14 against route-13
+
+Sign-off's power check reads 23.584 mW on ramie and 23.602 mW on ramie-clip, and its goals
+check 788,103 and 788,337 um2: 0.92 and 0.90 mW under the 24.5 mW goal, 12,900 and 12,700
+um2 under the 801,000 um2 goal. Against release 1.2 (26.594 and 26.618 mW, 834,842 and
+835,108 um2) that is 11.3% less power and 5.6% less standard-cell area. core_clk insertion
+and skew at slow read 3.083 and 0.582 ns against 3.078 and 0.590 ns on route-13.

@@ -1,13 +1,15 @@
-Release runs of release 1.3 (route-10 to route-12)
+Release runs of release 1.3 (route-10 to route-14)
 ==================================================
 
 Release 1.3 is the power and area recovery of the base (:doc:`power_area`). This is the
-record of its release runs. None released, and release 1.2 (d6df315) stays the released
-version. The first (route-10, clip-10) missed hold on five ADC capture registers in the
-shift mode, and its ECO database had two clock trunk nets open. After the causes were
-mended, the second build (route-11) showed a clock gate's slow output, one capacitance pin
-and one setup path, and the release run (route-12, clip-12) ends with one capacitance pin
-on a buffer that the last eco round added, and ramie-clip 0.007 mW over the power goal.
+record of its release runs. The first (route-10, clip-10) missed hold on five ADC capture
+registers in the shift mode, and its ECO database had two clock trunk nets open. After the
+causes were mended, the second build (route-11) showed a clock gate's slow output, one
+capacitance pin and one setup path, and the third run (route-12, clip-12) ended with one
+capacitance pin on a buffer that the last eco round added, and ramie-clip 0.007 mW over the
+power goal. The trial route-13 closed the capacitance pin and left ramie-clip 0.011 mW over
+the goal. The release run route-14 and clip-14, of cdc6d83, which turns the clock tree's
+dummy loads into inverters, released: SIGNOFF OPEN on both, open only at the DAC window.
 
 First release run (route-10, clip-10)
 -------------------------------------
@@ -356,3 +358,197 @@ rebuilt but the views, 22:31 to 23:11) gave:
   project's checks 7 of 7 (insertion 3.079 ns, skew 0.590 ns).
 
 route-13 is a trial on a copied build folder, not a release run.
+
+Release run (route-14, clip-14)
+-------------------------------
+
+cdc6d83 replaces the clock tree builder's dummy buffers by inverters of the nearest input
+capacitance (:doc:`power_area`, Dummy loads of the tree builder). A clean clone of cdc6d83
+with an empty build folder ran ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` from
+23:48 to 01:55 (2 h 7 min), one command, nothing stopped or changed during the run. A
+second clone of the same commit ran ``make THREADS=7 route`` beside it (repeat-14, 23:49 to
+00:13). Stage times of route-14: synth 32 s, global_place 144 s, place 140 s, cts 220 s,
+grt 116 s, route 828 s, dac_port 573 s, eco_1 834 s, eco_2 982 s, fill 67 s; the base
+reached its GDS at 00:53. The ECO stage (clip-14) added 15 cells (13 logic cells, 2
+antenna diodes), moved and removed none, routed 44 nets and resized no new cell.
+
+Verdict lines::
+
+  SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+- ramie (route-14, signoff-14): slack 35 of 39, the four open items being the DAC window
+  rows of the pending list; electrical 19 of 19, LVS 27 of 27, DRC 3 of 3, routing 6 of 6,
+  goals 7 of 7 (``power_mw`` 23.584, ``cell_area_um2`` 7.881e+05).
+- ramie-clip (clip-14, signoff-clip-14): slack 35 of 39, open only at the same DAC rows;
+  frozen 5 of 5, goals 11 of 11 (``power_mw`` 23.602, ``cell_area_um2`` 788,337, 15 cells
+  added, 44 nets rerouted), electrical 19 of 19, LVS 27 of 27, DRC 3 of 3, routing 6 of 6.
+- The project's checks pass 7 of 7 on both final databases: core_clk insertion 3.083 ns
+  and skew 0.582 ns at slow (1.312 and 0.230 ns at fast), ADC capture skew 0.272 ns, DAC
+  launch 0.071 ns, ADC lane spread 0.270 ns rising and 0.113 ns falling at slow, scan chains
+  of 1778, 1778, 1778 (1780 on clip-14), 322 and 145 registers, no unknown output in 13,610
+  samples, datapath reset tree 2.808 ns at slow.
+- ``runs/signoff.csv`` is this run's record (``--record``), and ``doc/skew_table.rst`` and
+  ``runs/ramie_chip.png`` were made by it from clip-14.
+
+Worst slack by clock group on route-14 (ns, sign-off's path reports, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core_clk
+     - adc_clk
+     - spi_sck
+     - dac_clk (the DAC window)
+   * - func, slow
+     - +0.073 / +0.131
+     - +1.655 / +0.236
+     - +5.787 / +0.452
+     - -0.099 / -0.105
+   * - func, typical
+     - +3.250 / +0.082
+     - +1.711 / +0.134
+     - +9.122 / +0.262
+     - -0.170 / +0.104
+   * - func, fast
+     - +4.975 / +0.033
+     - +1.764 / +0.049
+     - +10.878 / +0.149
+     - -0.164 / +0.260
+   * - shift, slow
+     - +21.274 / +0.132
+     - +1.821 / +0.236
+     - +0.787 / +0.452
+     - not timed
+   * - shift, typical
+     - +24.524 / +0.082
+     - +4.625 / +0.134
+     - +4.122 / +0.262
+     - not timed
+   * - shift, fast
+     - +26.176 / +0.033
+     - +6.043 / +0.049
+     - +5.878 / +0.149
+     - not timed
+
+On clip-14 every figure is within 11 ps of these: core_clk +0.062 / +0.131 ns at slow and
++0.033 ns hold at fast, adc_clk +1.654 / +0.235 ns at slow, the DAC window -0.099 / -0.109 ns
+at slow, -0.167 ns at typical and -0.163 ns at fast.
+
+Power and area
+~~~~~~~~~~~~~~
+
+.. list-table:: Power by group (mW, sign-off's figures)
+   :header-rows: 1
+
+   * - group
+     - route-14
+     - clip-14
+     - route-13
+     - release 1.2 (route-8)
+   * - clock network
+     - 8.241
+     - 8.247
+     - 9.146
+     - 11.209
+   * - sequential
+     - 5.691
+     - 5.702
+     - 5.692
+     - 5.707
+   * - combinational
+     - 1.340
+     - 1.342
+     - 1.343
+     - 1.368
+   * - SRAMs
+     - 1.191
+     - 1.191
+     - 1.191
+     - 1.191
+   * - pads
+     - 7.120
+     - 7.120
+     - 7.120
+     - 7.119
+   * - total (``power_mw``)
+     - 23.584
+     - 23.602
+     - 24.492
+     - 26.594
+
+.. list-table:: Area (um2) and power (mW) by class, ``scripts/area_classes.tcl`` with sign-off's power tables
+   :header-rows: 1
+
+   * - class
+     - route-14 area
+     - route-14 power
+     - route-13 area
+     - route-13 power
+   * - logic
+     - 680,336
+     - 6.519
+     - 680,253
+     - 6.518
+   * - clock tree
+     - 41,544
+     - 7.967
+     - 43,636
+     - 8.874
+   * - hold buffers
+     - 7,495
+     - 0.021
+     - 7,495
+     - 0.022
+   * - setup buffers
+     - 971
+     - 0.003
+     - 934
+     - 0.003
+   * - electrical buffers
+     - 50,888
+     - 0.689
+     - 50,794
+     - 0.693
+   * - scan links
+     - 218
+     - 0.001
+     - 218
+     - 0.001
+   * - DAC port
+     - 1,217
+     - 0.072
+     - 1,217
+     - 0.071
+   * - antenna diodes
+     - 3,407
+     - 0
+     - 3,168
+     - 0
+   * - tie cells
+     - 2,025
+     - 0
+     - 2,025
+     - 0
+   * - pads, SRAMs
+     -
+     - 8.311
+     -
+     - 8.311
+   * - total
+     - 788,103
+     - 23.584
+     - 789,741
+     - 24.492
+
+clip-14 reads 788,337 um2 and 23.602 mW by the same script; the ECO adds 0.018 mW.
+
+Repeatability
+~~~~~~~~~~~~~
+
+``STAGES="floorplan scan global_place stitch place clock_tree cts grt route" bash
+scripts/compare_builds.sh`` on route-14's and repeat-14's build folders read ``9 stages
+compared, 0 differ or failed``. The same script on route-13 against route-14 for the place
+and clock_tree stages read ``place same`` and ``clock_tree differs at line 862 of the DEF``
+(44,446 against 44,447 components), the first stage that cdc6d83 changes.

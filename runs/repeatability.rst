@@ -178,6 +178,22 @@ The ``place.odb``, ``cts.odb``, ``grt.odb`` and ``route.odb`` files of the two b
 have the same md5 sums, so the databases are equal byte for byte through detailed routing,
 the threaded global placement and detailed routing included.
 
+Release 1.3's release commit
+-----------------------------
+
+The same comparison on cdc6d83, the commit of release 1.3's release run: route-14 (the
+build of ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone) and
+repeat-14 (``make THREADS=7 route`` on a second clean clone, started a minute later and run
+beside it). ``STAGES="floorplan scan global_place stitch place clock_tree cts grt route"
+bash scripts/compare_builds.sh`` on the two build folders read::
+
+  9 stages compared, 0 differ or failed
+
+with every stage ``same``, and ``place.odb``, ``cts.odb``, ``grt.odb`` and ``route.odb`` have
+equal md5 sums in both. Run on route-13 (the build before cdc6d83) against route-14 for the
+place and clock_tree stages, the script reports ``place same`` and ``clock_tree differs at
+line 862 of the DEF`` (44,446 against 44,447 components), where cdc6d83's change begins.
+
 Not checked
 -----------
 

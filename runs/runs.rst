@@ -562,8 +562,38 @@ clocks are propagated, and overflow and DRC only after routing.
      - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 7 of 7
      - 7.8999e+05; 24.511 mW
      - :doc:`release_13`
+   * - route-14, signoff-14
+     - c5f6981
+     - ``make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of cdc6d83 (dummy loads as inverters); release 1.3's release run, SIGNOFF OPEN
+     - +0.073 / +21.274
+     - -0.170 (dac_d, typical), -0.099 (slow)
+     - not reported
+     - -0.105 (dac_d, slow), core_clk +0.033 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 7 of 7
+     - 788,103; 23.584 mW
+     - :doc:`release_13`
+   * - clip-14, signoff-clip-14
+     - c5f6981 with eco/clip_rtl.patch
+     - the ECO of the same run on route-14 (15 cells added, 44 nets routed); SIGNOFF OPEN
+     - +0.062 / +21.273
+     - -0.167 (dac_d, typical), -0.099 (slow)
+     - not reported
+     - -0.109 (dac_d, slow), core_clk +0.033 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 7 of 7
+     - 788,337; 23.602 mW
+     - :doc:`release_13`
+   * - repeat-14
+     - c5f6981
+     - ``make THREADS=7 route`` on a second clean clone of cdc6d83, beside route-14
+     - not read
+     - not read
+     - not reported
+     - not read
+     - route.odb equal to route-14's
+     - not read
+     - :doc:`repeatability`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
 prove-mutants-1 to -3 (:doc:`mutant_proofs`), and the antenna deck without diode credit on
-route-8 and clip-8, antenna-8 (:doc:`antenna_strict`).
+route-8 and clip-8, antenna-8, and its runs on clip-12 and on route-14 and clip-14 (:doc:`antenna_strict`).
