@@ -66,3 +66,20 @@ Metal3 20.11, Metal2 1.29, Metal1 0.59) and no diode, listed under Ant.b for Met
 each layer above (8 items in all). It stays below the 220 that ``signoff help closing``
 allows in this reading; no change is made for it. The first attempt, on route-10's GDS,
 ended at rule Ant.i without a report and has no result.
+
+Release 1.3: route-14 and clip-14 (antenna-14)
+----------------------------------------------
+
+The same deck ran on the GDS of release 1.3's release run (:doc:`release_13`), each with
+``-rd threads=4`` and both at once: route-14's ``final.gds`` 01:55 to 02:11 and clip-14's
+01:55 to 02:12, exit 0 both, reports not committed.
+
+The SRAM address nets are clean on both. Each reports the same one gate: two poly pieces at
+x 1101.70 to 1101.83 um, y 1304.7 to 1307.1 um, the ``GATE`` input of the clock gate copy
+``u_core/lane_slot[0].u_lane/shadow_bank[1].u_shadow_gate/u_cell_clone_3``
+(``sg13g2_slgcp_1``) on ``net14549``, a nine-pin enable net of the cloned gates. Its
+cumulative ratio through Metal4 is 201.18 against 200 (Metal4 184.42, Metal2 11.49, Metal3
+4.06, Metal1 1.21), with no diode, listed under Ant.b for Metal4 and each layer above (8
+items). It is below the 220 that ``signoff help closing`` allows in this reading, and no
+change is made for it. clip-12's nand2 is not reported on route-14, whose cells and wires differ from route-12's
+from the tree stage on.
