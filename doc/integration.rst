@@ -7,10 +7,13 @@ replaces: ADC on the west side, DAC on the east, control on the north and test o
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
 the board and the system around the chip must provide, and what was measured at the
-converter ports and in simulation. The measured figures are from build route-6 and its whole
-sign-off run signoff-6 (release 1.1), recorded in ``runs/``. Release 1.2 adds
+converter ports and in simulation. The measured figures are from release 1.3's release
+run: build route-14 with its sign-off run signoff-14, and the ECO clip-14 on it with
+signoff-clip-14, recorded in ``runs/release_13.rst``. Release 1.2 added
 STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output) by an ECO that leaves the pins, the pad
-ring, the placement of every release 1.1 cell and the port timing as they are.
+ring, the placement of every base cell and the port timing as they are; release 1.3
+rebuilds the base at lower power and makes the same ECO on it, and clip-14 is the database
+that is handed over.
 
 Pad ring and pinout
 -------------------
@@ -157,7 +160,8 @@ Converter port timing
 The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
 of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
 the slow and fast corners are given in *Ramie skew table*. The figures below are from that
-table (route-6) and, for the DAC window, from sign-off's port budget (signoff-6).
+table (clip-14) and, for the DAC window, from sign-off's port budget (signoff-clip-14;
+signoff-14 on the base reads within 4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -168,28 +172,28 @@ table (route-6) and, for the DAC window, from sign-off's port budget (signoff-6)
      - fast (ns)
      - limit
    * - ADC lane offset spread, rising edge
-     - 0.251
-     - 0.082
+     - 0.271
+     - 0.098
      - 0.4 ns
    * - ADC lane offset spread, falling edge
-     - 0.070
-     - 0.033
+     - 0.113
+     - 0.059
      - 0.4 ns
    * - adc_clk skew, 24 capture registers
-     - 0.260
+     - 0.272
      - 0.101
      - 0.5 ns
    * - adc_clk skew, 30 DAC launch registers
-     - 0.172
-     - 0.088
+     - 0.071
+     - 0.018
      - 0.5 ns
-   * - DAC output setup slack (typical: -0.169)
-     - -0.107
-     - -0.164
+   * - DAC output setup slack (typical: -0.167)
+     - -0.099
+     - -0.163
      - 0
    * - DAC output hold slack
-     - -0.118
-     - +0.256
+     - -0.109
+     - +0.260
      - 0
 
 The ADC port meets its targets at both corners. The DAC port misses the data sheet's
@@ -197,7 +201,7 @@ window of 1.0 ns around each dac_clk edge by up to 0.17 ns at every corner. At 8
 output pads alone spread data against clock by about 1.10 ns at the slow corner, against a
 window of 1.20 ns after uncertainty, and the delay on the forwarded clock centres each edge
 at one corner only. A DAC that samples dac_d on both dac_clk edges must therefore allow a
-window about 0.12 ns wider on each side at 1.08 V and 125 C, and about 0.17 ns at the
+window about 0.11 ns wider on each side at 1.08 V and 125 C, and about 0.17 ns at the
 typical and fast corners.
 
 Latency
@@ -363,16 +367,14 @@ boxes.
 Sign-off status
 ---------------
 
-Release 1.2 adds STATUS.OUTPUT_CLIPPED by a functional ECO on the database of release
-1.1, and is signed off as the configuration ``ramie-clip``. In the release run of
-release 1.2 (signoff-clip-8, ``runs/eco_clip.rst``) the ECO passed every check but slack,
-open at the same DAC pins, with frozen and its goals passing. Its slack at every other
-endpoint equals that of the release build under it (signoff-8) within 8 ps. The figures
-below are those of release 1.1.
+Release 1.2 added STATUS.OUTPUT_CLIPPED by a functional ECO on the base database, signed
+off as the configuration ``ramie-clip``; release 1.3 rebuilds the base at lower power
+(23.584 mW against 26.594 mW) and makes the same ECO on it.
 
-The chip is not signed off. Run signoff-6 (release 1.1) passed every check of the
-sign-off command except slack, whose only open items are the DAC window, listed in
-``signoff/pending``:
+The chip is not signed off. In release 1.3's release run both signoff-14 (``ramie``) and
+signoff-clip-14 (``ramie-clip``) passed every check of the sign-off command except slack,
+whose only open items are the DAC window, listed in ``signoff/pending``; ramie-clip also
+passed frozen and its goals:
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +384,18 @@ sign-off command except slack, whose only open items are the DAC window, listed 
      - open item
      - cause
    * - slack
-     - DAC output setup -0.107 ns and hold -0.118 ns at slow, setup -0.169 ns at typical
-       and -0.164 ns at fast
+     - DAC output setup -0.099 ns and hold -0.105 ns at slow, setup -0.170 ns at typical
+       and -0.164 ns at fast (signoff-14; signoff-clip-14: -0.099, -0.109, -0.167 and
+       -0.163 ns)
      - pad variation and rise-fall difference (1.10 of 1.20 ns at slow); three attempts
        recorded in ``runs/dac_window.rst``
 
 Everything else is met: setup and hold inside the core in both modes at every corner, the
 ADC port, clock insertion and skew, slew, capacitance and fanout, DRC with fill, LVS,
-antennas, static IR drop, the bench with its latency, throughput and update figures,
-equivalence and gate-level simulation. Release 1.0 (signoff-5) also left one buffer output
-at 301.2 fF against the 300 fF limit, which release 1.1 closes. The README lists each
-target with its measured figure.
+antennas, static IR drop, power and cell area against release 1.3's goals, the bench with
+its latency, throughput and update figures, equivalence and gate-level simulation. Release
+1.0 (signoff-5) also left one buffer output at 301.2 fF against the 300 fF limit, which
+release 1.1 closed. The README lists each target with its measured figure.
 
 Known limits
 ------------

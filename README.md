@@ -9,48 +9,50 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![routed chip of clip-12, release 1.3's release run (not released), drawn from its GDS](runs/ramie_chip.png)
+![routed chip of clip-14, release 1.3's release run, drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
-Every other check of the sign-off command passes on release 1.2 and on the build of
-release 1.1 under it, in the release run of d6df315 (see the status below).
+Every other check of the sign-off command passes on release 1.3 and on its ECO of release
+1.2's change, in the release run of cdc6d83 (see the status below).
 
 ## Targets and results
 
-Figures come from the release run of release 1.2, recorded in `runs/eco_clip.rst`: `make
--j2 THREADS=8 signoff SIGNOFF_ARGS=--record` on a clean clone of d6df315 with an empty
-build folder. It builds route-8 (release 1.1's sources and flow) and the ECO clip-8 on it,
-runs the sign-off command on both (signoff-8 for `ramie`, signoff-clip-8 for `ramie-clip`)
-and then the project's checks (`scripts/run_checks.sh`) on both final databases. Where two
-figures are given, the second is clip-8's. CI repeats the bench figures on every landing.
+Figures come from the release run of release 1.3, recorded in `runs/release_13.rst`: `make
+-j2 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of cdc6d83 with an empty
+build folder. It builds route-14 (the base) and the ECO clip-14 on it, runs the sign-off
+command on both (signoff-14 for `ramie`, signoff-clip-14 for `ramie-clip`) and then the
+project's checks (`scripts/run_checks.sh`) on both final databases. Where two figures are
+given, the second is clip-14's. CI repeats the bench figures on every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with the ECO's change (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-8, signoff-clip-8 | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 56.4% after the trees, routing and eco rounds (834,842 um2 of cells; 835,108 with the ECO) | signoff-8 checks, signoff-clip-8 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.093 ns, shift +0.848 ns; DAC pins -0.105 ns (-0.104 ns) | signoff-8, signoff-clip-8 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.024 ns (+0.025 ns) at fast, +0.093 ns at slow; DAC pins -0.113 ns at slow | signoff-8, signoff-clip-8 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | -0.012 func | route-8 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.215 slow, 1.419 fast (3.212 and 1.418; extracted RC scaled by 1.11 and 0.89) | signoff-8 checks, signoff-clip-8 checks | yes |
-| core_clk skew | 0.6 ns | 0.565 slow, 0.260 fast (the same with the ECO) | signoff-8 checks, signoff-clip-8 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.237 slow, 0.088 fast | signoff-8 checks | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.167 slow, 0.086 fast | signoff-8 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.231 rise and 0.067 fall at slow, 0.072 and 0.031 at fast | signoff-8 checks | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.105 ns and hold -0.113 ns at slow, setup -0.168 ns at typical and -0.164 ns at fast, the same with the ECO (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-8, signoff-clip-8, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.30% (3.58 mV) on the worse rail | signoff-8, signoff-clip-8 | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with the ECO's change (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-14, signoff-clip-14 | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 54.6% after the trees, routing and eco rounds (788,103 um2 of cells; 788,337 with the ECO) | signoff-14 checks, signoff-clip-14 | yes |
+| power, typical corner, workload activity (release 1.3's goal, `signoff/ramie.toml`) | 24.5 mW | 23.584 mW (23.602 mW); release 1.2 read 26.594 and 26.618 mW | signoff-14, signoff-clip-14 | yes |
+| standard-cell area (release 1.3's goal) | 801,000 um2 | 788,103 um2 (788,337 um2); release 1.2 read 834,842 and 835,108 um2 | signoff-14, signoff-clip-14 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.073 ns (+0.062 ns), shift +0.787 ns (spi_sck); DAC pins -0.099 ns (-0.099 ns) | signoff-14, signoff-clip-14 | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.033 ns (+0.033 ns) at fast, +0.131 ns at slow; DAC pins -0.105 ns (-0.109 ns) at slow | signoff-14, signoff-clip-14 | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | +0.110 func | route-14 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 3.083 slow, 1.312 fast (the same with the ECO; extracted RC scaled by 1.11 and 0.89) | signoff-14 checks, signoff-clip-14 checks | yes |
+| core_clk skew | 0.6 ns | 0.582 slow, 0.230 fast (the same with the ECO) | signoff-14 checks, signoff-clip-14 checks | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.272 slow, 0.101 fast | signoff-14 checks | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.071 slow, 0.018 fast | signoff-14 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.270 rise and 0.113 fall at slow, 0.097 and 0.059 at fast | signoff-14 checks | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.099 ns and hold -0.105 ns at slow, setup -0.170 ns at typical and -0.164 ns at fast (with the ECO -0.099, -0.109, -0.167 and -0.163 ns; the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-14, signoff-clip-14, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.24% (2.92 mV) on the worse rail | signoff-14, signoff-clip-14 | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers (1778, 1778, 1780, 322, 145 with the ECO) | signoff-8 checks, signoff-clip-8 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on both netlists | signoff-8 checks, signoff-clip-8 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 2.462 ns at slow on the final database, 5 levels for 3,541 sinks (3.524 ns in signoff-6, `runs/reset_tree.rst`; scan_en 9 levels, 5.679 ns) | signoff-8 checks | yes |
-| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-8, signoff-clip-8 | yes |
-| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-8, signoff-clip-8 | yes |
-| antennas | clean | clean; one SRAM address net at a ratio of 211 in a stricter reading without diode credit (`runs/antenna_strict.rst`) | signoff-8, signoff-clip-8, antenna-8 | yes |
-| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-8, signoff-clip-8 | yes |
-| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-8 checks, signoff-clip-8 checks | yes |
+| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers (1778, 1778, 1780, 322, 145 with the ECO) | signoff-14 checks, signoff-clip-14 checks | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on both netlists | signoff-14 checks, signoff-clip-14 checks | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 2.808 ns at slow on the final database, 6 levels for 3,548 sinks (scan_en 9 levels, 4.738 ns) | signoff-14 checks | yes |
+| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-14, signoff-clip-14 | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-14, signoff-clip-14 | yes |
+| antennas | clean | clean; in a stricter reading without diode credit one clock gate input at a ratio of 201 against 200, under the 220 allowed there, and the SRAM address nets clean (`runs/antenna_strict.rst`) | signoff-14, signoff-clip-14, antenna-14 | yes |
+| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-14, signoff-clip-14 | yes |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-14 checks, signoff-clip-14 checks | yes |
 
 ## Status
 
@@ -77,61 +79,55 @@ each dac_clk edge (`runs/dac_window.rst`). Two eco rounds then repair hold, slew
 10% margin) and capacitance (with a 20% margin) on the extracted database, and a last stage
 routes any net that they left without a wire (none in route-6).
 
-The release run of d6df315 ended with SIGNOFF OPEN for both configurations: every check
-passes but slack, and slack is open only at the DAC pins. The DAC window (DR3) stays open
-after three attempts, at -0.105 ns setup and -0.113 ns hold at slow and about -0.17 ns
-setup at typical and fast: the pads' own variation and rise-fall difference take 1.10 ns
-of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres each edge at
-one corner only. It is listed in `signoff/pending`, so the chip is **not signed off**. The
-capacitance pin that release 1.0 left open (301.2 fF against 300 fF in signoff-5) is
-closed by the eco rounds' 20% capacitance margin (`runs/eco_cap_margin.rst`).
+The release run of cdc6d83 (release 1.3) ended with SIGNOFF OPEN for both configurations:
+every check passes but slack, and slack is open only at the DAC pins. The DAC window (DR3)
+stays open after three attempts, at -0.099 ns setup and -0.105 ns hold at slow and about
+-0.17 ns setup at typical and fast: the pads' own variation and rise-fall difference take
+1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres each
+edge at one corner only. It is listed in `signoff/pending`, so the chip is **not signed
+off**. The capacitance pin that release 1.0 left open (301.2 fF against 300 fF in
+signoff-5) is closed by the eco rounds' 20% capacitance margin (`runs/eco_cap_margin.rst`)
+and, since release 1.3, by upsizing every driver over 80% of its slow-corner limit.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
 
 ## Releases
 
-Release 1.3, the power and area recovery of the base (`runs/power_area.rst`), is **not
-released**; release 1.2 below stays the released version, and its figures above are still
-those of the table. Its runs are recorded in `runs/release_13.rst`:
+Release 1.3 is commit cdc6d83: the power and area recovery of the base
+(`runs/power_area.rst`), with the RTL, bench, constraints, outline and pad ring of release
+1.2, and ECO 1 (release 1.2's change) made again on the new base by its own stage. Its
+release run is `make -j2 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of
+cdc6d83 with an empty build folder, from 23:48 to 01:55 (2 h 7 min) on 15 cores that also
+ran a second build of the same commit. It builds route-14 and the ECO clip-14 on it, runs
+the sign-off command on both (signoff-14, signoff-clip-14), makes the skew table and the
+picture from clip-14, and runs the project's checks on both. Verdict lines:
 
-- route-10 and its ECO clip-10 (a clean clone of 5d41e93, `make -j2 THREADS=7`) met both
-  goals (24.488 and 24.497 mW, 789,422 and 789,656 um2 against 24.5 mW and 801,000 um2) but
-  missed shift-mode hold at five ADC capture registers (-0.050 ns), and the ECO left two
-  core_clk trunk nets open.
-- The causes were found and mended: hold repair now meets the shift mode's input hold at
-  the ADC and SPI pins (9f2ce76), the ECO stage routes the trunk's nets whole (3097f12), a
-  clock gate output over the clock slew limit gets a buffer beside the gate, and the eco
-  rounds repair setup to a 0.1 ns margin and upsize drivers near their capacitance limit
-  (577eabb, 86d93e1).
-- The release run route-12 and clip-12 (a clean clone of 3097f12, `make -j2 THREADS=7
-  signoff SIGNOFF_ARGS=--record`, stopped at the first eco round and continued at 86d93e1)
-  ended with SIGNOFF FAIL on both: every check passes but electrical (one reset tree buffer,
-  `u_core/fanout15463`, at 360 fF against 300 fF) and, on ramie-clip, the power goal
-  (24.507 mW against 24.5; ramie reads 24.489 mW); slack is open only at the DAC window;
-  core_clk setup and hold are met in both modes at every corner (+0.165 / +0.044 ns at
-  worst); the project's checks pass 7 of 7 on both (core_clk insertion 3.067 ns, skew
-  0.583 ns); LVS, DRC, routing and ECO 1's frozen table pass on both. The ECO adds
-  0.019 mW (its two registers and their clock leaves), so the base needs about 0.03 mW more
-  before ramie-clip meets 24.5 mW.
-- 3a7dd68 bars the smallest buffer from the eco rounds' electrical repair. Its trial
-  (route-13 and clip-13: the eco rounds and later stages run again on a copy of route-12's
-  build folder, then `make -j2 THREADS=7 signoff`) gives SIGNOFF OPEN on ramie, open only
-  at the DAC window, with goals 7 of 7 (24.492 mW) and the project's checks 7 of 7; and
-  SIGNOFF FAIL on ramie-clip on the power goal alone (24.511 mW against 24.5), every
-  other check passing. The power goal on ramie-clip is the open item of release 1.3, and a
-  release run from one clean checkout is still to be made.
+    SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
 
-`doc/skew_table.rst` and `runs/ramie_chip.png` are now made by `make signoff` from the
-ECO database of the run; the committed ones come from clip-12. The build repeats: two
-builds of a2622ba at 7 threads gave equal databases through detailed routing
-(`runs/repeatability.rst`, `make compare-builds`).
+Slack is open only at the DAC window rows of the pending list; core_clk setup and hold are
+met in both modes at every corner (+0.062 ns setup at slow and +0.033 ns hold at fast at
+worst); ramie-clip passes frozen (5 of 5) and its goals (15 cells added, none moved or
+removed, 44 nets routed); the power and area goals pass on both (23.584 and 23.602 mW
+against 24.5 mW, 788,103 and 788,337 um2 against 801,000 um2, where release 1.2 read 26.594
+and 26.618 mW, 834,842 and 835,108 um2); the project's checks pass 7 of 7 on both (core_clk
+insertion 3.083 ns and skew 0.582 ns at slow). The saving comes from the clock tree: leaves
+and gated subtrees at `sg13g2_buf_8` with one padding buffer for a whole early leaf, tie
+cells shared by up to eight loads, and, in cdc6d83, the tree builder's dummy loads as
+inverters of the same input capacitance instead of buffers (-0.908 mW against route-13).
+Two builds of cdc6d83 from empty build folders at 7 threads gave equal databases at every
+stage through detailed routing (`make compare-builds`, `runs/repeatability.rst`). Commits
+after cdc6d83 change only the clock report of `make clock`, which `make signoff` does not
+run, the pending list's text, documents and run records. The earlier runs of release 1.3 (route-10 to route-13),
+none of which released, and their causes are in `runs/release_13.rst`.
 
 Each release is built from its commit on a clean clone with an empty build folder: release
-1.2 by `make -j2 THREADS=8 signoff` at d6df315, release 1.1 by `make` and then `make
-signoff` at f05431d, release 1.0 likewise at 6010dc3. The databases of each release's
-figures are named below: route-8 and clip-8 for release 1.2, route-6 for release 1.1,
-route-5 for release 1.0.
+1.3 by `make -j2 THREADS=7 signoff` at cdc6d83, release 1.2 by `make -j2 THREADS=8 signoff`
+at d6df315, release 1.1 by `make` and then `make signoff` at f05431d, release 1.0 likewise
+at 6010dc3. The databases of each release's figures are named below: route-14 and clip-14
+for release 1.3, route-8 and clip-8 for release 1.2, route-6 for release 1.1, route-5 for
+release 1.0.
 
 Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED, which tells the host that the sum of the
 reflectors was saturated to 14 bits (`doc/interface.rst`, Output). It is made as a
@@ -187,7 +183,7 @@ constraints and every other flow script are the same. The hand-off is
 made by `make views` (GDS with seal ring and fill, LEF, Liberty at three corners, netlist,
 SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew table of every
 converter lane and both converter clocks at slow and fast; the committed table is from
-route-6) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
+clip-14, made by release 1.3's release run) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
 port timing as measured, the latency and what is and is not signed off.
 
 ## Layout of the repository
