@@ -264,6 +264,138 @@ foreach blockage $channel_blockages {
 }
 release_dac_port
 
+# spare modules
+# Every input is tied as the module's list gives, up to tie_fanout inputs a tie cell, so
+# the design's tie sharing below leaves these ties alone. Gates are dont_touch. The
+# register is not,
+# since a dont_touch register stops the tree builder: it is a sink of the free-running
+# core_clk tree on the scan enable, and scan stitching puts it into a chain.
+set core_box [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set pitch [expr {($core_x1 - $core_x0) / $spare_coarse_grid}]
+set spare_points {}
+for {set i 0} {$i < $spare_coarse_grid} {incr i} {
+  for {set j 0} {$j < $spare_coarse_grid} {incr j} {
+    lappend spare_points [list [expr {$core_x0 + ($i + 0.5) * $pitch}] [expr {$core_y0 + ($j + 0.5) * $pitch}]]
+  }
+}
+set fine_pitch [expr {$pitch / $spare_fine_grid}]
+lassign $spare_fine_centre fine_x fine_y
+set fine_x [expr {$core_x0 + $fine_x}]
+set fine_y [expr {$core_y0 + $fine_y}]
+set offset [expr {($spare_fine_grid - 1) / 2.0}]
+for {set i 0} {$i < $spare_fine_grid} {incr i} {
+  for {set j 0} {$j < $spare_fine_grid} {incr j} {
+    set x [expr {$fine_x + ($i - $offset) * $fine_pitch}]
+    set y [expr {$fine_y + ($j - $offset) * $fine_pitch}]
+    set near 0
+    foreach point $spare_points {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $fine_pitch / 2} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend spare_points [list $x $y]
+    }
+  }
+}
+
+proc off_macros {x y} {
+  set clearance [expr {$::macro_halo + 2 * $::row_height}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $clearance}]
+    set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $clearance}]
+    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $clearance}]
+    set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $clearance}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x > $::core_x0 && $new_x < $::core_x1 && $new_y > $::core_y0 && $new_y < $::core_y1} {
+        return [off_macros $new_x $new_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+set tie_low_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set tie_high_master [[ord::get_db] findMaster [lindex $tie_high 0]]
+set scan_enable_net [[[pad_of_port scan_en] findITerm p2c] getNet]
+set clock_net [[[pad_of_port core_clk] findITerm p2c] getNet]
+set spare_area 0.0
+set spare_gates {}
+set module 0
+proc spare_tie {name master port x y} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block $master $name]
+  $tie setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$tie findITerm $port] connect $net
+  set ::spare_area [expr {$::spare_area + [spare_cell_area $tie]}]
+  return $net
+}
+proc spare_cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+foreach point $spare_points {
+  lassign [off_macros {*}$point] x y
+  set prefix [format "spare_%02d" $module]
+  set count 0
+  set column 0
+  set ties 0
+  array set tie_loads [list high $tie_fanout low $tie_fanout]
+  foreach {kind master_name tie} $spare_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $prefix $kind $count]]
+    incr count
+    set cell_x [expr {$x + $column}]
+    set cell_y [expr {$y + ($count % 2) * $row_height}]
+    $inst setLocation [ord::microns_to_dbu $cell_x] [ord::microns_to_dbu $cell_y]
+    $inst setPlacementStatus PLACED
+    set column [expr {$column + ($count % 2 ? 0 : [ord::dbu_to_microns [$master getWidth]] + 1.0)}]
+    set spare_area [expr {$spare_area + [spare_cell_area $inst]}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || $tie eq "none"} {
+        continue
+      }
+      switch [[$iterm getMTerm] getName] {
+        CLK {$iterm connect $clock_net}
+        SCE {
+          $scan_enable_net setDoNotTouch 0
+          $iterm connect $scan_enable_net
+          $scan_enable_net setDoNotTouch 1
+        }
+        SCD {}
+        default {
+          if {$tie_loads($tie) == $tie_fanout} {
+            set tie_master [expr {$tie eq "high" ? $tie_high_master : $tie_low_master}]
+            set tie_port [lindex [expr {$tie eq "high" ? $tie_high : $tie_low}] 1]
+            set tie_net($tie) [spare_tie ${prefix}_tie_[incr ties] $tie_master $tie_port $cell_x $cell_y]
+            set tie_loads($tie) 0
+          }
+          $iterm connect $tie_net($tie)
+          incr tie_loads($tie)
+        }
+      }
+    }
+    if {$kind ne "flop"} {
+      lappend spare_gates $inst
+    }
+  }
+  puts [format "spare module %s at (%.1f, %.1f)" $prefix $x $y]
+  incr module
+}
 # tie cells shared within the fanout limit
 # repair_tie_fanout gives every load a tie cell of its own (its -max_fanout is read and
 # ignored). Once placed, the loads of each kind of tie are grouped by position, at most
@@ -321,7 +453,42 @@ foreach {cell port} [concat $tie_high $tie_low] {
   }
   puts "$cell: [llength $items] loads share $kept tie cells"
 }
+# spare area against the budget, every tie that feeds a spare counted whole
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set area [spare_cell_area $inst]
+  set cell_area [expr {$cell_area + $area}]
+  set spare 0
+  if {[string match spare_* [$inst getName]]} {
+    set spare 1
+  } elseif {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    set port [expr {[[$inst getMaster] getName] eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
+    foreach iterm [[[$inst findITerm $port] getNet] getITerms] {
+      if {[string match spare_* [[$iterm getInst] getName]]} {
+        set spare 1
+      }
+    }
+  }
+  if {$spare} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+puts [format "spare cells: %d modules, %.0f um2 with their ties, %.2f%% of %.0f um2" \
+  $module $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+if {$spare_area > $spare_area_limit * $cell_area} {
+  error "spare cells over [expr {100 * $spare_area_limit}]% of the cell area"
+}
+
 global_connect
+
+# dont_touch once the supplies are joined, since global_connect skips such cells
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 report_design_area

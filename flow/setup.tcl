@@ -104,6 +104,26 @@ set setup_margin 0.15
 set hold_margin 0.05
 set max_utilization 70
 
+# spare cells
+# Each module holds gates that can form a small change of the control logic, a hold delay,
+# an antenna diode and one scan register. Modules stand on a 5 x 5 grid over the core and
+# a 3 x 3 grid at a third of its pitch between the register file and chirp control, where
+# small changes land most often (centre in core coordinates). A point on an SRAM or its
+# halo moves to the nearest edge. Each entry gives kind, master and the tie of its inputs.
+# The inputs are split between the two kinds of tie, so that a module needs three tie
+# cells of tie_fanout inputs at most, and the spares with their ties stay under 1% of the
+# cell area.
+set spare_cells {
+  nand2 sg13g2_nand2_1 low nand2 sg13g2_nand2_1 low nor2 sg13g2_nor2_1 low
+  nor2 sg13g2_nor2_1 low inv sg13g2_inv_1 high mux2 sg13g2_mux2_1 high
+  xor2 sg13g2_xor2_1 low a21oi sg13g2_a21oi_1 low buf sg13g2_buf_2 high
+  delay sg13g2_dlygate4sd3_1 high diode sg13g2_antennanp none flop sg13g2_sdfrbpq_1 high
+}
+set spare_coarse_grid 5
+set spare_fine_grid 3
+set spare_fine_centre {420.0 660.0}
+set spare_area_limit 0.01
+
 # clock tree
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 200.0
