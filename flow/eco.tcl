@@ -170,11 +170,12 @@ foreach cell [get_cells -hierarchical *u_ram] {
 # (signoff-4: 2.614 ns). The slew margin of 10% repairs to 2.25 ns. Capacitance grows the
 # same way: a 10% margin left a buf_1 at 301.2 fF after the last routing (signoff-5), and
 # 20% left none.
-# Setup moves the same way, and the flow's extraction reads some paths better than
-# sign-off's: in the first build of 9f2ce76, eco_2 started at +0.060 ns on core_clk at slow,
-# the path into u_regs/table_request[1] read +0.021 ns on the flow's extraction of the final
-# database and -0.018 ns in sign-off. A setup margin of 0.1 ns covers both.
-set eco_setup_margin 0.1
+# Setup moves the same way. On release 1.3's database the flow's extraction, which then
+# scaled resistance too, read core_clk up to 0.034 ns better than sign-off, and eco_2's
+# routing took 0.188 ns from u_regs/table_request[1] (+0.295 to +0.107 ns) with its cells
+# unchanged, and ECO 1 0.011 ns more (runs/flow_signoff_slack.rst). The margin covers the
+# sum, 0.233 ns.
+set eco_setup_margin 0.25
 # A buffer that repair adds here has no parasitics of its own until the next routing, and
 # the smallest one can end far over its limit there: route-12's eco_2 split a reset tree
 # net that an antenna diode had taken to nine pins with an sg13g2_buf_1 (fanout15463),

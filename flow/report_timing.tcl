@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
+source flow/lib/extract.tcl
 
 # With both corners in one session the source latency of the generated dac_clk mixes them,
 # slow data against a fast strobe, which read -5.421 ns on the DAC pins of route-3 where
@@ -22,7 +23,7 @@ set ::clock_tree_built [expr {$stage ni {global_place stitch place}}]
 read_mode_constraints $::env(MODE)
 setup_layers_and_rc
 
-# extraction scaled by 1.11 at slow and 0.89 at fast, as in sign-off
+# extraction scaled as in sign-off
 switch $stage {
   grt {
     estimate_parasitics -global_routing
@@ -30,8 +31,7 @@ switch $stage {
   route - dac_port - eco_1 - eco_2 - open_nets - final {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set scale [dict get {slow 1.11 fast 0.89} $corner]
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    scale_extraction $corner
     set spef $build_dir/reports/${stage}_$::env(MODE)_$corner.spef
     write_spef $spef
     read_spef $spef

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/timing.tcl
+source flow/lib/extract.tcl
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
 set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
@@ -37,8 +38,7 @@ read_mode_constraints func
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+scale_extraction $corner
 write_spef $views_dir/${design}_$corner.spef
 read_spef $views_dir/${design}_$corner.spef
 

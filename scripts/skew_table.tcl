@@ -262,14 +262,14 @@ if {[info exists ::env(RST)] && $::env(RST) ne ""} {
   set sources {}
   foreach corner $corner_names {
     set source [dict get [dict get $results $corner] parasitics]
-    if {[regexp {^extracted, RC x(\S+)$} $source -> scale]} {
+    if {[regexp {^extracted, capacitance x(\S+)$} $source -> scale]} {
       lappend scales "$scale at $corner"
     } else {
       lappend sources "$source at $corner"
     }
   }
   if {[llength $sources] == 0} {
-    set parasitics "extracted from its routing, resistance and capacitance scaled by [join $scales { and }]"
+    set parasitics "extracted from its routing, capacitance scaled by [join $scales { and }] at nominal resistance"
   } else {
     set parasitics [join [concat $sources $scales] { and }]
   }

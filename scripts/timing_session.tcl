@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
+source flow/lib/extract.tcl
 
 set check_threads 4
 set check_dir [expr {[info exists ::env(CHECK_LOGS)] ? $::env(CHECK_LOGS) : "build/checks"}]
@@ -82,14 +83,11 @@ proc annotate_parasitics {} {
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 
-      # resistance and capacitance 11% off nominal at the slow and fast corners, as in the
-      # sign-off extraction and the flow's own
-      set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $::env(CORNER)]
-      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      set scale [scale_extraction $::env(CORNER)]
       set spef $::check_dir/${::check_name}_$::env(CORNER).spef
       write_spef $spef
       read_spef $spef
-      return "extracted, RC x$scale"
+      return "extracted, capacitance x$scale"
     }
   }
   source $::platform_dir/setRC.tcl

@@ -1,0 +1,134 @@
+adc_clk hold at fast, clip-14
+=============================
+
+The worst adc_clk hold check of release 1.3 at the fast corner reads +0.049 ns in sign-off
+(route-14 +0.0491 ns, clip-14 +0.0492 ns), against +0.0771 ns on the trial route-13. In
+all three and in both modes it is the scan link of adc_clk chain 3 from
+``u_core/u_in_fifo/memory[8]$_DFFE_PN0P_`` into the scan data input (``SCD``) of
+``u_core/u_in_fifo/memory[43]$_DFFE_PN0P_``, two ``sg13g2_sdfrbpq_1``. The figures
+below come from sign-off's hold reports at fast (``hold.rpt`` under
+``build/signoff/NAME/timing``) and from openroad sessions with the flow's libraries and
+constraints on sign-off's fast SPEF of each database, which reproduce those reports to
+0.0001 ns.
+
+The path
+--------
+
+The two registers stand 38 um apart near the west edge, at (379.7, 1054.6) and
+(380.6, 1092.4) um, but hang from opposite halves of the adc_clk tree. The tree splits at
+its root buffer ``clkbuf_0_adc_clk_core`` (1150.6, 1066.0). The launch register's leaf
+``clkbuf_leaf_20`` comes down the western half (``clkbuf_1_0_*``, ``clkbuf_2_1_*``,
+``clkbuf_3_2_*``). The capture register's leaf ``clkbuf_leaf_25`` comes down the eastern
+half (``clkbuf_1_1_*`` at x = 1377.6 um, ``clkbuf_2_2_*``, ``clkbuf_3_4_*``), and the net
+of ``clkbuf_3_4_1`` at x = 1000.3 um runs about 600 um west to that leaf (292 fF). Only the
+pad and the root buffer are common, so reconvergence gives back 0.052 ns of the 0.203 ns
+between the two clock arrivals. The launch register's ``Q`` is wired straight to ``SCD``,
+with no hold delay cell.
+
+.. list-table:: Hold check at fast, clip-14 (ns)
+   :header-rows: 1
+
+   * - item
+     - time
+   * - launch clock at ``memory[8]/CLK``, through ``clkbuf_leaf_20``
+     - 0.790
+   * - clock to ``Q`` and wire to ``memory[43]/SCD``
+     - 0.152
+   * - data arrival
+     - 0.942
+   * - capture clock at ``memory[43]/CLK``, through ``clkbuf_leaf_25``
+     - 0.993
+   * - uncertainty, reconvergence, library hold time
+     - +0.050, -0.052, -0.098
+   * - data required
+     - 0.893
+   * - slack
+     - +0.049
+
+Two nets of the western half carry most of the launch branch's load, and neither goes to
+a register of this path. ``clknet_1_0_1_adc_clk_core`` (driver at 924.0, 1062.2 um, 1.71 mm
+of wire, 43 loads) feeds ``clkbuf_1_0_2``, seven clock delay cells (``sg13g2_buf_1``) that
+the tree stage puts in front of the early falling-edge ADC capture registers
+(``capture_q[0]`` to ``[4]``, ``[10]`` and ``[11]``), and 35 antenna diodes beside them.
+The delay cells and diodes stand at the west edge (x = 340 um, y = 529 to 1584 um).
+``clknet_1_0_2_adc_clk_core`` (0.91 mm, 8 loads) feeds two more of these delay cells
+(``capture_q[5]`` and ``[9]``) and four diodes there. The only dummy loads near the launch
+branch hang from leaves 32 to 34, which share ``clknet_3_2_1`` with leaf 20 and each also
+drive a ``capture_i`` delay cell.
+
+Route-13 against route-14
+-------------------------
+
+Route-13 is route-12's placement, tree and routing with the eco rounds of 3a7dd68 run
+again (its route and dac_port databases are route-12's). Route-14 is a whole build of
+cdc6d83, in which the tree's dummy loads became inverters. The capture side and the data
+path are the same in both to 1 ps. The launch clock arrives 0.029 ns earlier on clip-14:
+
+.. list-table:: Launch branch at fast, sign-off parasitics
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - clip-14
+   * - launch clock at ``memory[8]/CLK`` (ns)
+     - 0.818
+     - 0.790
+   * - capture clock at ``memory[43]/CLK`` (ns)
+     - 0.994
+     - 0.993
+   * - ``clkbuf_1_0_2`` stage, wire and cell (ns)
+     - 0.110
+     - 0.095
+   * - ``clkbuf_2_1_0`` stage (ns)
+     - 0.068
+     - 0.057
+   * - ``clknet_1_0_1``: wire length, wire capacitance, of it coupling
+     - 1,719 um, 213.7 fF, 89.0 fF
+     - 1,714 um, 180.4 fF, 46.1 fF
+   * - ``clknet_1_0_2``: wire length, wire capacitance, of it coupling
+     - 907 um, 115.0 fF, 53.7 fF
+     - 907 um, 82.4 fF, 6.6 fF
+   * - slack (ns)
+     - +0.077
+     - +0.049
+
+Both nets have the same loads at the same places in both builds and wires of the same
+length, laid on other layers (``clknet_1_0_1`` carries 564 um of Metal5 and 27 um of Metal3
+on route-13, 479 and 109 um on clip-14). Their coupling to neighbouring wires fell by half
+and by nine tenths. The adc_clk tree nets have no non-default rule (only the core_clk trunk
+has one), so their coupling depends on the signal wires that the router lays beside them,
+and each eco round routes every signal and clock net again from its guides. The dummy-load
+change of cdc6d83 reaches this path only through leaves 32 to 34 (``sg13g2_buf_16`` leaves
+driving ``sg13g2_buf_16`` dummies on route-13, ``sg13g2_buf_8`` driving ``sg13g2_inv_8``
+on route-14). That took 28 fF of pin load off ``clknet_3_2_1``, its wire gained 22 fF, and
+``clkbuf_3_2_1`` changed by 1 ps. The fall of 0.028 ns therefore comes from the routing of
+the two upper launch nets.
+
+The flow's own extraction read this check above the 0.05 ns hold margin after every stage,
+so no hold repair took it up:
+
+.. list-table:: memory[43]/SCD hold at fast on the flow's extraction (ns)
+   :header-rows: 1
+
+   * - database
+     - route-12, route-13
+     - route-14
+   * - route
+     - +0.063
+     - +0.053
+   * - dac_port
+     - +0.105
+     - +0.064
+   * - eco_1
+     - +0.086
+     - +0.059
+   * - eco_2
+     - +0.081
+     - +0.056
+   * - sign-off, final database
+     - +0.077
+     - +0.049
+
+The flow reads this check 0.004 ns better than sign-off on route-13 and 0.007 ns better
+on clip-14. No file of the flow was changed for this record, and no build was made to test
+a change.
