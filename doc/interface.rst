@@ -184,9 +184,27 @@ or before the first pass after RUN was set has ended, is an overrun: it is ignor
 A trigger while RUN is 0 or the core is in reset is ignored without a count.
 A trigger that has been taken always leads to its swap at *B*, even if RUN is cleared in
 between. A pass counts as running at *E* + 3 if its last shadow write happens at that edge
-or later. The trigger synchronizer is reset by rst_n alone, so a trigger held high across
-the end of a core reset is not a new edge. If RUN is cleared and set again during a pass,
-the new pass starts when the running one ends.
+or later. The trigger synchronizer is reset by rst_n alone, so a chirp_trig level held
+across the end of a core reset is not a new edge. If RUN is cleared and set again during a
+pass, the new pass starts when the running one ends.
+
+From release 1.4, CONTROL.TRIG_FALLING selects the polarity for radars whose trigger output
+is active low. At 0 the trigger is the rising edge of chirp_trig, as above. At 1 it is the
+falling edge, and edge *E* is the first edge at which a falling transition is sampled low.
+Every rule of this section, of the update pass and of UPDATE_CYCLES applies to the falling
+edge unchanged, so the swap and the pass follow it by the same number of cycles as they
+follow a rising edge. An edge of the other polarity is not a trigger and is not counted as
+an overrun. Releases before 1.4 read the bit as 0.
+
+The polarity is applied after the synchronizer, and an edge is judged by the value that
+TRIG_FALLING holds in the cycle that begins at edge *E* + 1. A CONTROL write updates
+TRIG_FALLING at the same core_clk edge as RUN and the reset bits, so a write that takes
+effect at edge *E* + 1 or earlier decides with its new value, and one that takes effect
+later leaves the decision to the old value. Changing TRIG_FALLING while chirp_trig is
+steady, high or low, takes no trigger and counts no overrun. The bit is reset by rst_n
+alone. CORE_RESET leaves it unchanged, and while CORE_RESET is 1 triggers of either
+polarity are ignored. A CONTROL write sets all five bits, so a host that uses falling edges
+must write TRIG_FALLING as 1 with every later CONTROL write, such as the one that sets RUN.
 
 The slot phase and the FIFO fill are fixed but not visible at the pins. A testbench finds
 the sample in which a chirp takes effect from the first chirp after reset, and every later
@@ -293,7 +311,8 @@ Global registers
 address name             type  reset        bits
 ======= ================ ===== ============ ==================================================
 0x0000  ID               RO    0x52540100+L [7:0] LANES, [15:8] 0x01, [31:16] 0x5254
-0x0001  CONTROL          RW    0            [0] RUN, [1] CORE_RESET, [2] ADC_RESET, [3] DAC_RESET
+0x0001  CONTROL          RW    0            [0] RUN, [1] CORE_RESET, [2] ADC_RESET,
+                                            [3] DAC_RESET, [4] TRIG_FALLING (release 1.4)
 0x0002  OUTPUT_SHIFT     RW    13           [4:0] ``sh``
 0x0003  BEAT_SLOPE       RW    0            [15:0] unsigned
 0x0004  STATUS           W1C   0            sticky: [0] ADC_UNDERFLOW, [1] ADC_OVERFLOW,

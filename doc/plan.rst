@@ -655,6 +655,55 @@ rail (36 mV at 1.20 V) at the typical corner with the workload's activity. The c
 signed off flat as one level, and the whole limit applies here. Widths and pitches are set in
 ``flow/setup.tcl``.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the base holds spare cells, so that a small change after the base masks
+are made can be done in metal alone. They are placed in 34 modules after global
+placement, each module a cluster of the cells below, about 28 um wide on two rows.
+
+=========================== ===== ======== ==================================================
+cell                        count inputs   use
+=========================== ===== ======== ==================================================
+``sg13g2_nand2_1``          2     tie low  decodes, gating
+``sg13g2_nor2_1``           2     tie low  decodes, gating
+``sg13g2_inv_1``            1     tie high polarity
+``sg13g2_mux2_1``           1     tie high register enable, select
+``sg13g2_xor2_1``           1     tie low  edge and polarity logic
+``sg13g2_a21oi_1``          1     tie low  and-or of a read multiplexer
+``sg13g2_buf_2``            1     tie high long wire, fanout
+``sg13g2_dlygate4sd3_1``    1     tie high hold
+``sg13g2_antennanp``        1     open     antenna repair of an ECO's wires
+``sg13g2_sdfrbpq_1``        1     D and    a new register, already clocked and in a chain
+                                  RESET_B
+                                  high
+=========================== ===== ======== ==================================================
+
+Each gate's inputs are tied, its output is open and the gate is dont_touch. A module's
+inputs are split between one tie-high cell (8 inputs) and two tie-low cells (at most 8
+each), the kit's fanout limit, so the spares need 102 tie cells and leave the design's
+shared ties as they were. The register is not dont_touch, because a dont_touch register
+stops the tree builder. It is a sink of the free-running core_clk tree like any other
+register, its scan enable is on ``scan_en`` and scan stitching puts it into the chain of
+its strip, so a change that uses it alters neither a leaf's load nor a chain's length.
+
+Modules stand on two grids. A 5 x 5 grid covers the core at a pitch of 1618 / 5 = 323.6 um,
+each point in the middle of its square. A 3 x 3 grid at a third of that pitch (107.9 um) is
+centred at (420, 660) um in core coordinates, between ``regs`` and ``chirp_ctl``, where
+register and trigger changes land. A point that falls on an SRAM or within its halo and two
+rows is moved to the nearest edge of that keep-out. In a square of the coarse grid the
+farthest point lies half a pitch from the module in each direction, 323.6 um in Manhattan
+distance, and the cells of a module add up to its width of 28 um, so no core register is
+more than about 352 um from a spare of each type, or 136 um inside the fine grid. The
+points moved off SRAMs stand nearer the registers that they serve, since the registers
+are outside the keep-outs too.
+
+The spares with their ties take 6,539 um2 at global placement, 0.92% of the cell area
+there and about 0.8% of the routed cell area, under the 1% budget that leaves room for the
+tree and repairs of the base. The 34 registers cost clock power: about 2.6 uW each in the
+register's own clock pin at 120 MHz (0.011 pJ an edge in the typical Liberty) and a share
+of the leaf buffers that drive them.
+
 Verification
 ------------
 
@@ -832,3 +881,12 @@ round again with those sizes. The ECO has its own sign-off configuration,
 ``signoff/ramie_clip.toml`` (name ``ramie-clip``), with the same limits, a ``[frozen]``
 table against the released database and goals on the cells added, moved and removed and
 the nets rerouted.
+
+Release 1.4 adds CONTROL.TRIG_FALLING (*Ramie interface*, Trigger and swap) as a second ECO,
+made in metal alone from spare cells that the base already holds. The RTL, model, cases and
+bench change only in a copy under ``build/trig/src``, which ``eco/trig_source.sh`` makes from
+the release 1.1 sources with the two patches of release 1.2 and then ``eco/trig_rtl.patch``
+and ``eco/trig_bench.patch`` applied. In the patched RTL ``regs`` holds the bit in an
+ordinary register written with the other CONTROL bits, and ``chirp_ctl`` takes the
+synchronizer output and its previous value each through the polarity before it forms the
+edge, so no gate is added in front of the synchronizer.
