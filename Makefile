@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -168,7 +168,7 @@ define stream_seal_fill
 endef
 
 # hand-off views: GDS, LEF, netlist and SDC, then Liberty and SPEF one corner a session
-$(BUILD)/views.md5: $(BUILD)/final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(BUILD)/views.md5: $(BUILD)/final.gds flow/views.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/views/ramie_chip.lef: $(BUILD)/views.md5
 	$(call run,views,$(OPENROAD) flow/views.tcl)
@@ -197,6 +197,15 @@ FIRST ?= $(BUILD)
 SECOND ?=
 compare-builds:
 	bash scripts/compare_builds.sh $(FIRST) $(SECOND)
+
+# the base, ECO 1 and ECO 2 of two whole builds (make compare-release SECOND_ROOT=../other/build)
+SECOND_ROOT ?=
+compare-release:
+	@status=0; \
+	  bash scripts/compare_builds.sh build/flow $(SECOND_ROOT)/flow || status=1; \
+	  STAGES="clip_route final" bash scripts/compare_builds.sh build/clip $(SECOND_ROOT)/clip || status=1; \
+	  STAGES="edited final" bash scripts/compare_builds.sh build/trig $(SECOND_ROOT)/trig || status=1; \
+	  exit $$status
 
 $(BUILD)/image.md5: $(BUILD)/place.odb flow/layout_boxes.tcl flow/layout_image.py FORCE
 	$(stamp)
@@ -269,7 +278,7 @@ $(CLIP)/final.gds: $(CLIP)/gds.md5
 $(CLIP)/final.odb: $(CLIP)/final.gds
 	@test -f $@
 
-$(CLIP)/views.md5: $(CLIP)/final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(CLIP)/views.md5: $(CLIP)/final.gds flow/views.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(CLIP)/views/ramie_chip.lef: $(CLIP)/views.md5
 	$(call run_in,$(CLIP),views,BUILD_DIR=$(CLIP) $(OPENROAD) flow/views.tcl)
@@ -279,6 +288,71 @@ $(CLIP)/views/ramie_chip.lef: $(CLIP)/views.md5
 
 clip: $(CLIP)/final.gds
 clip-views: $(CLIP)/views/ramie_chip.lef
+
+# ECO 2 of release 1.4: CONTROL.TRIG_FALLING in metal alone on ECO 1's final database.
+# The patched copy is ECO 1's with the trigger patches on top. The gates that the change
+# needs are mapped onto spare types, placed on the nearest free spares, and only the nets
+# whose pins change are routed, with every other net held as it is.
+TRIG ?= build/trig
+TRIG_SOURCES := eco/trig_source.sh eco/trig_rtl.patch eco/trig_bench.patch $(CLIP_SOURCES)
+$(TRIG)/source.md5: $(TRIG_SOURCES) FORCE
+	$(stamp)
+$(TRIG)/src.md5: $(TRIG)/source.md5
+	@mkdir -p $(@D)
+	bash eco/trig_source.sh
+	@cd $(TRIG) && find src -type f -not -path '*/__pycache__/*' | sort | xargs md5sum > src.md5.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+trig-source: $(TRIG)/src.md5
+
+$(TRIG)/synth.md5: $(TRIG)/src.md5 flow/synth.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TRIG)/synth.v: $(TRIG)/synth.md5
+	$(call run_in,$(TRIG),trig_synth,BUILD_DIR=$(TRIG) RTL_FILES="$$(ls $(TRIG)/src/rtl/*.sv | sort)" yosys -c flow/synth.tcl)
+
+SPARE_GATES = $$(tclsh <<< 'source flow/setup.tcl; foreach {kind master tie} $$spare_cells {if {$$kind ni {diode flop}} {puts $$master}}' | sort -u)
+$(TRIG)/edits.md5: $(CLIP)/final.odb $(TRIG)/synth.v flow/write_netlist.tcl flow/flatten_netlist.tcl flow/patch_cells.py \
+  flow/spare_map.py flow/setup.tcl FORCE
+	$(stamp)
+$(TRIG)/edits.tcl: $(TRIG)/edits.md5
+	$(call run_in,$(TRIG),eco1_netlist,DATABASE=$(CLIP)/final.odb NETLIST=$(TRIG)/release.v $(OPENROAD) flow/write_netlist.tcl)
+	$(call run_in,$(TRIG),flatten_release,NETLIST=$(TRIG)/release.v JSON=$(TRIG)/release.json yosys -c flow/flatten_netlist.tcl)
+	$(call run_in,$(TRIG),flatten_patched,NETLIST=$(TRIG)/synth.v JSON=$(TRIG)/patched.json yosys -c flow/flatten_netlist.tcl)
+	$(call run_in,$(TRIG),patch_cells,python3 flow/patch_cells.py --liberty $$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --patched $(TRIG)/patched.json --database $(TRIG)/release.json --prefix trig --tcl $(TRIG)/patch_edits.tcl --report $(TRIG)/reports/trig_cells.rpt)
+	$(call run_in,$(TRIG),spare_map,python3 flow/spare_map.py --edits $(TRIG)/patch_edits.tcl \
+	  --liberty $$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --cells "$(SPARE_GATES)" \
+	  --prefix trig --tcl $@ --report $(TRIG)/reports/trig_mapped.rpt)
+	@cat $(TRIG)/reports/trig_mapped.rpt
+
+$(TRIG)/eco.md5: $(CLIP)/final.odb $(TRIG)/edits.tcl flow/trig_eco.tcl flow/trig_route.tcl flow/splice_def.py \
+  flow/trig_check.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TRIG)/final.def: $(TRIG)/eco.md5
+	$(call run_in,$(TRIG),trig_eco,BUILD_DIR=$(TRIG) BASE_DB=$(CLIP)/final.odb EDITS=$(TRIG)/edits.tcl $(OPENROAD) flow/trig_eco.tcl)
+	@cat $(TRIG)/reports/trig_spares.rpt
+	$(call run_in,$(TRIG),trig_route,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_route.tcl)
+	$(call run_in,$(TRIG),splice,python3 flow/splice_def.py --edited $(TRIG)/edited.def --routed $(TRIG)/routed.def \
+	  --changed $(TRIG)/changed_nets.txt --out $@)
+	$(call run_in,$(TRIG),trig_check,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_check.tcl)
+	@grep -hE '^(changed net|nets spliced|held nets|antenna round)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/splice.log $(TRIG)/logs/trig_route.log
+
+$(TRIG)/gds.md5: $(TRIG)/final.def flow/stream.py flow/fill.py FORCE
+	$(stamp)
+$(TRIG)/final.gds: $(TRIG)/gds.md5
+	$(call stream_seal_fill,$(TRIG))
+$(TRIG)/final.odb: $(TRIG)/final.gds
+	@test -f $@
+
+$(TRIG)/views.md5: $(TRIG)/final.gds flow/views.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TRIG)/views/ramie_chip.lef: $(TRIG)/views.md5
+	$(call run_in,$(TRIG),views,BUILD_DIR=$(TRIG) $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(TRIG),views_slow,BUILD_DIR=$(TRIG) CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(TRIG),views_typ,BUILD_DIR=$(TRIG) CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call run_in,$(TRIG),views_fast,BUILD_DIR=$(TRIG) CORNER=fast $(OPENROAD) flow/views.tcl)
+
+trig: $(TRIG)/final.gds
+trig-views: $(TRIG)/views/ramie_chip.lef
 
 # proofs that the mutants check's survivors cannot be seen at their module's ports, for
 # release 1.1 and for the patched copy of release 1.2 (outside CI, about 10 minutes each)
@@ -293,12 +367,12 @@ test:
 
 # the whole chip to GDS and its views, then the sign-off command and the project's checks
 # (SIGNOFF_ARGS=--record writes runs/signoff.csv)
-# Release 1.2 signs off both levels. With make -j2 the release's sign-off runs while the
-# ECO is built, since the ECO starts from the release's final database. The skew table and
-# the picture come first: listed last, they were never made in route-12's run, since make
-# starts nothing new once a sign-off run has failed.
+# Release 1.4 signs off the base and both ECOs. With make -j3 each sign-off runs while the
+# next ECO is built from the database before it. The skew table and the picture come
+# first: listed last, they were never made in route-12's run, since make starts nothing new
+# once a sign-off run has failed.
 SIGNOFF_ARGS ?=
-signoff: doc/skew_table.rst runs/ramie_chip.png signoff-release signoff-clip
+signoff: doc/skew_table.rst runs/ramie_chip.png signoff-release signoff-clip signoff-trig
 signoff-release: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \
@@ -308,6 +382,12 @@ signoff-clip: $(CLIP)/final.gds $(CLIP)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie_clip.toml $(SIGNOFF_ARGS) || status=1; \
 	  CHECK_LOGS=build/checks_clip FREEZE_DB=$(BUILD)/scan.odb bash scripts/run_checks.sh $(CLIP)/final.odb || status=1; \
+	  exit $$status
+
+signoff-trig: $(TRIG)/final.gds $(TRIG)/views/ramie_chip.lef
+	@status=0; \
+	  signoff run signoff/ramie_trig.toml $(SIGNOFF_ARGS) || status=1; \
+	  CHECK_LOGS=build/checks_trig FREEZE_DB=$(BUILD)/scan.odb bash scripts/run_checks.sh $(TRIG)/final.odb || status=1; \
 	  exit $$status
 
 # stamps are kept between runs, and a target whose recipe fails is deleted, since a
@@ -325,11 +405,11 @@ $(BUILD)/final.odb: $(BUILD)/final.gds
 	@test -f $@
 
 # the skew table of the converter ports, a committed document, and the picture of the
-# routed chip, both from the released database, which is the ECO's (RELEASED=build/flow for
+# routed chip, both from the released database, which is ECO 2's (RELEASED=build/flow for
 # the base); RUN_NAME names the run in the table (make doc/skew_table.rst RUN_NAME=route-5)
-RELEASED ?= $(CLIP)
+RELEASED ?= $(TRIG)
 RUN_NAME ?=
-$(RELEASED)/skew_table.md5: $(RELEASED)/final.odb scripts/skew_table.tcl scripts/timing_session.tcl $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
+$(RELEASED)/skew_table.md5: $(RELEASED)/final.odb scripts/skew_table.tcl scripts/timing_session.tcl flow/lib/extract.tcl $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
 	$(stamp)
 skew-table: doc/skew_table.rst
 doc/skew_table.rst: $(RELEASED)/skew_table.md5

@@ -31,6 +31,11 @@ step clip_source make clip-source
 step clip_model python3 -m pytest -q build/clip/src/model
 step clip_bench signoff run signoff/ramie_clip.toml --only lock,design,bench --out build/signoff/ci_clip
 
+# the patched copy of release 1.4's ECO and its bench
+step trig_source make trig-source
+step trig_model python3 -m pytest -q build/trig/src/model
+step trig_bench signoff run signoff/ramie_trig.toml --only lock,design,bench --out build/signoff/ci_trig
+
 # flow through global placement and scan stitching, with its constraint, macro, supply and floorplan checks
 step flow make ci-flow
 

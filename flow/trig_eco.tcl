@@ -1,0 +1,385 @@
+source flow/setup.tcl
+source flow/lib/load.tcl
+
+read_physical
+read_db $::env(BASE_DB)
+set block [ord::get_db_block]
+
+# the database keeps brackets in names escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc is_tie {inst} {
+  return [string match sg13g2_tie* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# every net whose pins change is routed again
+set changed {}
+proc disconnect_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict set ::changed [$net getName] 1
+    $iterm disconnect
+  }
+}
+proc connect_pin {iterm net} {
+  disconnect_pin $iterm
+  $iterm connect $net
+  dict set ::changed [$net getName] 1
+}
+
+# free spares: a spare gate whose inputs all hang on ties, and a spare register whose data
+# input does
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [is_tie $inst]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq $antenna_diode} {
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [driver_of $net] eq "" || ![is_tie [driver_of $net]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict lappend free $master $inst
+  }
+}
+dict for {master insts} $free {
+  puts "free spares: [llength $insts] $master"
+}
+
+# edits from the patched netlist, mapped onto spare types
+set cells {}
+set registers {}
+set reconnects {}
+proc eco_cell {name master pins origin} {
+  lappend ::cells [list $name $master $pins]
+}
+proc eco_register {name d_net q_net candidates} {
+  lappend ::registers [list $name $d_net $q_net $candidates]
+}
+proc eco_reconnect {name pin net} {
+  lappend ::reconnects [list $name $pin $net]
+}
+source $::env(EDITS)
+
+# nets by name: an existing net, a new register's output, or a new net of the change
+set aliases {}
+proc eco_net {name} {
+  if {[dict exists $::aliases $name]} {
+    return [dict get $::aliases $name]
+  }
+  set block [ord::get_db_block]
+  set net [$block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  dict set ::aliases $name $net
+  return $net
+}
+
+# where each gate belongs: the mean of the placed cells on its nets, in passes, so that a
+# gate whose nets are all new follows its new neighbours
+set anchors {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach cell $cells {
+    lassign $cell name master pins
+    if {[dict exists $anchors $name]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach {pin net_name} $pins {
+      set net [$block findNet [db_name $net_name]]
+      if {$net ne "NULL" && ![dict exists $aliases $net_name]} {
+        foreach iterm [$net getITerms] {
+          lassign [cell_center [$iterm getInst]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach other $cells {
+        if {[lindex $other 0] ne $name && [dict exists $anchors [lindex $other 0]]
+            && $net_name in [lindex $other 2]} {
+          lassign [dict get $anchors [lindex $other 0]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set anchors $name [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+
+proc take_spare {master x y} {
+  if {![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
+    error "no free spare $master left"
+  }
+  set best ""
+  foreach inst [dict get $::free $master] {
+    lassign [cell_center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  return [list $best $best_distance]
+}
+
+set report [open $build_dir/reports/trig_spares.rpt w]
+
+# registers: the nearest free spare register to the gates of its next state
+set max_fanout 8
+set leaf_reach 200.0
+foreach register $registers {
+  lassign $register name d_net q_net candidates
+  set xs {}
+  set ys {}
+  foreach cell $cells {
+    if {$d_net in [lindex $cell 2] && [dict exists $anchors [lindex $cell 0]]} {
+      lassign [dict get $anchors [lindex $cell 0]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    set net [$block findNet [db_name $d_net]]
+    if {$net eq "NULL"} {
+      error "the next state of $name has no place"
+    }
+    foreach iterm [$net getITerms] {
+      lassign [cell_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [take_spare [lindex $spare_cells [expr {[lsearch -exact $spare_cells flop] + 1}]] $x $y] inst distance
+  connect_pin [$inst findITerm D] [eco_net $d_net]
+  dict set aliases $q_net [[$inst findITerm Q] getNet]
+
+  # reset from the nearest register that shares it, on a leaf with a load to spare
+  set by_distance {}
+  foreach candidate $candidates {
+    set other [$block findInst [db_name $candidate]]
+    if {$other eq "NULL" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [cell_center $other] ox oy
+    lassign [cell_center $inst] rx ry
+    lappend by_distance [list [expr {abs($ox - $rx) + abs($oy - $ry)}] $other]
+  }
+  set chosen ""
+  foreach entry [lsort -integer -index 0 $by_distance] {
+    lassign $entry reach other
+    if {$reach > [ord::microns_to_dbu $leaf_reach]} {
+      break
+    }
+    set net [[$other findITerm RESET_B] getNet]
+    if {[net_loads $net] < $max_fanout} {
+      set chosen $net
+      break
+    }
+  }
+  # a reset tree with no leaf to spare nearby is joined one level up
+  if {$chosen eq "" && [llength $by_distance] > 0} {
+    set net [[[lindex [lsort -integer -index 0 $by_distance] 0 1] findITerm RESET_B] getNet]
+    while {$chosen eq ""} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {[net_loads $net] < $max_fanout} {
+        set chosen $net
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "no reset net with a load to spare for [$inst getName]"
+  }
+  connect_pin [$inst findITerm RESET_B] $chosen
+  lassign [cell_center $inst] rx ry
+  puts $report [format "register %s on spare %s at (%.1f, %.1f), %.1f um from its logic, reset %s" \
+    $name [$inst getName] [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry] \
+    [ord::dbu_to_microns $distance] [$chosen getName]]
+}
+
+# gates
+foreach cell $cells {
+  lassign $cell name master pins
+  if {![dict exists $anchors $name]} {
+    error "$name has no place"
+  }
+  lassign [take_spare $master {*}[dict get $anchors $name]] inst distance
+  foreach {pin net_name} $pins {
+    connect_pin [$inst findITerm $pin] [eco_net $net_name]
+  }
+  lassign [cell_center $inst] sx sy
+  puts $report [format "gate %s %s on spare %s at (%.1f, %.1f), %.1f um from its place" $name $master \
+    [$inst getName] [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns $distance]]
+}
+
+# reconnections
+set released {}
+foreach reconnect $reconnects {
+  lassign $reconnect name pin net_name
+  set iterm [[$block findInst [db_name $name]] findITerm $pin]
+  lappend released [$iterm getNet]
+  connect_pin $iterm [eco_net $net_name]
+  puts $report "reconnect $name/$pin to $net_name"
+}
+
+# dead logic
+# A gate whose output no longer has a load is dead. Its inputs go to the nearest tie-low
+# cell with a load to spare within the tie span, so that it holds still, and the nets
+# that it read may leave more gates dead.
+proc free_tie {x y} {
+  set best ""
+  set best_outside ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $::tie_low 0]} {
+      continue
+    }
+    set net [[$inst findITerm [lindex $::tie_low 1]] getNet]
+    if {$net eq "NULL" || [net_loads $net] >= $::tie_fanout} {
+      continue
+    }
+    lassign [cell_center $inst] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$distance <= [ord::microns_to_dbu $::tie_span] && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+    if {$best_outside eq "" || $distance < $outside_distance} {
+      set best_outside $net
+      set outside_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  if {$best_outside eq ""} {
+    error "no tie-low cell with a load to spare"
+  }
+  puts $::report [format "nearest tie-low cell with a load to spare is %.1f um away" \
+    [ord::dbu_to_microns $outside_distance]]
+  return $best_outside
+}
+set dead 0
+while {[llength $released] > 0} {
+  set net [lindex $released 0]
+  set released [lrange $released 1 end]
+  if {$net eq "NULL" || [net_loads $net] > 0} {
+    continue
+  }
+  set inst [driver_of $net]
+  if {$inst eq "" || [is_tie $inst] || [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set outputs_free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_loads [$iterm getNet]] > 0} {
+      set outputs_free 0
+    }
+  }
+  if {!$outputs_free} {
+    continue
+  }
+  lassign [cell_center $inst] x y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+      disconnect_pin $iterm
+      if {[llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend released [$iterm getNet]
+      connect_pin $iterm [free_tie $x $y]
+    }
+  }
+  puts $report [format "dead %s %s at (%.1f, %.1f): inputs tied low" [$inst getName] \
+    [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr dead
+}
+
+# a tie cell that the change leaves without a load is left open
+foreach inst [$block getInsts] {
+  if {![is_tie $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [net_loads $net] == 0} {
+      disconnect_pin $iterm
+      odb::dbNet_destroy $net
+      puts $report "tie [$inst getName] left open"
+    }
+  }
+}
+close $report
+
+# the changed nets lose their wires, and the rest is written for the routing session
+set names {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend names $name
+}
+set file [open $build_dir/changed_nets.txt w]
+puts $file [join [lsort $names] \n]
+close $file
+puts "spare gates used: [llength $cells], registers: [llength $registers], dead gates tied: $dead"
+puts "nets changed: [llength $names]"
+write_def $build_dir/edited.def
+write_db $build_dir/edited.odb
