@@ -199,6 +199,11 @@ proc attach_macro_clocks {detached master} {
       if {!$leaf} {
         continue
       }
+
+      # the buffer hangs on the net above the leaf, so that net needs the spare load
+      if {![has_spare_fanout [[[$driver getInst] findITerm A] getNet]]} {
+        continue
+      }
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
