@@ -332,9 +332,9 @@ $(TRIG)/final.def: $(TRIG)/eco.md5
 	@cat $(TRIG)/reports/trig_spares.rpt
 	$(call run_in,$(TRIG),trig_route,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_route.tcl)
 	$(call run_in,$(TRIG),splice,python3 flow/splice_def.py --edited $(TRIG)/edited.def --routed $(TRIG)/routed.def \
-	  --changed $(TRIG)/changed_nets.txt --out $@)
+	  --changed $(TRIG)/changed_nets.txt --freed $(TRIG)/freed_nets.txt --out $@)
 	$(call run_in,$(TRIG),trig_check,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_check.tcl)
-	@grep -hE '^(changed net|nets spliced|held nets|antenna round)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/splice.log $(TRIG)/logs/trig_route.log
+	@grep -hE '^(changed net|nets spliced|session)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/splice.log $(TRIG)/logs/trig_route.log
 
 $(TRIG)/gds.md5: $(TRIG)/final.def flow/stream.py flow/fill.py FORCE
 	$(stamp)

@@ -38,6 +38,77 @@ proc driver_of {net} {
   return ""
 }
 
+# wiring above Metal4, or a non-default rule, which the change must leave as it is
+set top_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc high_wiring {net} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    return 1
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  $::itr begin $wire
+  while {[$::itr getNextPath $::path]} {
+    while {[$::itr getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+      if {[$layer getRoutingLevel] > $::top_level} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A gate of the change that reads a net with wiring above Metal4 reads a copy of it behind
+# buffers instead, the nearest with a load to spare and no such wiring, so that the net
+# keeps its wiring.
+proc buffered_copy {net x y} {
+  set seen [list [$net getName]]
+  set frontier [list $net]
+  set best ""
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      set neighbours {}
+      set driver [driver_of $current]
+      if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        lappend neighbours [[$driver findITerm A] getNet]
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend neighbours [[$inst findITerm X] getNet]
+        }
+      }
+      foreach other $neighbours {
+        if {$other eq "NULL" || [$other getName] in $seen} {
+          continue
+        }
+        lappend seen [$other getName]
+        lappend next $other
+        if {[high_wiring $other] || [net_loads $other] >= $::max_fanout} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          lassign [cell_center [$iterm getInst]] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $best
+}
+
 # every net whose pins change is routed again
 set changed {}
 proc disconnect_pin {iterm} {
@@ -166,6 +237,7 @@ proc take_spare {master x y} {
     }
   }
   dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  $best setDoNotTouch 0
   return [list $best $best_distance]
 }
 
@@ -256,8 +328,19 @@ foreach cell $cells {
     error "$name has no place"
   }
   lassign [take_spare $master {*}[dict get $anchors $name]] inst distance
+  lassign [cell_center $inst] sx sy
   foreach {pin net_name} $pins {
-    connect_pin [$inst findITerm $pin] [eco_net $net_name]
+    set net [eco_net $net_name]
+    if {[[$inst findITerm $pin] isInputSignal] && [high_wiring $net]} {
+      set copy [buffered_copy $net $sx $sy]
+      if {$copy eq ""} {
+        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
+      } else {
+        puts $report "gate $name reads [$copy getName], a buffered copy of [$net getName]"
+        set net $copy
+      }
+    }
+    connect_pin [$inst findITerm $pin] $net
   }
   lassign [cell_center $inst] sx sy
   puts $report [format "gate %s %s on spare %s at (%.1f, %.1f), %.1f um from its place" $name $master \
@@ -339,6 +422,11 @@ while {[llength $released] > 0} {
         odb::dbNet_destroy $output
       }
     } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      # an input on a net with wiring above Metal4 stays there, so that the net keeps it
+      if {[high_wiring [$iterm getNet]]} {
+        puts $::report "dead [$inst getName]/[[$iterm getMTerm] getName] stays on [[$iterm getNet] getName], which has wiring above Metal4"
+        continue
+      }
       lappend released [$iterm getNet]
       connect_pin $iterm [free_tie $x $y]
     }

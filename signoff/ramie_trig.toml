@@ -32,9 +32,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change connects 96 nets in the trial on clip-15: the nets of the 40 spare gates and
+# the spare register, the nets where they meet the base, the spare tie nets that lose
+# loads and the nets of the 17 dead gates and their ties. The routing session let 4 held
+# nets go beside spare pins, and sign-off counted 117 nets rerouted in all. A quarter more
+# is allowed for another draw of spares.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 150
 
 [[goal]]
 figure = "power_mw"
