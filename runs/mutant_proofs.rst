@@ -13,10 +13,11 @@ Method
 Each proof is a miter of the original and the mutated module in one cycle model of
 core_clk. The kit's clock gate cell is replaced by its latch-and-AND function, and Yosys's
 ``formalff`` turns the gates into enables. Reset is asserted in the first cycle, scan_en is
-held low, every other input is free in every cycle, and registers without a reset start
-anywhere. An SRAM port is replaced by a stand-in whose read value is a free input shared by
-both copies, so the copies must also make the same accesses. The update engine's five
-multipliers are taken as any function that agrees on equal operands.
+held low, every other input is free in every cycle unless a section below says otherwise,
+and registers without a reset start anywhere. An SRAM port is replaced by a stand-in whose
+read value is a free input shared by both copies, so the copies must also make the same
+accesses. The update engine's five multipliers are taken as any function that agrees on
+equal operands.
 
 For the update engine, every output counts in every cycle except shadow_slot and
 shadow_data (only while shadow_write is high) and rcs_read_data (only while rcs_done is
@@ -85,11 +86,163 @@ bits 14 to 11, so that an RCS address can decode as a global register, failed th
 24 in cycle 6, and a limit of 60 s left it undecided, which also failed. The edit of each
 mutant must match its text exactly once, or the script stops.
 
+Survivors 2 and 91
+------------------
+
+Survivor 2 inverts bit 0 of the constant in ``interval < 4'(REFLECTORS)`` of address_stage,
+so the update engine also reads the four RCS banks in interval 6, as for a seventh
+reflector. The shadow write of that slot would fall in step 38 (step is 3 * interval +
+phase), after the pass ends in step 35, so no shadow set takes the extra words. The words do
+stay behind. They reach rcs_word in step 22 and the interpolation multiplier from step 23,
+and the next pass reads rcs_word in its steps 1 and 2, before its own first read arrives.
+The harness of 93, 96 and 100 compares every bank access and these registers, and it sees
+survivor 2 in cycle 22.
+
+The engine harness built with ``-D PASS_RULES`` compares the same ports in the same way and
+less inside the engine. Bank accesses must agree except in step 20, where only the mutant
+reads. A bank's read register counts while both copies last read that bank together, its
+rcs_word one engine clock later, a bank address while the bank is enabled and the write data
+while it is written. The multiplier, gain and shadow registers count only in the steps in
+which they hold values of reflectors 0 to 5 of the running pass.
+
+At the engine's ports the extra words can be seen, but only when the inputs break the
+engine's own assertions. A host RCS access that begins in step 1 of a pass takes reflector
+0's read, and reflector 0 then interpolates three words that the previous pass left in the
+banks. The proof therefore takes both assertions as rules on the inputs: no pass starts while
+one runs, and a host RCS access begins in step 0 of a pass at the latest. A trace counts up
+to its first break. A second proof, engine_rules, shows that the core keeps both rules. Its
+model holds one chirp_ctl with regs, the update engine, the reset synchronizers and the slot
+counter, connected as in ramie_core, and every other input of these blocks is free (the SPI
+requests, chirp_trig, the table answers of the lanes and the FIFO flags). The control of
+survivor 2 inverts bit 1 of the same constant, so that reflectors 4 and 5 get no RCS read.
+The control of engine_rules is a copy of regs whose RCS lock ignores pass_busy.
+
+Survivor 91 holds run_go at 1 in ``!run_go``, so run_request is never set, and a RUN rise
+that arrives while a pass is busy or pending starts no pass after it. RUN can rise inside a
+pass only if it also fell inside it, which takes two CONTROL writes. The proof puts two copies
+of chirp_ctl into the model of engine_rules. Both see the same inputs and the loop follows
+the first copy, so the comparison holds up to the first cycle in which the copies differ.
+The seven outputs of chirp_ctl count in every cycle, and so do its registers, with run_request
+of the first copy held to 0.
+
+With every input free, two host requests can execute a few cycles apart and survivor 91 is
+seen. The proof therefore lets request_toggle, the input of the request synchronizer in regs,
+change at most once in 48 core_clk cycles. spi_slave changes request_toggle at bit 15 of a
+read frame and at bit 47 of a write word (every 32 bits in a burst), so two changes are at
+least 16 spi_sck periods apart. At 20 MHz on spi_sck and 120 MHz on core_clk that is 96
+cycles, less the one cycle that the synchronizer can take. This spacing is an assumption of
+the proof, which does not model the spi_sck domain. The control of survivor 91 holds run_go
+at 0 in the same term, and survivor 91 itself must be seen with changes 32 cycles apart.
+
+prove-mutants-4 ran the script, as changed for these proofs, on ``rtl/`` at 04302fc and on
+the patched copy of release 1.2 made from the same commit with ``eco/clip_rtl.patch`` (the
+RTL that ``make prove-mutants-clip`` reads). The two runs went one after the other on 3
+threads while other jobs used most of the other cores. Both printed PASS prove_mutants,
+after 438 s and 581 s. The times are pdr's own (dprove's for the side proofs), after scorr
+for survivor 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 23 23
+
+   * - proof
+     - model
+     - prove-mutants-4, 1.1
+     - prove-mutants-4, 1.2
+   * - 93
+     - upd_engine
+     - proved, 156 s
+     - proved, 158 s
+   * - 96
+     - upd_engine
+     - proved, 208 s
+     - proved, 227 s
+   * - 100
+     - upd_engine
+     - proved, 141 s
+     - proved, 150 s
+   * - 103 (control)
+     - upd_engine
+     - seen in cycle 0
+     - seen in cycle 0
+   * - 2
+     - upd_engine with its rules
+     - proved, 241 s
+     - proved, 227 s
+   * - 2 with bit 1 inverted (control)
+     - upd_engine with its rules
+     - seen in cycle 16
+     - seen in cycle 16
+   * - 91
+     - control loop, 48 cycles
+     - proved, 59 s
+     - proved, 56 s
+   * - 91 with run_go at 0 (control)
+     - control loop, 48 cycles
+     - seen in cycle 8
+     - seen in cycle 8
+   * - 91 (control)
+     - control loop, 32 cycles
+     - seen in cycle 101
+     - seen in cycle 72
+   * - 24
+     - regs
+     - skipped
+     - proved, 163 s
+   * - 24 at 0 (control)
+     - regs
+     - skipped
+     - seen in cycle 5
+   * - engine_rules
+     - control loop
+     - proved, 0.06 s
+     - proved, 0.06 s
+   * - engine_rules with the unlocked regs (control)
+     - control loop
+     - seen in cycle 10
+     - seen in cycle 18
+   * - lane_shadow_0, lane_shadow_1, regs_rcs
+     - lane, regs
+     - proved, 148, 145 and 7 s
+     - proved, 141, 151 and 6 s
+
+93, 96 and 100 took less than in prove-mutants-3 (156 against 423 s for 93). Their harness
+now groups the bank registers apart for the new comparisons, which changes the model that
+pdr searches but not what it compares.
+
+The runs below were made by hand while the proofs were written, on the RTL of 04302fc
+(unchanged since f45a2cd):
+
+- With both rules dropped and only the engine's ports compared, pdr saw survivor 2 in cycle
+  42 after 1,268 s. The trace starts a second pass in step 19 of the first and begins a host
+  RCS access in step 1 of the second, so reflector 0 of the second pass interpolates words of
+  the extra read and its shadow write in step 20 differs. This search is not in the script.
+- Without the facts that both copies last read every bank in steps 3 to 21 of a pass and in
+  the cycles of a host read, pdr proved survivor 2 in 700 s. With them it took 457 s, and
+  226 s after scorr.
+- Without the comparison of the chirp_ctl registers, pdr proved survivor 91 in 624, 912 and
+  182 s with changes 48, 64 and 96 cycles apart, and left it undecided after 1,200 s at 95
+  cycles (also after scorr, and interpolation after 600 s). dprove proved it at 95 cycles in
+  346 s. With the comparison, pdr took 53 to 80 s at 40, 48, 64, 80, 95 and 96 cycles.
+- Survivor 91 is proved with changes 38 cycles apart (108 s), which covers every wider
+  spacing. At 37 to 33 cycles the harness fails, in cycles 190, 187, 112, 75 and 74. With
+  only the outputs of chirp_ctl compared, bmc3 saw survivor 91 in cycles 45, 54 and 70 at
+  16, 24 and 32 cycles, and not within 120 cycles at 40.
+- The models of survivor 91 and of engine_rules also prove on the patched copy of release
+  1.4 (91 in 49 s), where regs hands trig_falling to chirp_ctl.
+- A limit of ``PROOF_SECONDS=30`` left 2 and 91 undecided, and the script failed.
+
 Not covered
 -----------
 
 - The proofs are on the RTL in the functional mode, not on the netlist, and reset is
   sampled once a cycle rather than modelled as asynchronous.
-- Survivors 2, 4, 20 and 91 still rest on the reasons given in ``signoff/pending``.
-- The script runs outside CI and outside ``make signoff``, since each proof takes 5 to 10
-  minutes of pdr.
+- Survivors 4 and 20 still rest on the reasons given in ``signoff/pending``.
+- The proof of survivor 2 holds for the engine inside the core, whose rules engine_rules
+  proves, and not for any inputs at the engine's ports.
+- The proof of survivor 91 rests on the spacing of host requests, which follows from
+  spi_slave and the clock rates and is not proved.
+- The script stops on the patched copy of release 1.4, because the regs harness of the side
+  proof regs_rcs has no connection for the trig_falling output of regs.
+- The script runs outside CI and outside ``make signoff``, since a run takes 7 to 10 minutes
+  on 3 threads.

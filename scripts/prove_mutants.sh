@@ -17,11 +17,12 @@ command -v yosys-abc >/dev/null || fail "yosys-abc not found"
 rm -rf "$out"
 mkdir -p "$out"
 
-# Every proof compares two copies in one cycle model of core_clk: the kit's clock gate cell is
-# replaced by its latch-and-AND function and formalff turns the gates into enables. Reset is
-# asserted in the first cycle, scan_en is held low, and registers without reset start anywhere.
-# An SRAM port is replaced by a stand-in whose read value is a free input shared by both
-# copies, so the copies must also make the same accesses in every cycle.
+# Every proof runs in one cycle model of core_clk: the kit's clock gate cell is replaced by its
+# latch-and-AND function and formalff turns the gates into enables. Reset is asserted in the
+# first cycle, scan_en is held low, and registers without reset start anywhere. An SRAM port is
+# replaced by a stand-in whose read value is a free input shared by both copies of a pair, so
+# the copies must also make the same accesses in every cycle, apart from the one step that the
+# proof of survivor 2 leaves free.
 
 # kit cells and macros
 cat > $out/stand_ins.sv <<'EOF'
@@ -60,12 +61,14 @@ module sram_port #(
   logic            loaded = 1'b0;
   logic            access;
   logic            write;
+  logic [ADDRESS+2*DATA+7:0] access_request;
   logic [ADDRESS+4*DATA+8:0] request;
 
   assign access = men & (wen | ren);
   assign write = men & wen;
-  assign request = {access, write, access ? address : '0, write ? din : '0, write ? bm : '0, ties,
-                    loaded, loaded ? held : '0};
+  assign access_request = {access, write, access ? address : '0, write ? din : '0,
+                           write ? bm : '0, ties};
+  assign request = {access_request, loaded, loaded ? held : '0};
 
   always_ff @(posedge clk) begin
     if (men & ren) begin
@@ -186,7 +189,11 @@ module engine_view_@COPY@
   logic [5:0]  step;
   logic [299:0] seen_ports;
   logic [699:0] seen_state;
+  logic [599:0] seen_control;
+  logic [99:0]  seen_banks;
+  logic [63:0]  seen_words;
   logic [799:0] seen_datapath;
+  logic [799:0] seen_slots;
 
   @ENGINE@ u_engine (.*, .scan_en (1'b0));
 
@@ -201,22 +208,27 @@ module engine_view_@COPY@
   // in every cycle, rcs_word only while the engine clock runs in both copies, and the multiplier
   // pipelines only in the steps of a pass whose operands came from that pass (step is
   // 3 * interval + phase).
-  assign seen_state = 700'({u_engine.active, u_engine.phase, u_engine.early_read, u_engine.late_read,
-      u_engine.reflector_index, u_engine.beat_slope_q, u_engine.writeback, u_engine.writeback_index,
-      u_engine.shadow_write, u_engine.shadow_lane, u_engine.pass_done, u_engine.table_state,
-      u_engine.table_bank, u_engine.rcs_done, u_engine.bank_enable, u_engine.bank_write,
-      u_engine.bank_address[0], u_engine.bank_address[1], u_engine.bank_address[2],
-      u_engine.bank_address[3], u_engine.bank_write_data,
+  assign seen_state = 700'({seen_control, seen_banks,
+      u_engine.active || u_engine.table_state != 2'd0 ? seen_words : 64'd0});
+
+  assign seen_control = 600'({u_engine.active, u_engine.phase, u_engine.early_read,
+      u_engine.late_read, u_engine.reflector_index, u_engine.beat_slope_q, u_engine.writeback,
+      u_engine.writeback_index, u_engine.shadow_write, u_engine.shadow_lane, u_engine.pass_done,
+      u_engine.table_state, u_engine.table_bank, u_engine.rcs_done,
       u_engine.early_az, u_engine.early_el, u_engine.early_map, u_engine.fraction_az,
       u_engine.fraction_el, u_engine.fraction_el_late, u_engine.parity, u_engine.shadow_tap,
       u_engine.shadow_start, u_engine.writeback_az, u_engine.writeback_el,
       u_engine.writeback_map_error, u_engine.late_range, u_engine.late_range_step,
       u_engine.late_gain, u_engine.late_tap, u_engine.late_start, u_engine.late_phase_step,
       u_engine.late_mute, u_engine.held_tap, u_engine.held_start, u_engine.held_mute,
-      u_engine.active ? {u_engine.interval, u_engine.shadow_slot} : 6'd0,
-      u_engine.active || u_engine.table_state != 2'd0
-        ? {u_engine.rcs_word[0], u_engine.rcs_word[1], u_engine.rcs_word[2], u_engine.rcs_word[3]}
-        : 64'd0});
+      u_engine.active ? {u_engine.interval, u_engine.shadow_slot} : 6'd0});
+
+  assign seen_banks = 100'({u_engine.bank_enable, u_engine.bank_write, u_engine.bank_address[0],
+      u_engine.bank_address[1], u_engine.bank_address[2], u_engine.bank_address[3],
+      u_engine.bank_write_data});
+
+  assign seen_words = {u_engine.rcs_word[0], u_engine.rcs_word[1], u_engine.rcs_word[2],
+                       u_engine.rcs_word[3]};
 
   assign step = u_engine.active
               ? (6'(u_engine.interval) << 1) + 6'(u_engine.interval) + 6'(u_engine.phase) : 6'd63;
@@ -238,6 +250,27 @@ module engine_view_@COPY@
       step inside {[7:35]} ? u_engine.third_base : 39'd0,
       step inside {[8:35]} ? u_engine.shadow_third : 32'd0,
       step inside {[16:35]} ? u_engine.shadow_gain : 16'd0});
+
+  // Here a register counts only in the steps in which it holds values of reflectors 0 to 5
+  // of the running pass, so a pass that reads RCS words into a slot after the last reflector,
+  // or leaves other words in the banks, may differ there.
+  assign seen_slots = 800'({
+      u_engine.m1_b, u_engine.m2_b, u_engine.m2_c, u_engine.m2_c_late,
+      step inside {5, 6, [8:22], 25} ? {u_engine.m1_a, u_engine.m1_c} : 46'd0,
+      step inside {6, 7, [9:23], 26}
+        ? {u_engine.m1_partial_low, u_engine.m1_partial_high, u_engine.m1_c_late} : 78'd0,
+      step inside {7, 8, [10:24], 27} ? {u_engine.m1_low, u_engine.m1_high} : 56'd0,
+      step inside {8, 9, [11:25], 28} ? u_engine.m1_product : 18'd0,
+      step inside {[9:26]} ? u_engine.top : 16'd0,
+      step inside {[14:31]} ? u_engine.level : 16'd0,
+      step inside {2, 3, 5, 6, 8, 9, 11, 12, [14:33], 35} ? u_engine.m2_a : 16'd0,
+      step inside {3, 4, 6, 7, 9, 10, 12, 13, [15:34]} ? {u_engine.m2_low, u_engine.m2_high} : 48'd0,
+      step inside {4, 5, 7, 8, 10, 11, 13, 14, [16:35]} ? u_engine.m2_product : 32'd0,
+      step inside {[5:35]} ? u_engine.beat_high : 32'd0,
+      step inside {[6:35]} ? u_engine.shadow_inc : 32'd0,
+      step inside {[7:35]} ? u_engine.third_base : 39'd0,
+      step inside {[8:35]} ? u_engine.shadow_third : 32'd0,
+      step inside {[19:35]} ? u_engine.shadow_gain : 16'd0});
 endmodule
 EOF
 {
@@ -343,6 +376,7 @@ module engine_pair
                        ? gold.u_engine.phase != 2'd3 && gold.u_engine.interval <= 4'd11
                        : gold.u_engine.phase == 2'd0));
 
+`ifndef PASS_RULES
   assign trigger = fault
                 || gold.seen_ports != mutant.seen_ports
                 || gold.seen_state != mutant.seen_state
@@ -351,6 +385,86 @@ module engine_pair
                 || gold.u_engine.u_rcs_1.u_ram.u_a.request != mutant.u_engine.u_rcs_1.u_ram.u_a.request
                 || gold.u_engine.u_rcs_2.u_ram.u_a.request != mutant.u_engine.u_rcs_2.u_ram.u_a.request
                 || gold.u_engine.u_rcs_3.u_ram.u_a.request != mutant.u_engine.u_rcs_3.u_ram.u_a.request;
+`else
+  // With PASS_RULES the inputs keep the rules of the engine's own assertions, which the core
+  // keeps (proof engine_rules): no pass starts over a running one, and a host RCS access
+  // begins in step 0 of a pass at the latest. A trace stops counting at its first break.
+  logic       rules_kept;
+  logic       rules_held = 1'b1;
+  logic       extra_step;
+  logic [3:0] gold_access;
+  logic [3:0] mutant_access;
+  logic [3:0] gold_read_held;
+  logic [3:0] mutant_read_held;
+  logic [3:0] held_same = 4'hf;
+  logic [3:0] words_same = 4'hf;
+  logic       banks_differ;
+
+  assign rules_kept = !(gold.u_engine.active
+                        && (pass_start
+                            || gold.u_engine.table_issue
+                               && (gold.u_engine.phase != 2'd0 || gold.u_engine.interval != 4'd0)));
+
+  always_ff @(posedge clk) begin
+    rules_held <= rules_held && rules_kept;
+  end
+
+  // the copies may access the banks differently in step 20 alone, where survivor 2 reads for
+  // a seventh reflector
+  assign extra_step = gold.u_engine.active && gold.u_engine.interval == 4'd6
+                   && gold.u_engine.phase == 2'd2;
+
+  `define BANK_SIGNALS(bank) \
+    assign gold_access[bank] = gold.u_engine.u_rcs_``bank.u_ram.u_a.access; \
+    assign mutant_access[bank] = mutant.u_engine.u_rcs_``bank.u_ram.u_a.access; \
+    assign gold_read_held[bank] = gold.u_engine.u_rcs_``bank.u_ram.u_a.loaded; \
+    assign mutant_read_held[bank] = mutant.u_engine.u_rcs_``bank.u_ram.u_a.loaded;
+
+  `BANK_SIGNALS(0)
+  `BANK_SIGNALS(1)
+  `BANK_SIGNALS(2)
+  `BANK_SIGNALS(3)
+
+  // a bank read by one copy alone holds other data until both read it again, and rcs_word
+  // follows one engine clock later
+  always_ff @(posedge clk) begin
+    if (gold.u_engine.engine_enable) begin
+      held_same <= (held_same | (gold_access & mutant_access)) & ~(gold_access ^ mutant_access);
+      words_same <= held_same;
+    end
+  end
+
+  `define BANK_COMPARE(bank) \
+    (!extra_step && gold.u_engine.u_rcs_``bank.u_ram.u_a.access_request \
+                    != mutant.u_engine.u_rcs_``bank.u_ram.u_a.access_request \
+     || held_same[bank] && (gold_read_held[bank] != mutant_read_held[bank] \
+                            || gold_read_held[bank] && gold.u_engine.u_rcs_``bank.u_ram.u_a.held \
+                                                       != mutant.u_engine.u_rcs_``bank.u_ram.u_a.held) \
+     || words_same[bank] && gold.u_engine.rcs_word[bank] != mutant.u_engine.rcs_word[bank] \
+     || gold.u_engine.bank_enable[bank] && !extra_step \
+        && gold.u_engine.bank_address[bank] != mutant.u_engine.bank_address[bank])
+
+  assign banks_differ = `BANK_COMPARE(0) || `BANK_COMPARE(1) || `BANK_COMPARE(2) || `BANK_COMPARE(3)
+                     || !extra_step && gold.u_engine.bank_enable != mutant.u_engine.bank_enable
+                     || gold.u_engine.bank_write != mutant.u_engine.bank_write
+                     || gold.u_engine.bank_write
+                        && gold.u_engine.bank_write_data != mutant.u_engine.bank_write_data;
+
+  // every bank is read by both copies in step 2 and again every third step to step 17, and
+  // the bank of a host access in its access cycle
+  assign trigger = rules_held && rules_kept
+                && (fault
+                    || gold.step inside {[3:20]} && held_same != 4'hf
+                    || gold.step inside {[4:21]} && words_same != 4'hf
+                    || gold.u_engine.table_state == 2'd1
+                       && !gold.u_engine.bank_enable[gold.u_engine.table_bank]
+                    || gold.u_engine.table_state == 2'd2 && !held_same[gold.u_engine.table_bank]
+                    || gold.u_engine.table_state == 2'd3 && !words_same[gold.u_engine.table_bank]
+                    || gold.seen_ports != mutant.seen_ports
+                    || gold.seen_control != mutant.seen_control
+                    || gold.seen_slots != mutant.seen_slots
+                    || banks_differ);
+`endif
 endmodule
 EOF
 
@@ -507,6 +621,178 @@ sed 's/@PAIR@/regs_pair/; s/@SECOND@/regs/; s/@READ@/rcs_done ? rcs_read_data : 
 sed 's/@PAIR@/regs_mutant_pair/; s/@SECOND@/regs_mutant/; s/@READ@/rcs_read_data/' \
   $out/regs_pair.in > $out/regs_mutant_pair.sv
 
+# chirp_ctl in the control loop of the core: regs, the update engine, the reset synchronizers
+# and the slot counter as in ramie_core, with a second chirp_ctl beside the first. The second
+# copy sees the same inputs and its outputs are left open, so the loop follows the first copy
+# and the comparison holds up to the first cycle in which the two differ.
+cat > $out/control_pair.in <<'EOF'
+module @PAIR@
+  import ramie_pkg::*;
+#(
+  parameter int SPACING = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request_toggle,
+  input  logic             request_write,
+  input  logic [14:0]      request_address,
+  input  logic [31:0]      request_data,
+  input  logic [3:0]       fifo_error,
+  input  logic             adc_fifo_running,
+  input  logic             dac_fifo_running,
+  input  logic             chirp_trig,
+  input  logic [LANES-1:0] table_done,
+  input  logic [31:0]      table_read_data [LANES],
+  input  logic [3:0][15:0] fetched,
+  input  logic [3:0][15:0] power_up,
+  // read by regs from release 1.2 on
+  input  logic             output_clipped,
+  output logic             trigger
+);
+  logic             started = 1'b0;
+  logic             reset_n;
+  logic             core_rst_n;
+  logic             datapath_rst_n;
+  logic [1:0]       slot;
+
+  logic             answer_toggle;
+  logic             answer_refused;
+  logic [31:0]      answer_data;
+  logic             run;
+  logic             core_reset;
+  logic             adc_reset;
+  logic             dac_reset;
+  // from regs to chirp_ctl from release 1.4 on
+  logic             trig_falling;
+  logic [4:0]       output_shift;
+  logic [15:0]      beat_slope;
+  logic             swap;
+  logic [1:0]       swap_wait;
+  logic             pass_start;
+  logic             pass_busy;
+  logic             overrun;
+  logic             update_cycles_valid;
+  logic [7:0]       update_cycles;
+  logic             pass_done;
+  logic             reflector_read;
+  logic [3:0]       reflector_index;
+  logic [3:0]       reflector_config;
+  logic [23:0]      reflector_range;
+  logic [15:0]      reflector_range_step;
+  logic [15:0]      reflector_az;
+  logic [15:0]      reflector_az_step;
+  logic [15:0]      reflector_el;
+  logic [15:0]      reflector_el_step;
+  logic [31:0]      reflector_doppler;
+  logic [15:0]      reflector_gain;
+  logic [31:0]      reflector_phase;
+  logic [31:0]      reflector_phase_step;
+  logic             reflector_map_error;
+  logic             reflector_range_error;
+  logic             writeback;
+  logic [3:0]       writeback_index;
+  logic [23:0]      writeback_range;
+  logic [15:0]      writeback_az;
+  logic [15:0]      writeback_el;
+  logic [31:0]      writeback_phase;
+  logic             writeback_map_error;
+  logic             writeback_range_error;
+  logic             shadow_write;
+  logic [1:0]       shadow_lane;
+  logic [1:0]       shadow_slot;
+  param_set_t       shadow_data;
+  logic [LANES-1:0] table_request;
+  logic             table_write;
+  logic [8:0]       table_address;
+  logic [31:0]      table_write_data;
+  logic             rcs_request;
+  logic             rcs_write;
+  logic [10:0]      rcs_address;
+  logic [15:0]      rcs_write_data;
+  logic             rcs_done;
+  logic [15:0]      rcs_read_data;
+
+  logic             toggle_previous = 1'b0;
+  logic [7:0]       quiet = 8'(SPACING);
+  logic             spaced;
+  logic             spaced_so_far = 1'b1;
+  logic             helper_fault;
+  logic             chirp_differs;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  // resets and slot counter
+  reset_sync u_core_reset (
+    .clk (clk), .rst_n (reset_n), .test_mode (1'b0), .sync_rst_n (core_rst_n)
+  );
+
+  reset_sync u_datapath_reset (
+    .clk (clk), .rst_n (reset_n & ~core_reset), .test_mode (1'b0), .sync_rst_n (datapath_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot <= 2'd0;
+    end else if (slot == 2'd2) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  regs u_regs (.*, .rst_n (core_rst_n), .scan_en (1'b0));
+
+  upd_engine u_upd (.*, .rst_n (datapath_rst_n), .scan_en (1'b0));
+
+  chirp_ctl gold (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n));
+
+  @SECOND@ second (
+    .*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n), .swap (), .swap_wait (),
+    .pass_start (), .pass_busy (), .overrun (), .update_cycles_valid (), .update_cycles ()
+  );
+
+  // With SPACING above 1, a trace counts only while request_toggle changes at most once in
+  // SPACING cycles.
+  always_ff @(posedge clk) begin
+    toggle_previous <= request_toggle;
+    if (request_toggle != toggle_previous) begin
+      quiet <= 8'd1;
+    end else if (32'(quiet) < SPACING) begin
+      quiet <= quiet + 8'd1;
+    end
+    spaced_so_far <= spaced_so_far && spaced;
+  end
+
+  assign spaced = request_toggle == toggle_previous || 32'(quiet) >= SPACING;
+
+  `define CHIRP_OUTPUTS(copy) {copy.swap, copy.swap_wait, copy.pass_start, copy.pass_busy, \
+    copy.overrun, copy.update_cycles_valid, copy.update_cycles}
+
+  `define CHIRP_STATE(copy) {copy.u_trigger_sync.stage1, copy.u_trigger_sync.stage2, \
+    copy.trigger_previous, copy.run_previous, copy.run_request, copy.pending, \
+    copy.measure_start, copy.measuring}
+
+  // the first copy never holds a RUN request, and the copies agree in every register
+  assign helper_fault = gold.run_request || `CHIRP_STATE(gold) != `CHIRP_STATE(second);
+  assign chirp_differs = helper_fault || `CHIRP_OUTPUTS(gold) != `CHIRP_OUTPUTS(second);
+
+  assign trigger = @TRIGGER@;
+endmodule
+EOF
+sed 's/@PAIR@/control_pair/; s/@SECOND@/chirp_ctl_mutant/;
+     s/@TRIGGER@/spaced_so_far \&\& spaced \&\& chirp_differs/' $out/control_pair.in \
+  > $out/control_pair.sv
+
+# the same loop with one chirp_ctl, where the update engine's assertions must hold
+sed "s/@PAIR@/engine_rules/; s/@SECOND@/chirp_ctl/;
+     s/@TRIGGER@/datapath_rst_n \&\& u_upd.active \&\& (u_upd.pass_start || u_upd.table_issue\\
+      \&\& (u_upd.phase != 2'd0 || u_upd.interval != 4'd0))/" $out/control_pair.in \
+  > $out/engine_rules.sv
+
 # mutants of release 1.1 as written edits: number, changed diff lines, perl substitution.
 # Signoff drops a reset by tying the register's reset pin off, so 100 and 103 move the register
 # into an always_ff without reset, where it still takes its next value while rst_n is low.
@@ -522,10 +808,21 @@ edits=(
   # late_read without reset
   "103|8|s/^      late_read <= 1'b0;\n//m; s/^      late_read <= late_read_next;\n//m;
     s/^(  assign reflector_read = )/  always_ff \@(posedge engine_clk) begin\n    late_read <= late_read_next;\n  end\n\n\$1/m"
+  # bit 0 of REFLECTORS inverted in address_stage, so the banks are also read in interval 6
+  "2|4|s/^(  assign address_stage = active && phase == 2'd1 && interval < )4'\(REFLECTORS\);\n/\${1}4'(REFLECTORS ^ 1);\n/m"
+  # bit 1 inverted instead, so reflectors 4 and 5 get no RCS read
+  "2-four|4|s/^(  assign address_stage = active && phase == 2'd1 && interval < )4'\(REFLECTORS\);\n/\${1}4'(REFLECTORS ^ 2);\n/m"
 )
 # 93, 96 and 100 survive the bench and must be equivalent at the ports; 103 is caught by
 # test=resets and must be seen, which shows that the comparison is not vacuous
 declare -A expected=([93]=hidden [96]=hidden [100]=hidden [103]=seen)
+
+# Survivor 2 of release 1.1 reads the banks in a slot after the last reflector. It must be
+# equivalent at the ports while the engine's inputs keep its rules, which engine_rules proves
+# of the core, and its control 2-four must be seen.
+declare -A engine_options=([2]="-D PASS_RULES" [2-four]="-D PASS_RULES")
+declare -A method=([2]=scorr [2-four]=scorr)
+expected+=([2]=hidden [2-four]=seen)
 
 # mutants of release 1.2 in status_read of regs. 24 survives the bench of the patched RTL and
 # must be equivalent at the ports of regs. Its control holds the same term at 0, which drops
@@ -534,10 +831,21 @@ term="state != STATE_RCS"
 declare -A stuck=([24]="1'b1" [24-zero]="1'b0")
 expected+=([24]=hidden [24-zero]=seen)
 
+# Survivor 91 of release 1.1 holds run_go at 1 in the clear of run_request, so a RUN rise
+# during a pass starts none after it. spi_slave changes request_toggle at bit 15 of a read frame
+# and at bit 47 of a write word (every 32 bits in a burst), so two changes are at least 16
+# spi_sck periods apart: 800 ns at 20 MHz, 96 core_clk cycles at 120 MHz, of which the
+# synchronizer can take one. 91 must be equivalent at the outputs of chirp_ctl with changes at
+# least 48 cycles apart, and must be seen at 32. Its control holds run_go at 0 there.
+chirp_term="!run_go"
+declare -A chirp_stuck=([91]="!1'b1" [91-zero]="!1'b0" [91-close]="!1'b1")
+declare -A spacing=([91]=48 [91-zero]=48 [91-close]=32)
+expected+=([91]=hidden [91-zero]=seen [91-close]=seen)
+
 selected=("$@")
 skipped=
 if [ ${#selected[@]} -eq 0 ]; then
-  selected=(93 96 100 103)
+  selected=(93 96 100 103 2 2-four 91 91-zero 91-close)
   if grep -q status_read $rtl/regs.sv; then
     selected+=(24 24-zero)
   else
@@ -560,16 +868,32 @@ for number in "${selected[@]}"; do
   [ -n "${expected[$number]:-}" ] || fail "no edit for mutant $number"
 done
 
+# a term held at a constant: file, module, term, constant, output
+stick() {
+  local source=$1 name=$2 text=$3 value=$4 target=$5 count changed
+  count=$(grep -oF "$text" $source | wc -l)
+  [ "$count" = 1 ] || fail "'$text' found $count times in $source, not once"
+  NAME="$name" TERM="$text" STUCK="$value" \
+    perl -pe 's/^module \Q$ENV{NAME}\E\b/module $ENV{NAME}_mutant/; s/\Q$ENV{TERM}\E/$ENV{STUCK}/' \
+    $source > $target || fail "edit of $target failed"
+  changed=$(diff $source $target | grep -c '^[<>]')
+  [ "$changed" = 4 ] || fail "edit of $target changes $changed lines, not 4"
+}
+
 for number in "${selected[@]}"; do
-  [ -n "${stuck[$number]:-}" ] || continue
-  count=$(grep -oF "$term" $rtl/regs.sv | wc -l)
-  [ "$count" = 1 ] || fail "'$term' found $count times in $rtl/regs.sv, not once"
-  TERM="$term" STUCK="${stuck[$number]}" \
-    perl -pe 's/^module regs$/module regs_mutant/; s/\Q$ENV{TERM}\E/$ENV{STUCK}/' $rtl/regs.sv \
-    > $out/regs_$number.sv || fail "edit of mutant $number failed"
-  changed=$(diff $rtl/regs.sv $out/regs_$number.sv | grep -c '^[<>]')
-  [ "$changed" = 4 ] || fail "edit of mutant $number changes $changed lines, not 4"
+  if [ -n "${stuck[$number]:-}" ]; then
+    stick $rtl/regs.sv regs "$term" "${stuck[$number]}" $out/regs_$number.sv
+  fi
+  if [ -n "${chirp_stuck[$number]:-}" ]; then
+    stick $rtl/chirp_ctl.sv chirp_ctl "$chirp_term" "${chirp_stuck[$number]}" $out/chirp_ctl_$number.sv
+  fi
 done
+
+# engine_rules sees a copy of regs whose RCS lock ignores pass_busy
+stick $rtl/regs.sv regs "rcs_locked = pass_busy || core_reset" "rcs_locked = core_reset" \
+  $out/regs_unlocked.sv
+sed 's/^module engine_rules$/module engine_rules_unlocked/; s/^  regs u_regs/  regs_mutant u_regs/' \
+  $out/engine_rules.sv > $out/engine_rules_unlocked.sv
 
 # yosys: proof model of a pair, written as an AIGER miter whose only output is trigger
 model() {
@@ -617,11 +941,13 @@ shared_reads() {
   done
 }
 
-# pdr for the engine, dprove (register correspondence first) for the pairs of identical copies
+# pdr for the engine, dprove (register correspondence first) for the pairs of identical copies,
+# and both for survivor 2, whose copies share most registers
 solve() {
   local name=$1 engine=$2 command
   case $engine in
     pdr) command="read_aiger $out/$name.aig; strash; pdr -T $seconds" ;;
+    scorr) command="read_aiger $out/$name.aig; strash; scorr; pdr -T $seconds" ;;
     dprove) command="read_aiger $out/$name.aig; strash; dprove" ;;
   esac
   echo "yosys-abc -c '$command'" > $out/$name.abc.log.cmd
@@ -655,20 +981,32 @@ connects_lane=$(shared_reads idle 32 u_sin.u_ram.u_a u_dl.u_ram.u_a u_dl.u_ram.u
 
 # models
 sources=$(echo $rtl/ramie_pkg.sv $(ls $rtl/*.sv | grep -v '/ramie_pkg\.sv$'))
+connects_control=$(
+  for index in 0 1 2 3; do
+    echo "connect -set u_upd.u_rcs_$index.u_ram.u_a.fetched fetched[$((index * 16 + 15)):$((index * 16))]"
+    echo "connect -set u_upd.u_rcs_$index.u_ram.u_a.power_up power_up[$((index * 16 + 15)):$((index * 16))]"
+  done
+)
 tasks=()
 for number in "${selected[@]}"; do
   if [ -n "${stuck[$number]:-}" ]; then
     model mutant_$number regs_mutant_pair \
       "$sources $out/regs_$number.sv $out/stand_ins.sv $out/regs_mutant_pair.sv" "" \
       || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
-    tasks+=("mutant_$number pdr")
-    continue
+  elif [ -n "${chirp_stuck[$number]:-}" ]; then
+    model mutant_$number control_pair \
+      "$sources $out/chirp_ctl_$number.sv $out/stand_ins.sv $out/control_pair.sv" \
+      "$connects_control" "-G SPACING=${spacing[$number]}" \
+      || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
+  else
+    model mutant_$number engine_pair \
+      "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x16.sv $rtl/upd_engine.sv
+       $out/upd_engine_$number.sv $out/stand_ins.sv $out/engine_views.sv
+       $out/engine_pair.sv" \
+      "$connects_engine" "${engine_options[$number]:-}" \
+      || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
   fi
-  model mutant_$number engine_pair \
-    "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x16.sv $rtl/upd_engine.sv $out/upd_engine_$number.sv
-     $out/stand_ins.sv $out/engine_views.sv $out/engine_pair.sv" \
-    "$connects_engine" || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
-  tasks+=("mutant_$number pdr")
+  tasks+=("mutant_$number ${method[$number]:-pdr}")
 done
 lanes=$(grep -oE 'LANES = [0-9]+' $rtl/ramie_pkg.sv | grep -oE '[0-9]+') || fail "LANES not found"
 pairs=()
@@ -684,6 +1022,12 @@ model regs_rcs regs_pair "$sources $out/stand_ins.sv $out/regs_pair.sv" "" \
   || fail "regs model failed, see $out/regs_rcs.yosys.log"
 tasks+=("regs_rcs dprove")
 pairs+=(regs_rcs)
+model engine_rules engine_rules "$sources $out/stand_ins.sv $out/engine_rules.sv" "$connects_control" \
+  || fail "model engine_rules failed, see $out/engine_rules.yosys.log"
+model engine_rules_unlocked engine_rules_unlocked \
+  "$sources $out/regs_unlocked.sv $out/stand_ins.sv $out/engine_rules_unlocked.sv" "$connects_control" \
+  || fail "model engine_rules_unlocked failed, see $out/engine_rules_unlocked.yosys.log"
+tasks+=("engine_rules pdr" "engine_rules_unlocked pdr")
 
 # ramie_core hands shadow_slot and shadow_data only to the lanes, whose shadow_write input
 # implies the engine's, and rcs_read_data only to the registers
@@ -720,11 +1064,22 @@ failed=0
 for number in "${selected[@]}"; do
   result=$(verdict mutant_$number)
   seconds_used=$(grep -oE 'Time = +[0-9.]+ sec' $out/mutant_$number.abc.log | tail -1 | grep -oE '[0-9.]+')
-  unit=upd_engine
+  where="the ports of upd_engine"
   bench=" as the bench sees it"
-  [ -z "${stuck[$number]:-}" ] || { unit=regs; bench=; }
+  if [ -n "${stuck[$number]:-}" ]; then
+    where="the ports of regs"
+    bench=
+  elif [ -n "${chirp_stuck[$number]:-}" ]; then
+    where="the outputs of chirp_ctl with host requests ${spacing[$number]} cycles apart"
+    bench=" with host requests ${spacing[$number]} cycles apart"
+  elif [ -n "${engine_options[$number]:-}" ]; then
+    where="the ports of upd_engine while its inputs keep its rules"
+    bench=
+  fi
   if [ "${expected[$number]}" = hidden ] && [ "$result" = proved ]; then
-    echo "PASS $number: no difference at the ports of $unit (pdr, ${seconds_used:-?} s)"
+    engine=${method[$number]:-pdr}
+    [ "$engine" != scorr ] || engine="scorr and pdr"
+    echo "PASS $number: no difference at $where ($engine, ${seconds_used:-?} s)"
   elif [ "${expected[$number]}" = seen ] && [ "${result%% *}" = seen ]; then
     echo "PASS $number: control, $result$bench"
   else
@@ -741,6 +1096,20 @@ for name in "${pairs[@]}"; do
     failed=1
   fi
 done
+result=$(verdict engine_rules)
+if [ "$result" = proved ]; then
+  echo "PASS engine_rules: regs and chirp_ctl keep the update engine's input rules"
+else
+  echo "FAIL engine_rules: $result"
+  failed=1
+fi
+result=$(verdict engine_rules_unlocked)
+if [ "${result%% *}" = seen ]; then
+  echo "PASS engine_rules_unlocked: control, $result"
+else
+  echo "FAIL engine_rules_unlocked: $result, expected seen"
+  failed=1
+fi
 echo "$fanout core_fanout: ramie_core connects these outputs only as the proofs assume"
 [ $fanout = PASS ] || failed=1
 [ -z "$skipped" ] || echo "$skipped"
