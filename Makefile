@@ -324,17 +324,16 @@ $(TRIG)/edits.tcl: $(TRIG)/edits.md5
 	  --prefix trig --tcl $@ --report $(TRIG)/reports/trig_mapped.rpt)
 	@cat $(TRIG)/reports/trig_mapped.rpt
 
-$(TRIG)/eco.md5: $(CLIP)/final.odb $(TRIG)/edits.tcl flow/trig_eco.tcl flow/trig_route.tcl flow/splice_def.py \
+$(TRIG)/eco.md5: $(CLIP)/final.odb $(TRIG)/edits.tcl flow/trig_eco.tcl flow/trig_route.tcl flow/trig_final.tcl \
   flow/trig_check.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TRIG)/final.def: $(TRIG)/eco.md5
 	$(call run_in,$(TRIG),trig_eco,BUILD_DIR=$(TRIG) BASE_DB=$(CLIP)/final.odb EDITS=$(TRIG)/edits.tcl $(OPENROAD) flow/trig_eco.tcl)
 	@cat $(TRIG)/reports/trig_spares.rpt
 	$(call run_in,$(TRIG),trig_route,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_route.tcl)
-	$(call run_in,$(TRIG),splice,python3 flow/splice_def.py --edited $(TRIG)/edited.def --routed $(TRIG)/routed.def \
-	  --changed $(TRIG)/changed_nets.txt --freed $(TRIG)/freed_nets.txt --out $@)
+	$(call run_in,$(TRIG),trig_final,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_final.tcl)
 	$(call run_in,$(TRIG),trig_check,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_check.tcl)
-	@grep -hE '^(changed net|nets spliced|session)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/splice.log $(TRIG)/logs/trig_route.log
+	@grep -hE '^(changed net|nets rebuilt|session)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/trig_final.log $(TRIG)/logs/trig_route.log
 
 $(TRIG)/gds.md5: $(TRIG)/final.def flow/stream.py flow/fill.py FORCE
 	$(stamp)

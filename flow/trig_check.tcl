@@ -4,9 +4,7 @@ source flow/lib/timing.tcl
 source flow/lib/extract.tcl
 
 read_physical
-read_timing_libraries
-read_def $build_dir/final.def
-source $platform_dir/setRC.tcl
+load_design $build_dir/final.odb
 set block [ord::get_db_block]
 
 # every signal net with a driver and a load has wiring
@@ -22,7 +20,6 @@ foreach net [$block getNets] {
 if {[llength $open_nets] > 0} {
   error "nets without wiring: $open_nets"
 }
-write_db $build_dir/final.odb
 set file [open $build_dir/final.die w]
 puts $file [ord::dbu_to_microns [[$block getDieArea] dx]]
 close $file
