@@ -188,7 +188,9 @@ proc eco_net {name} {
 }
 
 # where each gate belongs: the mean of the placed cells on its nets, in passes, so that a
-# gate whose nets are all new follows its new neighbours
+# gate whose nets are all new follows its new neighbours. A net of more than four pins
+# counts by its driver alone, since its far loads pulled gates of trig-16 up to 265 um
+# away from the logic that they join.
 set anchors {}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach cell $cells {
@@ -202,6 +204,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
       set net [$block findNet [db_name $net_name]]
       if {$net ne "NULL" && ![dict exists $aliases $net_name]} {
         foreach iterm [$net getITerms] {
+          if {[llength [$net getITerms]] > 4 && ![$iterm isOutputSignal]} {
+            continue
+          }
           lassign [cell_center [$iterm getInst]] x y
           lappend xs $x
           lappend ys $y
@@ -321,20 +326,84 @@ foreach register $registers {
     [ord::dbu_to_microns $distance] [$chosen getName]]
 }
 
-# gates
+# gates: a spare for each, then passes that move a gate to a free spare nearer the mean of
+# the pins on its nets, the new gates at their spares, until none moves
+set chosen {}
 foreach cell $cells {
   lassign $cell name master pins
   if {![dict exists $anchors $name]} {
     error "$name has no place"
   }
-  lassign [take_spare $master {*}[dict get $anchors $name]] inst distance
+  dict set chosen $name [lindex [take_spare $master {*}[dict get $anchors $name]] 0]
+}
+proc pin_mean {name pins} {
+  set xs {}
+  set ys {}
+  foreach {pin net_name} $pins {
+    set net [[ord::get_db_block] findNet [db_name $net_name]]
+    if {$net ne "NULL" && ![dict exists $::aliases $net_name]} {
+      foreach iterm [$net getITerms] {
+        if {[llength [$net getITerms]] > 4 && ![$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [cell_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach other $::cells {
+      if {[lindex $other 0] ne $name && $net_name in [lindex $other 2]} {
+        lassign [cell_center [dict get $::chosen [lindex $other 0]]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moved 0
+  foreach cell $cells {
+    lassign $cell name master pins
+    lassign [pin_mean $name $pins] x y
+    set current [dict get $chosen $name]
+    lassign [cell_center $current] cx cy
+    set current_distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+      continue
+    }
+    lassign [take_spare $master $x $y] other distance
+    if {$distance + [ord::microns_to_dbu 5.0] < $current_distance} {
+      dict lappend free $master $current
+      $current setDoNotTouch 1
+      dict set chosen $name $other
+      incr moved
+    } else {
+      dict lappend free $master $other
+      $other setDoNotTouch 1
+    }
+  }
+  puts "gate placement pass $pass: $moved moved"
+  if {$moved == 0} {
+    break
+  }
+}
+
+foreach cell $cells {
+  lassign $cell name master pins
+  set inst [dict get $chosen $name]
   lassign [cell_center $inst] sx sy
+  lassign [pin_mean $name $pins] x y
+  set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+
+  # a net with wiring above Metal4, or with no load to spare, is read through a buffered copy
   foreach {pin net_name} $pins {
     set net [eco_net $net_name]
-    if {[[$inst findITerm $pin] isInputSignal] && [high_wiring $net]} {
+    if {[[$inst findITerm $pin] isInputSignal] && ([high_wiring $net] || [net_loads $net] >= $max_fanout)} {
       set copy [buffered_copy $net $sx $sy]
       if {$copy eq ""} {
-        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
+        puts $report "gate $name reads [$net getName], which has wiring above Metal4 or no load to spare, and no buffered copy"
       } else {
         puts $report "gate $name reads [$copy getName], a buffered copy of [$net getName]"
         set net $copy
@@ -342,9 +411,8 @@ foreach cell $cells {
     }
     connect_pin [$inst findITerm $pin] $net
   }
-  lassign [cell_center $inst] sx sy
-  puts $report [format "gate %s %s on spare %s at (%.1f, %.1f), %.1f um from its place" $name $master \
-    [$inst getName] [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns $distance]]
+  puts $report [format "gate %s %s on spare %s at (%.1f, %.1f), %.1f um from the mean of its pins" $name \
+    $master [$inst getName] [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns $distance]]
 }
 
 # reconnections
