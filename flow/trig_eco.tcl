@@ -109,6 +109,31 @@ proc buffered_copy {net x y} {
   return $best
 }
 
+# A net with no load to spare and no buffered copy gives its load nearest to the gate to a
+# spare buffer, which it then drives in that load's place, and the gate reads the buffer.
+proc split_load {net x y} {
+  set master [lindex $::spare_cells [expr {[lsearch -exact $::spare_cells buf] + 1}]]
+  lassign [take_spare $master $x $y] buffer distance
+  lassign [cell_center $buffer] bx by
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [cell_center [$iterm getInst]] lx ly
+    set load_distance [expr {abs($lx - $bx) + abs($ly - $by)}]
+    if {$nearest eq "" || $load_distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $load_distance
+    }
+  }
+  set output [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_net"]
+  connect_pin [$buffer findITerm X] $output
+  connect_pin $nearest $output
+  connect_pin [$buffer findITerm A] $net
+  return $output
+}
+
 # every net whose pins change is routed again
 set changed {}
 proc disconnect_pin {iterm} {
@@ -228,22 +253,43 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
-proc take_spare {master x y} {
-  if {![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
-    error "no free spare $master left"
+# An inverter of the change can also be a spare nand2 with both inputs joined, since a
+# module holds one inverter and two nand2: the gates of trig-16 spread over ten modules
+# for want of inverters.
+proc spare_masters {master} {
+  if {$master eq "sg13g2_inv_1"} {
+    return {sg13g2_inv_1 sg13g2_nand2_1}
   }
+  return [list $master]
+}
+
+proc take_spare {master x y} {
   set best ""
-  foreach inst [dict get $::free $master] {
-    lassign [cell_center $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach candidate [spare_masters $master] {
+    if {![dict exists $::free $candidate]} {
+      continue
+    }
+    foreach inst [dict get $::free $candidate] {
+      lassign [cell_center $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set best_master $candidate
+      }
     }
   }
-  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  if {$best eq ""} {
+    error "no free spare $master left"
+  }
+  dict set ::free $best_master [lsearch -all -inline -not -exact [dict get $::free $best_master] $best]
   $best setDoNotTouch 0
   return [list $best $best_distance]
+}
+
+proc give_back {inst} {
+  dict lappend ::free [[$inst getMaster] getName] $inst
+  $inst setDoNotTouch 1
 }
 
 set report [open $build_dir/reports/trig_spares.rpt w]
@@ -370,18 +416,22 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set current [dict get $chosen $name]
     lassign [cell_center $current] cx cy
     set current_distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    set spare_left 0
+    foreach candidate [spare_masters $master] {
+      if {[dict exists $free $candidate] && [llength [dict get $free $candidate]] > 0} {
+        set spare_left 1
+      }
+    }
+    if {!$spare_left} {
       continue
     }
     lassign [take_spare $master $x $y] other distance
     if {$distance + [ord::microns_to_dbu 5.0] < $current_distance} {
-      dict lappend free $master $current
-      $current setDoNotTouch 1
+      give_back $current
       dict set chosen $name $other
       incr moved
     } else {
-      dict lappend free $master $other
-      $other setDoNotTouch 1
+      give_back $other
     }
   }
   puts "gate placement pass $pass: $moved moved"
@@ -402,14 +452,20 @@ foreach cell $cells {
     set net [eco_net $net_name]
     if {[[$inst findITerm $pin] isInputSignal] && ([high_wiring $net] || [net_loads $net] >= $max_fanout)} {
       set copy [buffered_copy $net $sx $sy]
-      if {$copy eq ""} {
-        puts $report "gate $name reads [$net getName], which has wiring above Metal4 or no load to spare, and no buffered copy"
-      } else {
+      if {$copy ne ""} {
         puts $report "gate $name reads [$copy getName], a buffered copy of [$net getName]"
         set net $copy
+      } elseif {[net_loads $net] >= $max_fanout} {
+        set net [split_load $net $sx $sy]
+        puts $report "gate $name reads [$net getName], behind a spare buffer that also drives one of the full net's loads"
+      } else {
+        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
       }
     }
     connect_pin [$inst findITerm $pin] $net
+    if {$pin eq "A" && [[$inst getMaster] getName] ne $master} {
+      connect_pin [$inst findITerm B] $net
+    }
   }
   puts $report [format "gate %s %s on spare %s at (%.1f, %.1f), %.1f um from the mean of its pins" $name \
     $master [$inst getName] [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns $distance]]
