@@ -325,7 +325,8 @@ foreach register $registers {
   connect_pin [$inst findITerm D] [eco_net $d_net]
   dict set aliases $q_net [[$inst findITerm Q] getNet]
 
-  # reset from the nearest register that shares it, on a leaf with a load to spare
+  # reset from the nearest register that shares it, on a leaf with a load to spare and no
+  # wiring above Metal4 (trig-16c took a reset tree net one level up, whose Via4 then went)
   set by_distance {}
   foreach candidate $candidates {
     set other [$block findInst [db_name $candidate]]
@@ -343,7 +344,7 @@ foreach register $registers {
       break
     }
     set net [[$other findITerm RESET_B] getNet]
-    if {[net_loads $net] < $max_fanout} {
+    if {[net_loads $net] < $max_fanout && ![high_wiring $net]} {
       set chosen $net
       break
     }
@@ -357,7 +358,7 @@ foreach register $registers {
         break
       }
       set net [[$driver findITerm A] getNet]
-      if {[net_loads $net] < $max_fanout} {
+      if {[net_loads $net] < $max_fanout && ![high_wiring $net]} {
         set chosen $net
       }
     }
