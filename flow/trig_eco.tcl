@@ -363,6 +363,17 @@ foreach register $registers {
       }
     }
   }
+  # failing that, the nearest leaf without wiring above Metal4 gives a load to a spare buffer
+  if {$chosen eq ""} {
+    foreach entry [lsort -integer -index 0 $by_distance] {
+      set net [[[lindex $entry 1] findITerm RESET_B] getNet]
+      if {![high_wiring $net]} {
+        lassign [cell_center $inst] rx ry
+        set chosen [split_load $net $rx $ry]
+        break
+      }
+    }
+  }
   if {$chosen eq ""} {
     error "no reset net with a load to spare for [$inst getName]"
   }
