@@ -572,19 +572,50 @@ while {[llength $released] > 0} {
   incr dead
 }
 
-# a tie cell that the change leaves without a load is left open
+# A tie cell that the change leaves without a load takes one input of a free spare from
+# another tie of its kind in the same span, since sign-off counts a tie with no connection
+# as a removed cell (trig-16c left spare_31_tie_1 open).
 foreach inst [$block getInsts] {
   if {![is_tie $inst]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [net_loads $net] == 0} {
-      disconnect_pin $iterm
-      odb::dbNet_destroy $net
-      puts $report "tie [$inst getName] left open"
+  set port [expr {[[$inst getMaster] getName] eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
+  set net [[$inst findITerm $port] getNet]
+  if {$net eq "NULL" || [net_loads $net] > 0} {
+    continue
+  }
+  lassign [cell_center $inst] x y
+  set moved ""
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [cell_center $other] ox oy
+    set other_net [[$other findITerm $port] getNet]
+    if {abs($ox - $x) + abs($oy - $y) > [ord::microns_to_dbu $tie_span] || $other_net eq "NULL"
+        || [net_loads $other_net] < 2} {
+      continue
+    }
+    foreach load [$other_net getITerms] {
+      set gate [$load getInst]
+      set master [[$gate getMaster] getName]
+      if {[$load isInputSignal] && [string match spare_* [$gate getName]] && [dict exists $free $master]
+          && $gate in [dict get $free $master]} {
+        $gate setDoNotTouch 0
+        connect_pin $load $net
+        $gate setDoNotTouch 1
+        set moved [$gate getName]/[[$load getMTerm] getName]
+        break
+      }
+    }
+    if {$moved ne ""} {
+      break
     }
   }
+  if {$moved eq ""} {
+    error "tie [$inst getName] has no load left and no spare input to take"
+  }
+  puts $report "tie [$inst getName] takes $moved"
 }
 close $report
 
