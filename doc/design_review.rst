@@ -147,3 +147,108 @@ estimated the latency at 14 to 16 periods before the DR1 bypass, so the latency 
 from the first bench run on and held at or below 16 with margin.
 
 A later change to the architecture is reviewed in the same way before it is built.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 puts spare cells into the base, makes ECO 1 on it and then ECO 2,
+CONTROL.TRIG_FALLING, in metal alone on ECO 1's database. One review of that plan against
+release 1.3 found five faults (M1 to M5), folded into the plan before it was built. It
+found that the trigger change itself holds: an edge formed from the synchronizer's output
+and its registered previous value, each taken through the polarity, cannot fire while
+chirp_trig is steady. The rows T1 to T6 are the hazards of the change and the tests that
+cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Spare scan registers left out of the chains. The project's scan check counts every
+       scan register in the netlist, so 79 unchained spares read as chains holding 5,803 of
+       5,882 registers, and the checks fail on all three databases.
+     - high
+     - Every spare register is stitched into the chain of its strip, with D tied.
+     - the project's scan shift check on route-16 (chains of 1790, 1789, 1789, 322 and 145
+       registers, the 34 spares among them)
+   * - M2
+     - Spare registers made dont_touch after global placement stop the tree builder
+       (ODB-0370). A spare kept off the tree needs a leaf with a free load later, and the
+       leaves are full at fanout 8 with core_clk skew at 0.582 of 0.6 ns.
+     - high
+     - Spare registers are balanced sinks of the free-running core_clk tree and not
+       dont_touch. Using one changes no leaf's load.
+     - the tree stage of route-16, whose spare registers are sinks of the core_clk tree;
+       the skew check fails there at 0.626 ns against 0.6 ns (``runs/release_14.rst``)
+   * - M3
+     - A long ECO wire needs antenna repair. The base's repair adds a diode and moves
+       fillers, or jumps to Metal5, and breaks either the base layers or the held layers.
+     - medium
+     - Each spare module has a diode. ECO 2's antenna repair connects spare diodes or
+       changes layers within Metal2 to Metal4, with the fill held.
+     - frozen base_layers and placement, and the antenna check, of signoff-trig-16 and of
+       trig-16e
+   * - M4
+     - The router moves neighbours and the core_clk trunk, whose non-default rule reaches
+       Metal5, and ECO 1's stage routes trunk nets whole, so a first attempt changes Metal5
+       and can shift skew. The fallback also contradicted the exit condition.
+     - high
+     - Every net that keeps its pins is held as special wiring from the DEF, and only the
+       changed nets are routed and spliced back, from the first attempt. The exit
+       condition accepts a listed held-layers row if the fallback is taken after three
+       attempts.
+     - the frozen layers items of trig-16e (one net's Via4 and Metal5 piece changed after
+       three attempts, listed in ``signoff/pending``), ``runs/eco_trig.rst``
+   * - M5
+     - Spares at 1.5% of the cell area with their tie cells push ramie-clip to about
+       801,600 um2 against the 801,000 um2 goal.
+     - medium
+     - Spares with their ties at most 1% of the cell area (about 7,900 um2).
+     - the cell_area_um2 goal of signoff-16, signoff-clip-16 and signoff-trig-16 (796,685,
+       796,908 and 796,908 um2)
+   * - T1
+     - The bit toggles while chirp_trig is steady, high or low, and a trigger or an
+       overrun is taken.
+     - high
+     - The edge compares the synchronizer output and its previous value, both through the
+       polarity of the same cycle, so a steady line never shows an edge.
+     - ``test=trig``, toggles with the line steady in both directions, between and inside
+       passes
+   * - T2
+     - An edge shows in the cycle in which the bit changes and is taken twice or lost.
+     - medium
+     - The value that the register holds in cycle *E* + 1 decides (*Ramie interface*,
+       Trigger and swap).
+     - ``test=trig``, edges swept from -4 to +16 cycles around each change; a polarity
+       register one cycle late is not caught at the pins
+   * - T3
+     - Falling edges are taken a cycle later or earlier than rising ones, so the latency
+       moves with the polarity.
+     - high
+     - The polarity is applied after the synchronizer and the taking rule is shared.
+     - ``test=trig``, 15 edge positions across a sample period in each polarity, equal
+       pin-to-word time and UPDATE_CYCLES
+   * - T4
+     - A gate in front of the synchronizer's first stage makes the trigger glitch or go
+       metastable at the polarity change.
+     - high
+     - No logic ahead of the synchronizer.
+     - the crossings check of signoff-trig-16
+   * - T5
+     - Overrun, RUN and reset rules miss the falling edge.
+     - medium
+     - The overrun and taking rules use the same edge signal for both polarities.
+     - ``test=trig``, falling edges inside a pass, while a swap waits, with RUN at 0 and
+       around the end of a pass
+   * - T6
+     - CORE_RESET clears the bit, or a host's later CONTROL write (setting RUN) clears it.
+     - medium
+     - The bit is reset by rst_n alone. A CONTROL write sets all five bits, and the host
+       must keep bit 4 (*Ramie interface*, Trigger and swap).
+     - ``test=trig``, read-back through every reset bit and after rst_n; the workload with
+       the bit written 0 gives release 1.3's DAC words

@@ -13,7 +13,12 @@ signoff-clip-14, recorded in ``runs/release_13.rst``. Release 1.2 added
 STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output) by an ECO that leaves the pins, the pad
 ring, the placement of every base cell and the port timing as they are; release 1.3
 rebuilds the base at lower power and makes the same ECO on it, and clip-14 is the database
-that is handed over.
+that is handed over. Release 1.4 adds spare cells to the base and CONTROL.TRIG_FALLING
+(*Ramie interface*, Trigger and swap) by a second ECO in metal alone on ECO 1's database
+(``runs/eco_trig.rst``). Its product is ECO 2's final database, ``build/trig/final.odb``,
+and its views are written by ``make trig-views``. Release 1.4 has not released: its release
+run (``runs/release_14.rst``) misses the core_clk skew check on the base, so clip-14 stays
+the database that is handed over until it does.
 
 Pad ring and pinout
 -------------------
@@ -159,9 +164,10 @@ Converter port timing
 
 The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
 of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
-the slow and fast corners are given in *Ramie skew table*. The figures below are from that
-table (clip-14) and, for the DAC window, from sign-off's port budget (signoff-clip-14;
-signoff-14 on the base reads within 4 ps).
+the slow and fast corners are given in *Ramie skew table*, written from trig-16 of release
+1.4's release run. The figures below are release 1.3's, from that table as written from
+clip-14 and, for the DAC window, from sign-off's port budget (signoff-clip-14; signoff-14
+on the base reads within 4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +296,8 @@ Hand-off views
 The hand-off views are built from a clean checkout by ``make views``, which writes them to
 ``views/`` in the build folder from the final database and GDS. Release 1.2 hands over the
 views of its ECO database, which ``make clip-views`` writes to ``build/clip/views`` in the
-same way. None of them is committed.
+same way, and release 1.4 those of ECO 2's database, which ``make trig-views`` writes to
+``build/trig/views``. None of them is committed.
 The layout views come from one OpenROAD session, and each timing corner has a session of
 its own, so that no view mixes corners.
 
@@ -324,8 +331,10 @@ its own, so that no view mixes corners.
        antenna diodes and supply ports
    * - SPEF
      - ``ramie_chip_slow.spef``, ``ramie_chip_typ.spef``, ``ramie_chip_fast.spef``
-     - parasitics extracted from the final layout with the platform's rules, resistance and
-       capacitance scaled by 1.11 at slow and 0.89 at fast as in the sign-off extraction
+     - parasitics extracted from the final layout with the platform's rules, capacitance
+       scaled by 1.12 at slow and 0.88 at fast at nominal resistance, as in the sign-off
+       extraction (release 1.3 and earlier scaled resistance and capacitance by 1.11 and
+       0.89)
    * - SDC
      - ``ramie_func.sdc``, ``ramie_shift.sdc``, ``ramie_common.sdc``
      - the constraints of both modes, each mode file reading the common one
@@ -369,7 +378,11 @@ Sign-off status
 
 Release 1.2 added STATUS.OUTPUT_CLIPPED by a functional ECO on the base database, signed
 off as the configuration ``ramie-clip``; release 1.3 rebuilds the base at lower power
-(23.584 mW against 26.594 mW) and makes the same ECO on it.
+(23.584 mW against 26.594 mW) and makes the same ECO on it. Release 1.4's release run
+(route-16, clip-16 and the ECO 2 builds trig-16 to trig-16d, ``runs/release_14.rst``) gave
+SIGNOFF OPEN for the base and ECO 1 with only the DAC window open, but the project's
+core_clk skew check reads 0.626 ns against 0.6 ns there, and the best ECO 2 database,
+trig-16e, has had only part of the sign-off run. The table below is release 1.3's.
 
 The chip is not signed off. In release 1.3's release run both signoff-14 (``ramie``) and
 signoff-clip-14 (``ramie-clip``) passed every check of the sign-off command except slack,

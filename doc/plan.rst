@@ -696,13 +696,16 @@ farthest point lies half a pitch from the module in each direction, 323.6 um in 
 distance, and the cells of a module add up to its width of 28 um, so no core register is
 more than about 352 um from a spare of each type, or 136 um inside the fine grid. The
 points moved off SRAMs stand nearer the registers that they serve, since the registers
-are outside the keep-outs too.
+are outside the keep-outs too. ``scripts/spare_reach.tcl`` measures it on a database. On
+route-16's final database the farthest register is 350.3 um from its nearest spare
+inverter or nand2 and 348.7 um from its nearest spare register (the DAC launch and ADC
+capture registers at the pad rows), and no register is farther from any type.
 
-The spares with their ties take 6,539 um2 at global placement, 0.92% of the cell area
-there and about 0.8% of the routed cell area, under the 1% budget that leaves room for the
-tree and repairs of the base. The 34 registers cost clock power: about 2.6 uW each in the
-register's own clock pin at 120 MHz (0.011 pJ an edge in the typical Liberty) and a share
-of the leaf buffers that drive them.
+The spares with their ties take 6,539 um2, 0.82% of route-16's 796,685 um2 of cells,
+under the 1% budget that leaves room for the tree and repairs of the base. The 34
+registers cost 0.178 mW in sign-off's power of route-16 (5.2 uW each, from the clock
+pin), and the leaf buffers that drive them come on top. The gates and ties add leakage
+alone (0.06 uW).
 
 Verification
 ------------

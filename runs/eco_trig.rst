@@ -8,36 +8,67 @@ patched copy of the sources (``make trig-source``) is synthesized on its own, an
 registers: the new ``u_regs/trig_falling``, seven registers of ``chirp_ctl`` whose next
 state follows the trigger edge (``pending``, ``swap``, ``swap_wait[1:0]``, ``pass_start``,
 ``overrun``, ``measure_start``) and bit 4 of the read answer. Their cones, cut at the first
-net that clip-16 already has, hold 27 gates of 12 types. ``flow/spare_map.py`` maps them
+net that clip-16 already has, hold 27 gates of 11 types. ``flow/spare_map.py`` maps them
 again with ABC onto the spare gate types alone, which gives 40 gates: 11 nand2, 10 nor2,
 10 inv, 8 a21oi and 1 mux2. The clip-16 netlist has no net for the rising edge itself, so
 the logic behind it is copied, and the old gates that it replaces go dead.
 
-``flow/trig_eco.tcl`` puts each gate on the nearest free spare of its type to the mean of
-the cells on its nets, and the register on the nearest free spare register. Every pin is
-reconnected in metal, and no cell is added, moved or removed. The stage's report is
+``flow/trig_eco.tcl`` puts each gate on a free spare of its type near the mean of the pins
+on its nets and moves it in passes to a nearer one as the other gates settle, and puts the
+register on the nearest free spare register. Every pin is reconnected in metal, and no
+cell is added, moved or removed. The stage's report is
 ``build/trig/reports/trig_spares.rpt``.
 
 Spares used
 -----------
 
-================ ===== ============================================= ===================
-type             count modules (spare_NN)                             from its place (um)
-================ ===== ============================================= ===================
-sg13g2_sdfrbpq_1 1     30                                             66.9
-sg13g2_nand2_1   11    07, 29, 30, 31, 32, 33                         17.6 to 189.7
-sg13g2_nor2_1    10    01, 07, 26, 30, 31, 32, 33                     15.5 to 102.5
-sg13g2_inv_1     10    01, 07, 26 to 33 (one each)                    55.5 to 264.7
-sg13g2_a21oi_1   8     07, 26, 27, 29 to 33 (one each)                43.5 to 205.4
-sg13g2_mux2_1    1     33                                             35.1
-================ ===== ============================================= ===================
+The figures below are those of trig-16d, whose spares trig-16e keeps (Results), from
+``build/trig/reports/trig_spares.rpt`` of its folder. The distance is from the mean of the
+pins on the gate's nets, with a net of more than four pins counted by its driver.
 
-All but two of the ten modules used (01 and 07 of the coarse grid) are on the fine grid
-between ``regs`` and ``chirp_ctl``. The register takes ``u_regs/net13968``, a leaf of the
-rst_n tree beside it, as its reset. Its clock and scan pins stay as the base has them, so
-chain 1 keeps its length and core_clk's leaf its load. Each module holds one inverter and
-one a21oi, so the gates of those types spread over ten and eight modules and stand up to
-265 um from their logic.
+.. list-table::
+   :header-rows: 1
+
+   * - gate of the change
+     - count
+     - spares used (module spare_NN)
+     - distance (um)
+   * - register
+     - 1
+     - sdfrbpq_1 of 29
+     - 71.8
+   * - nand2
+     - 11
+     - nand2 of 07, 27, 29, 30 (2), 31 (2), 32 (2), 33 (2)
+     - 18.4 to 190.2
+   * - nor2
+     - 10
+     - nor2 of 01, 07, 25, 29, 30 (2), 31 (2), 32 (2)
+     - 1.7 to 226.4
+   * - inv
+     - 10
+     - inv_1 of 01, 26, 27, 29, 30, 31, 32, 33, and nand2 with joined inputs of 07 and 29
+     - 15.7 to 106.4
+   * - a21oi
+     - 8
+     - a21oi of 07, 26, 28 to 33
+     - 39.0 to 130.2
+   * - mux2
+     - 1
+     - mux2 of 33
+     - 35.4
+   * - buffer
+     - 2
+     - buf_2 of 29 and 33
+     -
+
+All modules used but 01 and 07 are on the fine grid between ``regs`` and ``chirp_ctl``.
+The register's clock and scan pins stay as the base has them, so chain 1 keeps its length
+and core_clk's leaf its load. Its reset leaves were full and the level above them reaches
+Metal5, so its reset takes the spare buffer of module 29, which also drives one load of
+the nearest leaf of the rst_n tree. The other spare buffer (module 33) does the same for
+``u_regs/net10268``, a net of 8 loads that a gate of the change reads, since none of its
+buffered copies had a load to spare.
 
 Dead gates
 ----------
@@ -45,16 +76,17 @@ Dead gates
 Seventeen gates of the old edge logic drive nothing once the targets read the new logic:
 ``chirp_ctl`` ``_077_``, ``_083_`` to ``_094_``, ``_098_`` and ``_099_``, and ``regs``
 ``_2878_``, ``_2880_``, ``_2889_`` and ``_2893_``. Each input is moved to the nearest
-tie-low cell with a load to spare (at most 92 um away), so that the gates hold still. One
+tie-low cell with a load to spare (at most 116 um away), so that the gates hold still. One
 input, ``_090_/B``, stays on ``u_core/net12808``, because that net has wiring on Metal5 and
 would lose it if it were routed again.
 
 Nets and masks
 --------------
 
-The change moves pins on 96 nets: the nets of the spare gates and the spare register, the
-nets where they meet the base, the spare tie nets that lose loads, and the inputs of the
-dead gates and the ties they join. Only these nets and the nets that the routing sessions
+The change moves pins on 96 nets in trig-16d: the nets of the spare gates, buffers and
+register, the nets where they meet the base, the spare tie nets that lose loads, and the
+inputs of the dead gates and the ties they join. One spare tie cell (``spare_31_tie_1``)
+is left with no load and its output open. Only these nets and the nets that the routing sessions
 let go are routed again, on Metal2 to Metal4, and the new masks are Metal1 to Metal4 and
 Via1 to Via3. The cells, their places and the fill are unchanged.
 
@@ -95,4 +127,88 @@ figure.
 Results
 -------
 
-RESULTS
+ECO 2 ran five times on clip-16 in the release run's folder. The first (trig-16, at
+86a3ad0, ``make signoff-trig``) chose each spare nearest the mean of all cells on its nets,
+and a net of many loads pulled gates up to 265 um from their logic. Sign-off (signoff-trig-16)
+then read core_clk setup -1.214 ns at slow, into ``chirp_ctl/pass_start`` through six spare
+gates in modules 31, 26, 27, 01, 26 and 28, whose outputs drove 62 to 135 fF at slews up to
+1.76 ns, and one buffer (``u_regs/place10269``) at 9 loads. trig-16b (efedcb7) counts a net
+of more than four pins by its driver and moves gates to spares nearer the mean of their
+pins, and read -0.272 ns on the flow's extraction, which equalled sign-off's -1.214 ns on
+trig-16. trig-16c (e44ad95) lets an inverter take a spare nand2 with both inputs joined and
+hands one load of a full net to a spare buffer, and met core_clk setup: its worst path is
+the base's. It also took the spare register's reset from a reset tree net one level up,
+whose Via4 and Metal5 piece then went. trig-16d (b13b42c) joins the reset to a leaf
+through a spare buffer instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clip-16
+     - trig-16
+     - trig-16c
+     - trig-16d
+   * - sign-off run
+     - signoff-clip-16
+     - signoff-trig-16
+     - signoff-trig-c
+     - signoff-trig-16d, some checks
+   * - core_clk setup, slow (ns)
+     - +0.232
+     - -1.214
+     - +0.232
+     - +0.232
+   * - core_clk hold, fast (ns)
+     - +0.051
+     - +0.051
+     - +0.051
+     - +0.051
+   * - fanout over 8
+     - none
+     - 1 pin (9)
+     - none
+     - none
+   * - nets rerouted
+     - 57 (ECO 1)
+     - 118
+     - 117
+     - 118
+   * - Metal5 and Via4 changed
+     - (start)
+     - 1 net
+     - 2 nets
+     - 1 net
+   * - cells added, moved, removed
+     - 13, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - power (mW)
+     - 24.251
+     - 24.259
+     - 24.259
+     - not run
+
+The full sign-off run on trig-16c (signoff-trig-c) passed DRC, LVS, equivalence, gate-level
+simulation, the bench and every other check but three. Slack is open only at the DAC
+window, frozen only at its two nets' Metal5 and Via4, and the goals failed at
+``cells_removed`` 1: the change had left a spare tie cell (``spare_31_tie_1``) with no load
+and its output open, which sign-off counts as a removed cell. The first ECO 2 build had no
+such tie and read 0. From 09cf413 such a tie takes an input of a free spare from its
+neighbour tie of the same kind. trig-16e, built so in the same folder (at 8 threads, where
+the others ran at 7), reads 0 cells added, moved and removed, 118 nets rerouted, core_clk
+setup +0.232 ns at slow and hold +0.051 ns at fast, and passes electrical, routing, antenna
+and structure, with frozen open only at ``u_core/net11596`` (sign-off's frozen, slack,
+electrical, routing, antenna and structure checks, signoff-trig-e). It is the best ECO 2
+database, and the one that the current scripts make, but it has had neither a full
+sign-off run nor the project's checks.
+
+DAC slack is the same on all four (-0.114 ns setup and -0.097 ns hold at slow, listed).
+The area goal passes, since the change adds no cell (796,908 um2 on every ECO 2
+database), and the power goal passes where it was measured. Frozen ports,
+pins, pin order, outline, base layers and placement pass on each.
+
+What was not run: trig-16d and trig-16e have only the sign-off checks named above, and
+neither a full sign-off run nor the project's checks. The spare delay cells and diodes were not needed (no hold repair, and
+the antenna check passes without them).

@@ -273,9 +273,26 @@ optimism term then falls to the 0.0001 ns of the trial above. The setup margin o
 rounds is 0.25 ns, the sum of 0.233 ns above rounded up, since the routing term does not
 depend on the extraction. The hold margin stays at 0.05 ns.
 
+On release 1.4's database
+-------------------------
+
+The same script ran on clip-16, ECO 1's final database in release 1.4's release run, with
+its sign-off folder (signoff-clip-16), after the flow took up sign-off's scaling::
+
+  DB=build/clip/final.odb SIGNOFF=build/signoff/ramie-clip \
+    openroad -no_init -no_splash -threads 4 -exit scripts/flow_signoff_slack.tcl
+
+It ended with ``PASS flow_signoff_slack``. Over the worst 50 core_clk endpoints of each
+reading the flow reads at most 0.0001 ns better than sign-off in setup at slow
+(``lane_slot[0].u_lane/u_mac/low_im[18]``) and 0.0000 ns in hold at fast, so the flow's
+optimism term of the eco rounds' margins is gone, and the 0.25 ns setup margin is left to
+the routing and ECO terms. The eco rounds met core_clk setup at +0.232 ns on route-16 and
+clip-16 in sign-off.
+
 Not run
 -------
 
 The comparison covers core_clk in the functional mode only, at slow for setup and fast for
 hold. The typical corner, the shift mode and the other clocks were not compared. The
-figures above are those of release 1.3's build.
+figures above are those of release 1.3's build, but for the section on release 1.4's
+database.

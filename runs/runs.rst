@@ -592,8 +592,108 @@ clocks are propagated, and overflow and DRC only after routing.
      - route.odb equal to route-14's
      - not read
      - :doc:`repeatability`
+   * - route-15
+     - c5f6981
+     - this session's first base with spares, in the work tree's build folder; sign-off (some checks) found a tree buffer at 9 loads
+     - not read
+     - -0.170 (dac_d)
+     - not reported
+     - -0.091 (dac_d)
+     - routing, LVS 27 of 27, equivalence pass; fanout 1 pin over
+     - 796,964; 24.231 mW
+     - :doc:`release_14`
+   * - clip-15
+     - c5f6981 with eco/clip_rtl.patch
+     - ECO 1 on route-15, the start of ECO 2's three routing attempts
+     - not read
+     - not read
+     - not reported
+     - not read
+     - not read
+     - not read
+     - :doc:`eco_trig`
+   * - route-16, signoff-16
+     - c5f6981
+     - ``make -j3 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of 04302fc; release 1.4's release run, SIGNOFF OPEN
+     - +0.232 / +21.285
+     - -0.173 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.095 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 6 of 7 (core_clk skew 0.626 ns)
+     - 796,685; 24.233 mW
+     - :doc:`release_14`
+   * - clip-16, signoff-clip-16
+     - c5f6981 with eco/clip_rtl.patch
+     - ECO 1 of the same run (13 cells added, 57 nets routed); SIGNOFF OPEN
+     - +0.232 / +21.284
+     - -0.172 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.097 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 6 of 7
+     - 796,908; 24.251 mW
+     - :doc:`release_14`
+   * - trig-16, signoff-trig-16
+     - c5f6981 with both ECO patches
+     - ECO 2 on clip-16 at 86a3ad0 (40 spare gates, 1 spare register, 118 nets); SIGNOFF FAIL
+     - -1.214 / +21.283
+     - -1.214 (core_clk)
+     - not reported
+     - -0.097 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, DRC clean, LVS 27 of 27; fanout 1 pin over; Metal5 and Via4 changed on 1 net; checks 6 of 7
+     - 796,908; 24.259 mW
+     - :doc:`eco_trig`
+   * - trig-16b
+     - c5f6981 with both ECO patches
+     - ECO 2 again at efedcb7 (spares nearer their logic)
+     - -0.272 (flow's extraction)
+     - not read
+     - not reported
+     - not read
+     - not read
+     - 796,908
+     - :doc:`eco_trig`
+   * - trig-16c, signoff-trig-c
+     - c5f6981 with both ECO patches
+     - ECO 2 again at e44ad95 (nand2 as inverter, full nets through a spare buffer)
+     - +0.232 / +21.282
+     - -0.172 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.097 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; frozen open at 2 nets; goals fail (cells_removed 1); 117 nets; checks 6 of 7
+     - 796,908; 24.259 mW
+     - :doc:`eco_trig`
+   * - trig-16d
+     - c5f6981 with both ECO patches
+     - ECO 2 again at b13b42c (the spare register's reset through a spare buffer); some sign-off checks
+     - +0.232 / not read
+     - -0.172 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.097 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, antenna, electrical, equivalence pass; frozen open at 1 net (Metal5, Via4); 118 nets; DRC, LVS and checks not run
+     - 796,908
+     - :doc:`eco_trig`
+   * - trig-16e, signoff-trig-e
+     - c5f6981 with both ECO patches
+     - ECO 2 again at 09cf413 (no spare tie left open), 8 threads; some sign-off checks
+     - +0.232 / not read
+     - -0.167 (dac_d, fast), -0.114 (slow)
+     - not reported
+     - -0.097 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, antenna, electrical, structure pass; frozen open at 1 net; 0 cells removed; 118 nets; DRC, LVS and checks not run
+     - 796,908
+     - :doc:`eco_trig`
+   * - repeat-16
+     - c5f6981 and both ECO patches
+     - the base, ECO 1 and ECO 2 of the same inputs in the work tree's build folder, beside route-16
+     - not read
+     - not read
+     - not reported
+     - not read
+     - 18 stage databases equal to route-16's, clip-16's and trig-16's
+     - not read
+     - :doc:`release_14`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
-prove-mutants-1 to -3 (:doc:`mutant_proofs`), and the antenna deck without diode credit on
+prove-mutants-1 to -4 (:doc:`mutant_proofs`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on
 route-8 and clip-8, antenna-8, and its runs on clip-12 and on route-14 and clip-14 (:doc:`antenna_strict`).

@@ -9,11 +9,13 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![routed chip of clip-14, release 1.3's release run, drawn from its GDS](runs/ramie_chip.png)
+![routed chip of trig-16, ECO 2 on clip-16 in release 1.4's release run, drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
 Every other check of the sign-off command passes on release 1.3 and on its ECO of release
-1.2's change, in the release run of cdc6d83 (see the status below).
+1.2's change, in the release run of cdc6d83 (see the status below). The figures below are
+release 1.3's. Release 1.4, which adds spare cells and a metal-only ECO, has not released
+(see Releases).
 
 ## Targets and results
 
@@ -66,7 +68,8 @@ gain multiplier and form the range and phase advances behind the late-read regis
 DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 16 of 20
 in its control draw (26 of 30 and 16 of 20 on release 1.2), and each survivor is described
 in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
-at their module's ports by `make prove-mutants` (`runs/mutant_proofs.rst`).
+at their module's ports by `make prove-mutants`, and since release 1.4 survivors 2 and 91
+too, under stated rules on their inputs (`runs/mutant_proofs.rst`).
 
 The chip is placed and routed on a 1,618.08 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
@@ -93,6 +96,31 @@ The chip is one flat sign-off level, so flat timing across a hierarchy does not 
 `signoff` measures everything it can on this design; no `tool:` row was needed.
 
 ## Releases
+
+Release 1.4 has not released. It puts 34 spare modules into the base (gates, a delay cell,
+a diode and a scan register each, 6,539 um2 with their ties, 0.82% of the cell area;
+*Ramie plan*, Spare cells), makes ECO 1 on it as before, and adds CONTROL.TRIG_FALLING
+(`doc/interface.rst`, Trigger and swap) as ECO 2 in metal alone on ECO 1's final database
+(`runs/eco_trig.rst`): 40 spare gates and a spare register take the change, 17 dead gates
+are tied, no cell is added, moved or removed, and only Metal1 to Metal4 change but for one
+net's Via4 and Metal5 piece, listed in `signoff/pending` after three attempts. Its release
+run (`runs/release_14.rst`: `make -j3 THREADS=7 signoff` on a clean clone of 04302fc, with
+ECO 2 made again at 86a3ad0 in the same folder) gave SIGNOFF OPEN for `ramie` (route-16,
+signoff-16: 28 passed, open only at the DAC window, 24.233 mW, 796,685 um2) and for
+`ramie-clip` (clip-16, signoff-clip-16: 29 passed, the same, 24.251 mW, 796,908 um2, 13
+cells added and 57 nets rerouted), but the project's core_clk skew check fails on both at
+0.626 ns against 0.6 ns at slow (lane 1's line_data registers behind the clock gate copy
+whose group straddles the delay line SRAM), so the checks stand at 6 of 7. ECO 2's first
+build in that run (trig-16, signoff-trig-16) failed: one buffer at 9 loads and core_clk
+setup at -1.214 ns through spares up to 350 um apart. Three more builds in the same folder
+chose spares nearer their logic and closed both. The full sign-off run of the third
+(trig-16c) failed only its goals, at one spare tie cell left open, which sign-off counts
+as removed. The fifth, trig-16e at 09cf413, meets setup (+0.232 ns) and hold (+0.051 ns
+at fast) with the DAC window open as before, passes electrical, routing, antenna and
+structure, adds, moves and removes no cell, reroutes 118 nets (goal 150) and changes Metal5
+and Via4 on the one listed net, but it has had only those sign-off checks.
+A second build of the same inputs gave equal databases at every stage of the base, ECO 1
+and ECO 2 (`make compare-release`).
 
 Release 1.3 is commit cdc6d83: the power and area recovery of the base
 (`runs/power_area.rst`), with the RTL, bench, constraints, outline and pad ring of release
@@ -183,7 +211,8 @@ constraints and every other flow script are the same. The hand-off is
 made by `make views` (GDS with seal ring and fill, LEF, Liberty at three corners, netlist,
 SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew table of every
 converter lane and both converter clocks at slow and fast; the committed table is from
-clip-14, made by release 1.3's release run) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
+trig-16, made by release 1.4's release run, whose converter ports ECO 2 leaves as clip-16
+has them) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
 port timing as measured, the latency and what is and is not signed off.
 
 ## Layout of the repository
@@ -196,7 +225,7 @@ port timing as measured, the latency and what is and is not signed off.
 | `tb/` | the self-checking testbench `ramie_tb` |
 | `constraints/` | `ramie_func.sdc` and `ramie_shift.sdc`, with `ramie_common.sdc` sourced by both |
 | `flow/` | the Tcl flow for Yosys and OpenROAD, one script a stage, procedures in `flow/lib/` |
-| `eco/` | the RTL and bench changes of release 1.2 as patches, and the script that applies them to a copy |
+| `eco/` | the RTL and bench changes of release 1.2 (ECO 1) and release 1.4 (ECO 2) as patches, and the scripts that apply them to copies |
 | `scripts/` | the project's own checks of the targets that `signoff` does not measure |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
@@ -210,7 +239,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`tests/ci.sh`): the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the stitched placement |
+| `make test` | the test command that CI runs (`tests/ci.sh`): the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the benches of both patched copies, the flow through global placement with its checks, and `signoff run --early` on the stitched placement |
 | `make place` | synthesis, floorplan with pad ring and power grid, scan replacement and placement |
 | `make cts route dac_port eco gds` | clock trees, global routing with repair, detailed routing with antenna repair, the DAC port rebuilt on the routed database, two rounds of repair on the extracted parasitics (each routing every signal net again), fill, seal ring and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
@@ -218,9 +247,13 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 | `make chip-image` | the picture of the routed chip from the final GDS (`runs/ramie_chip.png`) |
 | `make clip-source` | the patched copy of release 1.2 under `build/clip/src` (RTL, bench, model and cases) |
 | `make clip` | the ECO of release 1.2 on the final database: the patched synthesis, the cells that the change needs, their placement, scan links and routes, the check on extracted parasitics, fill, seal ring and GDS under `build/clip/` |
-| `make clip-views` | the hand-off views of the ECO database (`build/clip/views`) |
-| `make prove-mutants`, `make prove-mutants-clip` | the proofs that the mutants check's survivors 93, 96 and 100, and 24 of release 1.2, cannot be seen at their module's ports (`runs/mutant_proofs.rst`; outside CI, 15 to 20 minutes) |
-| `make -j2 signoff` | everything from a clean checkout to both GDS, then `signoff run` on `ramie` and on `ramie-clip` and the project's checks on both databases (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); with `-j2` the release's sign-off runs while the ECO is built |
+| `make clip-views` | the hand-off views of the ECO 1 database (`build/clip/views`) |
+| `make trig-source` | the patched copy of release 1.4 under `build/trig/src`, ECO 1's copy with CONTROL.TRIG_FALLING |
+| `make trig` | ECO 2 in metal alone on ECO 1's final database: the patched synthesis's new gates mapped onto spare types and placed on free spares, dead gates tied, the changed nets routed with every other net held, the check on extracted parasitics, fill, seal ring and GDS under `build/trig/` |
+| `make trig-views` | the hand-off views of the ECO 2 database (`build/trig/views`), the product's |
+| `make prove-mutants`, `make prove-mutants-clip` | the proofs that the mutants check's survivors 2, 91, 93, 96 and 100, and 24 of release 1.2, cannot be seen at their module's ports, 2 and 91 under stated input rules (`runs/mutant_proofs.rst`; outside CI, about 10 minutes each) |
+| `make -j3 signoff` | everything from a clean checkout to the three GDS, then `signoff run` on `ramie`, `ramie-clip` and `ramie-trig` and the project's checks on each database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); with `-j3` each sign-off runs while the next ECO is built |
+| `make compare-release SECOND_ROOT=DIR` | every stage database of the base, ECO 1 and ECO 2 against those of another build folder |
 
 Every stage writes its own database under `build/flow/` and reruns only when the content of
 its inputs changes.
