@@ -201,14 +201,17 @@ the others ran at 7), reads 0 cells added, moved and removed, 118 nets rerouted,
 setup +0.232 ns at slow and hold +0.051 ns at fast, and passes electrical, routing, antenna
 and structure, with frozen open only at ``u_core/net11596`` (sign-off's frozen, slack,
 electrical, routing, antenna and structure checks, signoff-trig-e). It is the best ECO 2
-database, and the one that the current scripts make, but it has had neither a full
-sign-off run nor the project's checks.
+database, and the one that the current scripts make. The project's checks on it pass 6
+of 7, as on the base: core_clk skew reads 0.626 ns at slow, since the change leaves the
+clock tree as it is, and scan shift passes through chains of 1790, 1789, 1791, 322 and 145
+registers. It has not had a full sign-off run.
 
 DAC slack is the same on all four (-0.114 ns setup and -0.097 ns hold at slow, listed).
 The area goal passes, since the change adds no cell (796,908 um2 on every ECO 2
 database), and the power goal passes where it was measured. Frozen ports,
 pins, pin order, outline, base layers and placement pass on each.
 
-What was not run: trig-16d and trig-16e have only the sign-off checks named above, and
-neither a full sign-off run nor the project's checks. The spare delay cells and diodes were not needed (no hold repair, and
+What was not run: trig-16d and trig-16e have only the sign-off checks named above (DRC,
+LVS, the bench, gate-level simulation, equivalence on trig-16e, power and the goals were
+not run on them), and trig-16d not the project's checks. The spare delay cells and diodes were not needed (no hold repair, and
 the antenna check passes without them).

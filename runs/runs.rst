@@ -679,7 +679,7 @@ clocks are propagated, and overflow and DRC only after routing.
      - -0.167 (dac_d, fast), -0.114 (slow)
      - not reported
      - -0.097 (dac_d, slow), core_clk +0.051 (fast)
-     - routing, antenna, electrical, structure pass; frozen open at 1 net; 0 cells removed; 118 nets; DRC, LVS and checks not run
+     - routing, antenna, electrical, structure pass; frozen open at 1 net; 0 cells removed; 118 nets; checks 6 of 7; DRC and LVS not run
      - 796,908
      - :doc:`eco_trig`
    * - repeat-16
