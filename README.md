@@ -118,8 +118,8 @@ chose spares nearer their logic and closed both. The full sign-off run of the th
 as removed. The fifth, trig-16e at 09cf413, meets setup (+0.232 ns) and hold (+0.051 ns
 at fast) with the DAC window open as before, passes electrical, routing, antenna and
 structure, adds, moves and removes no cell, reroutes 118 nets (goal 150) and changes Metal5
-and Via4 on the one listed net, and passes the project's checks but the skew check (6 of
-7), but it has had only those sign-off checks.
+and Via4 on the one listed net. It passes the project's checks but the skew check (6 of
+7), and of the sign-off command it has had only those checks.
 A second build of the same inputs gave equal databases at every stage of the base, ECO 1
 and ECO 2 (`make compare-release`).
 
