@@ -28,8 +28,12 @@ split_clock_inverters
 set macro_clocks [detach_macro_clocks]
 
 # clock gates, one for each compact group of registers
+# A group that wrapped round lane 1's delay line SRAM left its gate driving 0.19 pF, and
+# its registers set the core_clk skew at 0.626 ns (route-16), so groups keep to one side
+# of every SRAM and within a span.
 set gate_cluster_size 48
-clone_clock_gates $gate_cluster_size
+set gate_cluster_span 400.0
+clone_clock_gates $gate_cluster_size [ord::microns_to_dbu $gate_cluster_span]
 
 # core_clk trunk, southwest pad to core centre
 set core [$block getCoreArea]

@@ -263,11 +263,66 @@ proc split_by_location {items size {span 0}} {
     [split_by_location [lrange $items $half end] $size $span]]
 }
 
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# A group whose bounding box overlaps an SRAM lies on more than one side of it, and its
+# gate would drive a wire around the SRAM. Such a group is cut along the SRAM's edge that
+# divides it most evenly, until every group keeps to one side.
+proc split_around_macros {items boxes} {
+  set xs [lsort -real [lmap item $items {lindex $item 0}]]
+  set ys [lsort -real [lmap item $items {lindex $item 1}]]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {[lindex $xs end] <= $x_min || [lindex $xs 0] >= $x_max || [lindex $ys end] <= $y_min || [lindex $ys 0] >= $y_max} {
+      continue
+    }
+    set best {}
+    set best_size 0
+    foreach side {west east south north} {
+      set part {}
+      set rest {}
+      foreach item $items {
+        lassign $item x y
+        switch $side {
+          west {set inside [expr {$x < $x_min}]}
+          east {set inside [expr {$x >= $x_max}]}
+          south {set inside [expr {$y < $y_min}]}
+          north {set inside [expr {$y >= $y_max}]}
+        }
+        if {$inside} {
+          lappend part $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set size [expr {min([llength $part], [llength $rest])}]
+      if {$size > $best_size} {
+        set best [list $part $rest]
+        set best_size $size
+      }
+    }
+    if {$best_size > 0} {
+      return [concat [split_around_macros [lindex $best 0] $boxes] [split_around_macros [lindex $best 1] $boxes]]
+    }
+  }
+  return [list $items]
+}
+
 # A clock gate in front of hundreds of registers spread over a lane gets a deep subtree of
 # its own, which arrives up to 1 ns after the ungated registers. Such a gate is cloned, one
 # clone for each compact group of its registers, and each clone sits among its group.
-proc clone_clock_gates {size} {
+proc clone_clock_gates {size span} {
   set block [ord::get_db_block]
+  set boxes [macro_boxes]
   set count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -280,7 +335,10 @@ proc clone_clock_gates {size} {
       lassign [[$iterm getInst] getLocation] x y
       lappend items [list $x $y $iterm]
     }
-    set groups [split_by_location $items $size]
+    set groups {}
+    foreach part [split_around_macros $items $boxes] {
+      lappend groups {*}[split_by_location $part $size $span]
+    }
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set group [lindex $groups $index]
       set sum_x 0
@@ -312,7 +370,7 @@ proc clone_clock_gates {size} {
       incr count
     }
   }
-  puts "$count clock gate clones added, at most $size registers a gate"
+  puts "$count clock gate clones added, at most $size registers a gate within $span um"
 }
 
 # registers below a clock pin, through buffers, inverters and gates
