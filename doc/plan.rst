@@ -615,7 +615,11 @@ buffered trunk with double-width, double-spacing wires runs from the pad to the 
 and the tree is built from its end with clusters of at most 8 sinks, the kit's fanout limit.
 
 Each clock gate is cloned, one copy for each compact group of at most 48 of its registers,
-and every copy sits in the middle of its group. A gated group still arrives later than the
+and every copy sits in the middle of its group. A group keeps to one side of every SRAM
+and spans at most 400 um. Its registers are first divided along the SRAM edges that their
+bounding box crosses, and then halved across the longer side. A group that wrapped round
+lane 1's delay line left its copy driving about 0.19 pF of wire, which set the core_clk
+skew at 0.626 ns in route-16. A gated group still arrives later than the
 ungated registers by the gate and its small subtree, so a gate whose registers are late by
 more than 0.25 ns is moved up the tree onto an earlier buffer net that has a spare load
 within the fanout limit. Last, every core_clk register whose clock arrives more than
