@@ -132,3 +132,36 @@ so no hold repair took it up:
 The flow reads this check 0.004 ns better than sign-off on route-13 and 0.007 ns better
 on clip-14. No file of the flow was changed for this record, and no build was made to test
 a change.
+
+Release 1.4
+-----------
+
+The same link read +0.069 ns in route-16, clip-16 and trig-16. In route-17 and the release
+run's route-18, which group the clock gate copies by side of each SRAM, the worst adc_clk
+hold check at fast is +0.070 ns on all three databases (sign-off's ``hold.rpt`` and
+``sta.tsv`` at fast, signoff-17, signoff-clip-17 and signoff-trig-17), and two checks lie
+within 0.004 ns of each other:
+
+.. list-table:: adc_clk hold at fast, scan data inputs (ns)
+   :header-rows: 1
+
+   * - check
+     - trig-16
+     - trig-17
+   * - ``u_in_fifo/memory[8]`` into ``memory[43]/SCD``
+     - +0.069
+     - +0.073
+   * - ``u_adc_if/capture_i[8]`` into ``capture_i[9]/SCD``
+     - +0.320
+     - +0.070
+
+The second is a scan link between two ADC capture registers. The tree stage brings the
+capture registers to within 0.08 ns of each other (``pad_early_registers`` in
+``flow/clock.tcl``), and in trig-17 it put three ``sg13g2_buf_1`` in front of
+``capture_i[9]``'s clock pin, which make its capture clock 0.129 ns later at fast
+(1.042 ns against the launch register's 0.852 ns). The launch ``Q`` is wired straight to
+``SCD``. Which registers get padding buffers follows from the tree that the tree builder
+makes, so this link's margin changes from build to build. Sign-off reads it above the eco rounds' hold
+margin of 0.05 ns, and the flow scales its extraction as sign-off does, so the hold repair
+had no cause to take it up (the flow's own reading of this link was not looked at). No file of the flow
+was changed for this section.

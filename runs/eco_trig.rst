@@ -2,16 +2,17 @@ ECO 2: CONTROL.TRIG_FALLING in metal alone
 ==========================================
 
 ECO 2 adds CONTROL.TRIG_FALLING (*Ramie interface*, Trigger and swap) to ECO 1's final
-database, clip-16 of release 1.4's release run, whose base masks are taken as made. The
-patched copy of the sources (``make trig-source``) is synthesized on its own, and
-``flow/patch_cells.py`` compares that netlist with clip-16's. It finds nine target
-registers: the new ``u_regs/trig_falling``, seven registers of ``chirp_ctl`` whose next
-state follows the trigger edge (``pending``, ``swap``, ``swap_wait[1:0]``, ``pass_start``,
-``overrun``, ``measure_start``) and bit 4 of the read answer. Their cones, cut at the first
-net that clip-16 already has, hold 27 gates of 11 types. ``flow/spare_map.py`` maps them
-again with ABC onto the spare gate types alone, which gives 40 gates: 11 nand2, 10 nor2,
-10 inv, 8 a21oi and 1 mux2. The clip-16 netlist has no net for the rising edge itself, so
-the logic behind it is copied, and the old gates that it replaces go dead.
+database, whose base masks are taken as made: clip-18 in release 1.4's release run
+(:doc:`release_14`). The patched copy of the sources (``make trig-source``) is synthesized
+on its own, and ``flow/patch_cells.py`` compares that netlist with ECO 1's. It finds nine
+target registers: the new ``u_regs/trig_falling``, seven registers of ``chirp_ctl`` whose
+next state follows the trigger edge (``pending``, ``swap``, ``swap_wait[1:0]``,
+``pass_start``, ``overrun``, ``measure_start``) and bit 4 of the read answer. Their cones,
+cut at the first net that ECO 1's netlist already has, hold 27 gates of 11 types.
+``flow/spare_map.py`` maps them again with ABC onto the spare gate types alone, which gives
+40 gates: 11 nand2, 10 nor2, 10 inv, 8 a21oi and 1 mux2. ECO 1's netlist has no net for the
+rising edge itself, so the logic behind it is copied, and the old gates that it replaces go
+dead.
 
 ``flow/trig_eco.tcl`` puts each gate on a free spare of its type near the mean of the pins
 on its nets and moves it in passes to a nearer one as the other gates settle, and puts the
@@ -22,9 +23,10 @@ cell is added, moved or removed. The stage's report is
 Spares used
 -----------
 
-The figures below are those of trig-16d, whose spares trig-16e keeps (Results), from
-``build/trig/reports/trig_spares.rpt`` of its folder. The distance is from the mean of the
-pins on the gate's nets, with a net of more than four pins counted by its driver.
+The figures are those of trig-17 (the build of 4b68155), from
+``build/trig/reports/trig_spares.rpt``; trig-18 of the release run is the same database
+(:doc:`release_14`, Repeatability). The distance is from the mean of the pins on the
+gate's nets, with a net of more than four pins counted by its driver.
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +41,16 @@ pins on the gate's nets, with a net of more than four pins counted by its driver
      - 71.8
    * - nand2
      - 11
-     - nand2 of 07, 27, 29, 30 (2), 31 (2), 32 (2), 33 (2)
-     - 18.4 to 190.2
+     - nand2 of 07 (2), 27, 29, 30, 31 (2), 32 (2), 33 (2)
+     - 35.0 to 178.2
    * - nor2
      - 10
-     - nor2 of 01, 07, 25, 29, 30 (2), 31 (2), 32 (2)
-     - 1.7 to 226.4
+     - nor2 of 01, 07 (2), 25, 29, 31 (2), 32 (2), 33
+     - 1.7 to 219.4
    * - inv
      - 10
-     - inv_1 of 01, 26, 27, 29, 30, 31, 32, 33, and nand2 with joined inputs of 07 and 29
-     - 15.7 to 106.4
+     - inv_1 of 07, 26, 29, 30, 31, 32, 33, and nand2 with joined inputs of 01, 29 and 30
+     - 3.8 to 91.4
    * - a21oi
      - 8
      - a21oi of 07, 26, 28 to 33
@@ -56,45 +58,48 @@ pins on the gate's nets, with a net of more than four pins counted by its driver
    * - mux2
      - 1
      - mux2 of 33
-     - 35.4
+     - 40.3
    * - buffer
-     - 2
-     - buf_2 of 29 and 33
+     - 1
+     - buf_2 of 32
      -
 
 All modules used but 01 and 07 are on the fine grid between ``regs`` and ``chirp_ctl``.
 The register's clock and scan pins stay as the base has them, so chain 1 keeps its length
-and core_clk's leaf its load. Its reset leaves were full and the level above them reaches
-Metal5, so its reset takes the spare buffer of module 29, which also drives one load of
-the nearest leaf of the rst_n tree. The other spare buffer (module 33) does the same for
-``u_regs/net10268``, a net of 8 loads that a gate of the change reads, since none of its
-buffered copies had a load to spare.
+and core_clk's leaf its load. Its reset takes a load of ``u_core/net13978``, a leaf of the
+rst_n tree with a load to spare. The spare buffer of module 32 takes one load of
+``u_regs/net10268`` (driven by ``place10269``) and drives it and one gate of the change,
+so that the net, which another gate of the change also reads, keeps to 8 loads.
 
 Dead gates
 ----------
 
 Seventeen gates of the old edge logic drive nothing once the targets read the new logic:
-``chirp_ctl`` ``_077_``, ``_083_`` to ``_094_``, ``_098_`` and ``_099_``, and ``regs``
-``_2878_``, ``_2880_``, ``_2889_`` and ``_2893_``. Each input is moved to the nearest
-tie-low cell with a load to spare (at most 116 um away), so that the gates hold still. One
-input, ``_090_/B``, stays on ``u_core/net12808``, because that net has wiring on Metal5 and
-would lose it if it were routed again.
+``chirp_ctl`` ``_077_``, ``_083_``, ``_084_``, ``_086_``, ``_087_``, ``_089_`` to
+``_094_``, ``_098_`` and ``_099_``, and ``regs`` ``_2878_``, ``_2880_``, ``_2889_`` and
+``_2893_``. Each input is moved to the nearest tie-low cell with a load to spare (at most
+92.3 um away), so that the gates hold still. The one spare tie cell that the change leaves
+without a load (``spare_31_tie_1``) takes an input of a free spare of its neighbour tie
+(``spare_31_xor2_6/A``), so that no tie output is left open.
 
 Nets and masks
 --------------
 
-The change moves pins on 96 nets in trig-16d: the nets of the spare gates, buffers and
-register, the nets where they meet the base, the spare tie nets that lose loads, and the
-inputs of the dead gates and the ties they join. One spare tie cell (``spare_31_tie_1``)
-is left with no load and its output open. Only these nets and the nets that the routing sessions
-let go are routed again, on Metal2 to Metal4, and the new masks are Metal1 to Metal4 and
-Via1 to Via3. The cells, their places and the fill are unchanged.
+The change moves pins on 96 nets (``build/trig/changed_nets.txt``): the nets of the spare
+gates, buffer and register, the nets where they meet the base, the spare tie nets that
+lose or gain loads, and the inputs of the dead gates and the ties they join. The first
+routing session let go 9 held nets that its violations named (``freed_nets.txt``: among
+them ``u_core/adc_reset`` and the core_clk leaf net
+``clknet_leaf_17_core_clk_trunk_9_net_regs``), and the second session routed clean.
+These 105 nets are routed again on Metal2 to Metal4, and sign-off counts 122 nets
+rerouted. The new masks are Metal1 to Metal4 and Via1 to Via3. The cells, their places and
+the fill are unchanged.
 
 Held layers
 -----------
 
 The wiring of every other net is held, so that Metal5, TopMetal1, TopMetal2 and the vias
-above Metal4 stay as clip-16 has them. The routing runs in a scratch session from the DEF
+above Metal4 stay as ECO 1 has them. The routing runs in a scratch session from the DEF
 of the edited database (``flow/trig_route.tcl``), in which each held net is special with its
 shapes as special wires, and the routed nets' wiring is rebuilt in the edited database
 from that session's DEF (``flow/trig_final.tcl``). Three attempts were made on clip-15, the ECO 1 database of this
@@ -115,14 +120,19 @@ session's first base with spares.
    wiring above Metal4 reads a buffered copy of it instead where one has a load to spare,
    and a dead gate's input on such a net stays there.
 
-The third attempt leaves one net whose Metal5 changes: ``u_core/net11596`` gains an input
-of the change (spare ``spare_07_nand2_1``), and its Via4 at (762.72, 1052.52) um and the
-Metal5 piece above it are gone. It has no buffered copy with a load to spare within three
-buffers (its driver's input and the other branch, ``u_regs/net11595``, have wiring above
-Metal4 or eight loads). TopMetal1, TopMetal2 and their vias are unchanged, and so is the
-wiring of every other net that reaches Metal5 or carries a non-default rule, the core_clk
-trunk among them. The held-layers items stay listed in ``signoff/pending`` with this
-figure.
+On clip-16, the third attempt left one net whose Metal5 changed: ``u_core/net11596``
+gained an input of the change (spare ``spare_07_nand2_1``), and its Via4 at
+(762.72, 1052.52) um and the Metal5 piece above it were gone. It had no buffered copy with
+a load to spare within three buffers (its driver's input and the other branch,
+``u_regs/net11595``, have wiring above Metal4 or eight loads).
+
+On clip-17 and clip-18, the bases of 4b68155, the same scripts change no net with wiring
+above Metal4. No gate of the change and no dead gate's input lands on such a net
+(``spare_07_nand2_1`` now reads ``u_regs/_1231_``, and ``u_core/net11596`` keeps its six
+pins), and none of the nine nets that the first session let go has wiring there. Sign-off's
+frozen check passes every item on trig-17 and trig-18, the layers Metal5, TopMetal1,
+TopMetal2, Via4, TopVia1 and TopVia2 among them, so the held-layers rows are gone from
+``signoff/pending``. Why the change read the other net on clip-16 was not traced.
 
 Results
 -------
@@ -191,27 +201,54 @@ through a spare buffer instead.
      - not run
 
 The full sign-off run on trig-16c (signoff-trig-c) passed DRC, LVS, equivalence, gate-level
-simulation, the bench and every other check but three. Slack is open only at the DAC
+simulation, the bench and every other check but three. Slack was open only at the DAC
 window, frozen only at its two nets' Metal5 and Via4, and the goals failed at
-``cells_removed`` 1: the change had left a spare tie cell (``spare_31_tie_1``) with no load
-and its output open, which sign-off counts as a removed cell. The first ECO 2 build had no
-such tie and read 0. From 09cf413 such a tie takes an input of a free spare from its
-neighbour tie of the same kind. trig-16e, built so in the same folder (at 8 threads, where
-the others ran at 7), reads 0 cells added, moved and removed, 118 nets rerouted, core_clk
-setup +0.232 ns at slow and hold +0.051 ns at fast, and passes electrical, routing, antenna
-and structure, with frozen open only at ``u_core/net11596`` (sign-off's frozen, slack,
-electrical, routing, antenna and structure checks, signoff-trig-e). It is the best ECO 2
-database, and the one that the current scripts make. The project's checks on it pass 6
-of 7, as on the base: core_clk skew reads 0.626 ns at slow, since the change leaves the
-clock tree as it is, and scan shift passes through chains of 1790, 1789, 1791, 322 and 145
-registers. It has not had a full sign-off run.
+``cells_removed`` 1: the change had left a spare tie cell with no load and its output
+open, which sign-off counts as a removed cell. From 09cf413 such a tie takes an input of a
+free spare from its neighbour tie of the same kind. trig-16e, built so in the same folder,
+read 0 cells added, moved and removed and 118 nets rerouted, with frozen open only at
+``u_core/net11596``, on part of the sign-off run (signoff-trig-e).
 
-DAC slack is the same on all four (-0.114 ns setup and -0.097 ns hold at slow, listed).
-The area goal passes, since the change adds no cell (796,908 um2 on every ECO 2
-database), and the power goal passes where it was measured. Frozen ports,
-pins, pin order, outline, base layers and placement pass on each.
+On the base of 4b68155 the same scripts made trig-17 and, in the release run, trig-18,
+equal stage for stage (:doc:`release_14`). Their full sign-off runs read:
 
-What was not run: trig-16d and trig-16e have only the sign-off checks named above (DRC,
-LVS, the bench, gate-level simulation, equivalence on trig-16e, power and the goals were
-not run on them), and trig-16d not the project's checks. The spare delay cells and diodes were not needed (no hold repair, and
-the antenna check passes without them).
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clip-18 (before)
+     - trig-18 (after)
+   * - sign-off run
+     - signoff-clip-18
+     - signoff-trig-18
+   * - core_clk setup, slow (ns)
+     - +0.261
+     - +0.261
+   * - core_clk hold, fast (ns)
+     - +0.052
+     - +0.051
+   * - adc_clk setup, slow / hold, fast (ns)
+     - +1.638 / +0.070
+     - +1.635 / +0.070
+   * - DAC window, setup / hold at slow (ns, listed)
+     - -0.106 / -0.094
+     - -0.106 / -0.094
+   * - cells added, moved, removed
+     - 13, 0, 0 (ECO 1)
+     - 0, 0, 0
+   * - nets rerouted (goal)
+     - 58 (105)
+     - 122 (150)
+   * - frozen
+     - 5 of 5
+     - 12 of 12, layers Metal5 to TopVia2 included
+   * - power (mW), cell area (um2)
+     - 24.311, 792,962
+     - 24.319, 792,962
+
+The change adds 0.008 mW and no cell area. The worst core_clk setup path is the base's
+on both. DRC, LVS, equivalence, gate-level simulation, the bench and the mutants check
+pass on trig-18, and the project's checks pass 7 of 7 (core_clk skew 0.469 ns at slow,
+scan shift through 1790, 1789, 1791, 322 and 145 registers). The spare delay cells and
+diodes were not needed: the hold repair had nothing to do, and the antenna check passes
+without them.

@@ -1,33 +1,36 @@
-Release run of release 1.4 (route-16, clip-16, trig-16)
+Release run of release 1.4 (route-18, clip-18, trig-18)
 =======================================================
 
 Release 1.4 puts spare cells into the base (*Ramie plan*, Spare cells), makes ECO 1 on it as
 before and makes ECO 2, CONTROL.TRIG_FALLING, in metal alone on ECO 1's final database
-(:doc:`eco_trig`). Its release run did not release: the base and ECO 1 give SIGNOFF OPEN
-with only the DAC window open, but the project's core_clk skew check fails on the base at
-0.626 ns against 0.6 ns, and ECO 2's build of the run missed core_clk setup in
-``chirp_ctl``. Later ECO 2 builds in the same folder meet it on part of the sign-off run.
+(:doc:`eco_trig`). Its release run gives SIGNOFF OPEN for all three configurations, with
+slack open only at the DAC window rows of ``signoff/pending``, and the project's checks
+pass 7 of 7 on all three final databases.
 
 How the run was made
 --------------------
 
-The first run on a clean clone of c0534ae was stopped after 12 minutes, after a sign-off
-run on this session's first base with spares (route-15) had found a clock tree buffer at 9
-loads (``flow/lib/clock.tcl`` now hangs an SRAM clock buffer on the net above a leaf only
-where that net has a load to spare). The release run proper is ``make -j3 THREADS=7 signoff
-SIGNOFF_ARGS=--record`` on a clean clone of 04302fc with an empty build folder, from 04:48.
-It built route-16 and clip-16 and signed off the base (signoff-16). ECO 2's stage of that
-commit stopped (a used spare was still dont_touch, ODB-0370), and make then started no
-new job, so ``make signoff-clip SIGNOFF_ARGS=--record`` ran ECO 1's sign-off
-(signoff-clip-16) in the same folder. ECO 2 was made again there at 86a3ad0 with ``make
--j2 THREADS=7 signoff-trig doc/skew_table.rst runs/ramie_chip.png SIGNOFF_ARGS=--record``
-(trig-16, signoff-trig-16). The commits after 04302fc change only ECO 2's scripts, the
-pending list and documents, so the base and ECO 1 stages were not rebuilt. This is
-therefore not the one ``make signoff`` from a clean checkout that a release needs.
+The release run is ``make -k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone
+of c52f74a with an empty build folder, from 10:22 to 12:09 (1 h 47 min). One make builds the base
+(route-18), ECO 1 on its final database (clip-18) and ECO 2 on ECO 1's final database
+(trig-18), and runs the sign-off command and the project's checks (``scripts/run_checks.sh``)
+on each: signoff-18 for ``ramie``, signoff-clip-18 for ``ramie-clip`` and signoff-trig-18
+for ``ramie-trig``. With ``-j3`` each sign-off runs while the next ECO is built, and ``-k``
+lets make go on after a sign-off run that ends open.
 
-Stage times of route-16 (``build/flow/logs/times.txt``, 7 threads on a machine that ran
-a second build and sign-off runs beside it): synth 24 s, global_place 117 s, place 150 s,
-cts 220 s, grt 129 s, route 899 s, dac_port 652 s, eco_1 1,105 s, eco_2 1,255 s, fill 80 s.
+Two runs came before it. The first release run, of 04302fc (route-16, clip-16, trig-16),
+failed the project's core_clk skew check at 0.626 ns on the base, because one clock gate
+copy of lane 1 served registers on both sides of the delay line SRAM. From 4b68155 the
+tree stage groups each gate's registers by side of every SRAM and within 400 um (*Ramie
+plan*, Clock trees). Its whole build and sign-off, route-17, clip-17 and trig-17 on a clean
+clone of 4b68155, passed every check of the three configurations but one: ramie-trig's
+frozen check failed only because the two pending rows of the held layers were no longer
+needed (``nothing fails under the pending row ... remove the row``). c52f74a removes those
+rows and the row of the skew check and changes no input of the build, so the release run
+builds the same databases as route-17.
+
+Stage times of route-18 (``build/flow/logs/times.txt``, 7 threads, beside a second build
+at 7 threads for part of the time): synth 24 s, global_place 97 s, place 125 s, cts 183 s, grt 112 s, route 868 s, dac_port 575 s, eco_1 703 s, eco_2 681 s, fill 62 s.
 
 Verdicts
 --------
@@ -36,21 +39,15 @@ Verdicts
 
     SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
-    SIGNOFF FAIL ramie-trig (not signed off): 27 passed; failed: electrical; open: frozen, slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-trig (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
 
-Slack is open only at the four DAC window items of ``signoff/pending`` on ramie and
-ramie-clip. ramie-clip passes frozen (5 of 5) and its goals (11 of 11: 13 cells added, none
-moved or removed, 57 nets rerouted). ramie-trig (trig-16) failed fanout at one buffer and
-core_clk setup at -1.214 ns, and its frozen layers items are open at one net. The later
-ECO 2 builds trig-16c to trig-16e in the same folder close both misses (:doc:`eco_trig`).
-The full sign-off run on trig-16c ended::
-
-    SIGNOFF FAIL ramie-trig (not signed off): 27 passed; failed: goals; open: frozen, slack; not applicable: rebuilt, levels, faults, record
-
-with slack open only at the DAC window, frozen open at two nets' Metal5 and Via4, and the
-goals failed at ``cells_removed`` 1, a spare tie cell left open. trig-16e mends both and
-reads 0 removed with frozen open at the one listed net, on part of the sign-off run
-(:doc:`eco_trig`).
+Slack is open only at the four DAC window items of ``signoff/pending`` on each
+configuration. ramie-clip passes frozen and its goals (13 cells added, none moved or
+removed, 58 nets rerouted). ramie-trig passes frozen, 12 of 12 (ports, pins, pin order, outline,
+base layers, placement and the layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+TopVia2) and its goals: no cell added, moved or removed, and 122 nets rerouted against the
+goal of 150. DRC, LVS, the bench, gate-level simulation, equivalence, coverage and the
+mutants check pass on all three.
 
 Slack by clock, mode and corner
 -------------------------------
@@ -63,92 +60,89 @@ dac_clk group.
 
    * - mode, corner
      - clock
-     - signoff-16 (route-16)
-     - signoff-clip-16
-     - signoff-trig-c (trig-16c)
+     - signoff-18 (route-18)
+     - signoff-clip-18 (clip-18)
+     - signoff-trig-18 (trig-18)
    * - func, slow
      - core_clk
-     - +0.232 / +0.186
-     - +0.232 / +0.185
-     - +0.232 / +0.185
+     - +0.261 / +0.189
+     - +0.261 / +0.186
+     - +0.261 / +0.189
    * - func, slow
      - adc_clk
-     - +1.657 / +0.256
-     - +1.657 / +0.254
-     - +1.657 / +0.254
+     - +1.637 / +0.248
+     - +1.638 / +0.248
+     - +1.635 / +0.248
    * - func, slow
      - spi_sck
-     - +5.882 / +0.448
-     - +5.882 / +0.448
-     - +5.882 / +0.448
+     - +5.919 / +0.452
+     - +5.919 / +0.452
+     - +5.919 / +0.452
    * - func, slow
      - dac_clk
-     - -0.114 / -0.095
-     - -0.114 / -0.097
-     - -0.114 / -0.097
+     - -0.114 / -0.086
+     - -0.106 / -0.094
+     - -0.106 / -0.094
    * - func, typical
      - core_clk
-     - +3.188 / +0.102
-     - +3.188 / +0.102
-     - +3.188 / +0.102
+     - +3.268 / +0.117
+     - +3.268 / +0.117
+     - +3.268 / +0.117
    * - func, typical
      - adc_clk
-     - +1.713 / +0.148
-     - +1.713 / +0.147
-     - +1.713 / +0.147
+     - +1.698 / +0.140
+     - +1.698 / +0.140
+     - +1.697 / +0.139
    * - func, typical
      - spi_sck
-     - +9.173 / +0.263
-     - +9.173 / +0.263
-     - +9.173 / +0.263
+     - +9.193 / +0.263
+     - +9.193 / +0.263
+     - +9.193 / +0.263
    * - func, typical
      - dac_clk
-     - -0.173 / +0.106
-     - -0.172 / +0.106
-     - -0.172 / +0.106
+     - -0.181 / +0.112
+     - -0.176 / +0.113
+     - -0.176 / +0.113
    * - func, fast
      - core_clk
-     - +4.954 / +0.051
-     - +4.954 / +0.051
-     - +4.954 / +0.051
+     - +4.953 / +0.052
+     - +4.953 / +0.052
+     - +4.952 / +0.051
    * - func, fast
      - adc_clk
-     - +1.766 / +0.069
-     - +1.766 / +0.069
-     - +1.766 / +0.069
+     - +1.754 / +0.070
+     - +1.754 / +0.070
+     - +1.754 / +0.070
    * - func, fast
      - spi_sck
-     - +10.903 / +0.150
-     - +10.903 / +0.150
-     - +10.903 / +0.150
+     - +10.911 / +0.151
+     - +10.911 / +0.150
+     - +10.911 / +0.150
    * - func, fast
      - dac_clk
-     - -0.167 / +0.261
-     - -0.167 / +0.261
-     - -0.167 / +0.261
+     - -0.171 / +0.265
+     - -0.169 / +0.265
+     - -0.169 / +0.265
    * - shift, slow
      - core_clk / adc_clk / spi_sck
-     - +21.285 / +0.186, +1.812 / +0.256, +0.882 / +0.448
-     - +21.284 / +0.185, +1.812 / +0.254, +0.882 / +0.448
-     - +21.282 / +0.185, +1.812 / +0.254, +0.882 / +0.448
+     - +21.307 / +0.192, +1.862 / +0.248, +0.919 / +0.452
+     - +21.301 / +0.186, +1.862 / +0.248, +0.919 / +0.452
+     - +21.300 / +0.189, +1.865 / +0.248, +0.919 / +0.452
    * - shift, typical
      - core_clk / adc_clk / spi_sck
-     - +24.532 / +0.102, +4.622 / +0.148, +4.173 / +0.263
-     - +24.531 / +0.102, +4.622 / +0.147, +4.173 / +0.263
-     - +24.530 / +0.102, +4.622 / +0.147, +4.173 / +0.263
+     - +24.546 / +0.117, +4.653 / +0.140, +4.193 / +0.263
+     - +24.542 / +0.117, +4.653 / +0.140, +4.193 / +0.263
+     - +24.542 / +0.116, +4.654 / +0.139, +4.193 / +0.263
    * - shift, fast
      - core_clk / adc_clk / spi_sck
-     - +26.182 / +0.051, +6.044 / +0.069, +5.903 / +0.150
-     - +26.180 / +0.051, +6.044 / +0.069, +5.903 / +0.150
-     - +26.180 / +0.051, +6.044 / +0.069, +5.903 / +0.150
+     - +26.171 / +0.052, +6.062 / +0.070, +5.911 / +0.150
+     - +26.172 / +0.052, +6.062 / +0.070, +5.911 / +0.150
+     - +26.172 / +0.051, +6.063 / +0.070, +5.911 / +0.150
 
-signoff-trig-16 matches signoff-trig-c but for core_clk setup at slow, -1.214 ns at two
-endpoints, the worst ``chirp_ctl/pass_start``. adc_clk hold at fast is +0.069 ns
-on all three, against +0.049 ns in release 1.3. Its path is the same chain 3 scan link
-from ``u_in_fifo/memory[8]`` into ``memory[43]`` across the root split of the adc_clk tree
-(``runs/adc_hold.rst``). What set the larger margin was not analysed beyond that: the
-upper adc_clk nets are rerouted in every build, and their coupling moves the launch clock
-by tens of ps.
+adc_clk hold at fast is +0.070 ns on all three, against +0.069 ns in route-16 and
++0.049 ns in release 1.3. The worst check is now the scan link from ``capture_i[8]`` into
+``capture_i[9]`` of the ADC interface, whose capture clock passes three of the tree stage's
+padding buffers (``runs/adc_hold.rst``).
 
 Power and area
 --------------
@@ -158,67 +152,68 @@ Power and area
 
    * - figure (sign-off)
      - goal
-     - route-16
-     - clip-16
-     - trig-16
-     - release 1.3 (route-14, clip-14)
+     - route-18
+     - clip-18
+     - trig-18
+     - route-16, clip-16, trig-16
    * - ``power_mw``
      - 24.5
-     - 24.233
-     - 24.251
-     - 24.259
-     - 23.584, 23.602
+     - 24.294
+     - 24.311
+     - 24.319
+     - 24.233, 24.251, 24.259
    * - ``cell_area_um2``
      - 801,000
-     - 796,685
-     - 796,908
-     - 796,908
-     - 788,103, 788,337
+     - 792,739
+     - 792,962
+     - 792,962
+     - 796,685, 796,908, 796,908
 
-The base rises by 8,582 um2 and 0.649 mW against route-14: 6,539 um2 of spares and their
-ties, the spare registers' 0.178 mW with their leaves, and the eco rounds' repair to the
-larger setup margin of 0.25 ns.
+Against route-16 the base has 13 more clock gate copies, 3,946 um2 less cell area and
+0.061 mW more power. The area was already 4,433 um2 lower at the end of the tree stage
+(``report_design_area`` in ``cts.log``), which builds the trees and repairs setup after
+them; which of the two made the difference was not analysed.
 
 The project's checks
 --------------------
 
-``scripts/run_checks.sh`` on each final database: 6 of 7 on route-16, clip-16 and trig-16.
-The clock insertion check fails on all three::
+``scripts/run_checks.sh`` on each final database passes 7 of 7 on route-18, clip-18 and
+trig-18::
 
-    slow   core_clk registers (5368), earliest    2.518   u_core/u_regs/reflector[5].u_range/data_out[17]$_DFF_PN0_/CLK
-    slow   core_clk registers, latest             3.144   u_core/lane_slot[1].u_lane/line_data[8]$_DFF_PN0_/CLK
-    slow   core_clk insertion, pad p2c to any sink 3.144  3.5  ok
-    slow   core_clk skew over the registers       0.626   0.6  FAIL
+    PASS clock_insertion: slow insertion 2.949 skew 0.470 capture 0.318 launch 0.098 groups 0.104; fast insertion 1.335 skew 0.245 capture 0.115 launch 0.023 groups 0.044
+    PASS scan_shift: chains of 1790, 1789, 1789, 322, 145 registers each shift through in exactly their length
+    PASS clock_insertion: slow insertion 2.949 skew 0.469 capture 0.318 launch 0.098 groups 0.104; fast insertion 1.334 skew 0.244 capture 0.115 launch 0.023 groups 0.044
+    PASS scan_shift: chains of 1790, 1789, 1791, 322, 145 registers each shift through in exactly their length
 
-The latest registers are lane 1's delay-line read registers. Their clock gate copy
-(``lane_slot[1].u_lane/u_lane_gate/u_cell_clone_9``) serves a group that reaches from the
-channel south of the delay line SRAM (y = 556 um) to its north side (y = 1,021 um), so the
-gate's output, an ``sg13g2_slgcp_1``, drives about 0.19 pF around the SRAM (1.0 ns at slow
-on the routed database before the eco rounds, the same in release 1.3's route-14). This
-session's first base with spares, route-15, read 0.464 ns on its final database. Its only
-differing input is the tree stage's rule for SRAM clock buffers, which moved one buffer to
-another net, so the skew of this tree moved by 0.16 ns between two builds that differ
-that little. The
-grouping of the gate copies, which takes no account of the SRAMs, is the cause to take up.
-The other six pass: insertion 3.144 ns at slow and 1.368 ns at fast, ADC capture 0.351 ns
-and DAC launch 0.091 ns at slow, ADC lane spread 0.350 ns, utilization 50.0% at scan
-insertion, no unknown control output, scan shift through chains of 1790, 1789, 1789, 322
-and 145 registers on route-16 (1791 in chain 2 with ECO 1's two registers), the views, and
-the reset and test trees.
+(route-18, then clip-18; trig-18 reads as clip-18). The other five checks pass on all
+three: the skew table, utilization 50.0% at scan insertion, no unknown control output in
+13,610 samples, the views, and the reset and test trees
+
+Insertion is 2.949 ns at slow and 1.335 ns at fast, and core_clk skew 0.470 ns at slow
+(0.469 ns with either ECO) and 0.245 ns at fast, against 0.626 ns at slow in route-16.
+The scan chains hold 1790, 1789, 1789, 322 and 145 registers on the base, 1791 in chain 2
+with ECO 1's two registers, and the same with ECO 2, whose register is a spare that is
+already in chain 1.
 
 Repeatability
 -------------
 
-A second build of the same inputs ran in the work tree's build folder: its stages from
-synthesis to scan were built at 03:31 from an empty folder, and every later stage of the
-base, ECO 1 and ECO 2 again from 04:50 with the scripts of 04302fc (ECO 2 with those of
-86a3ad0), all at 7 threads. ``make compare-release`` compared it with the release run's
-folder, stage by stage, as DEF and database order::
+route-17 (the first build of 4b68155) and repeat-17 (a second clean clone of the same
+commit, built with ``make THREADS=7 trig`` beside it) were compared with ``make
+compare-release``, stage by stage, as DEF and database order::
 
-    14 stages compared, 0 differ or failed (.../main_build/flow against .../r5/main/build/flow)
-    2 stages compared, 0 differ or failed (.../main_build/clip against .../r5/main/build/clip)
-    2 stages compared, 0 differ or failed (.../main_build/trig against .../r5/main/build/trig)
+    14 stages compared, 0 differ or failed (.../r6/main/build/flow against .../r7/main/build/flow)
+    2 stages compared, 0 differ or failed (.../r6/main/build/clip against .../r7/main/build/clip)
+    2 stages compared, 0 differ or failed (.../r6/main/build/trig against .../r7/main/build/trig)
 
-Every stage database of the base (floorplan to final), of ECO 1 (``clip_route``, ``final``)
-and of ECO 2 (``edited``, ``final``) is the same in both builds. The GDS files were not
-compared, since they carry the time at which they were written.
+@COMPARE18@
+
+Every stage database of the base (floorplan to final), of ECO 1 (``clip_route``,
+``final``) and of ECO 2 (``edited``, ``final``) is the same in the builds compared. The
+GDS files were not compared, since they carry the time at which they were written.
+
+Not run
+-------
+
+The bench figures come from the sign-off runs' own bench. ``make trig-views`` and the
+project's checks ran on each final database, but no board-level run reads the views.
