@@ -174,7 +174,7 @@ cover them.
        5,882 registers, and the checks fail on all three databases.
      - high
      - Every spare register is stitched into the chain of its strip, with D tied.
-     - the project's scan shift check on route-16 (chains of 1790, 1789, 1789, 322 and 145
+     - the project's scan shift check on route-18 (chains of 1790, 1789, 1789, 322 and 145
        registers, the 34 spares among them)
    * - M2
      - Spare registers made dont_touch after global placement stop the tree builder
@@ -183,16 +183,16 @@ cover them.
      - high
      - Spare registers are balanced sinks of the free-running core_clk tree and not
        dont_touch. Using one changes no leaf's load.
-     - the tree stage of route-16, whose spare registers are sinks of the core_clk tree;
-       the skew check fails there at 0.626 ns against 0.6 ns (``runs/release_14.rst``)
+     - the tree stage of route-18, whose spare registers are sinks of the core_clk tree,
+       and the project's skew check there (0.470 ns at slow; 0.626 ns on route-16, before
+       the clock gate copies kept to one side of each SRAM, ``runs/release_14.rst``)
    * - M3
      - A long ECO wire needs antenna repair. The base's repair adds a diode and moves
        fillers, or jumps to Metal5, and breaks either the base layers or the held layers.
      - medium
      - Each spare module has a diode. ECO 2's antenna repair connects spare diodes or
        changes layers within Metal2 to Metal4, with the fill held.
-     - frozen base_layers and placement, and the antenna check, of signoff-trig-16 and of
-       trig-16e
+     - frozen base_layers and placement, and the antenna check, of signoff-trig-18
    * - M4
      - The router moves neighbours and the core_clk trunk, whose non-default rule reaches
        Metal5, and ECO 1's stage routes trunk nets whole, so a first attempt changes Metal5
@@ -202,15 +202,16 @@ cover them.
        changed nets are routed and spliced back, from the first attempt. The exit
        condition accepts a listed held-layers row if the fallback is taken after three
        attempts.
-     - the frozen layers items of trig-16e (one net's Via4 and Metal5 piece changed after
-       three attempts, listed in ``signoff/pending``), ``runs/eco_trig.rst``
+     - the frozen layers items of signoff-trig-18, all passed (Metal5 to TopVia2
+       unchanged; on trig-16e one net's Via4 and Metal5 piece changed after three
+       attempts), ``runs/eco_trig.rst``
    * - M5
      - Spares at 1.5% of the cell area with their tie cells push ramie-clip to about
        801,600 um2 against the 801,000 um2 goal.
      - medium
      - Spares with their ties at most 1% of the cell area (about 7,900 um2).
-     - the cell_area_um2 goal of signoff-16, signoff-clip-16 and signoff-trig-16 (796,685,
-       796,908 and 796,908 um2)
+     - the cell_area_um2 goal of signoff-18, signoff-clip-18 and signoff-trig-18 (792,739,
+       792,962 and 792,962 um2)
    * - T1
      - The bit toggles while chirp_trig is steady, high or low, and a trigger or an
        overrun is taken.
@@ -238,7 +239,7 @@ cover them.
        metastable at the polarity change.
      - high
      - No logic ahead of the synchronizer.
-     - the crossings check of signoff-trig-16
+     - the crossings check of signoff-trig-18
    * - T5
      - Overrun, RUN and reset rules miss the falling edge.
      - medium

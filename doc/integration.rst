@@ -7,18 +7,16 @@ replaces: ADC on the west side, DAC on the east, control on the north and test o
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
 the board and the system around the chip must provide, and what was measured at the
-converter ports and in simulation. The measured figures are from release 1.3's release
-run: build route-14 with its sign-off run signoff-14, and the ECO clip-14 on it with
-signoff-clip-14, recorded in ``runs/release_13.rst``. Release 1.2 added
+converter ports and in simulation. The measured figures are from release 1.4's release
+run: the base route-18, ECO 1 on it (clip-18) and ECO 2 on ECO 1 (trig-18), with their
+sign-off runs signoff-18, signoff-clip-18 and signoff-trig-18, recorded in
+``runs/release_14.rst``. Release 1.2 added
 STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output) by an ECO that leaves the pins, the pad
 ring, the placement of every base cell and the port timing as they are; release 1.3
-rebuilds the base at lower power and makes the same ECO on it, and clip-14 is the database
-that is handed over. Release 1.4 adds spare cells to the base and CONTROL.TRIG_FALLING
+rebuilds the base at lower power and makes the same ECO on it. Release 1.4 adds spare cells to the base and CONTROL.TRIG_FALLING
 (*Ramie interface*, Trigger and swap) by a second ECO in metal alone on ECO 1's database
-(``runs/eco_trig.rst``). Its product is ECO 2's final database, ``build/trig/final.odb``,
-and its views are written by ``make trig-views``. Release 1.4 has not released: its release
-run (``runs/release_14.rst``) misses the core_clk skew check on the base, so clip-14 stays
-the database that is handed over until it does.
+(``runs/eco_trig.rst``). The product is ECO 2's final database, ``build/trig/final.odb``
+(trig-18), and its views are written by ``make trig-views``.
 
 Pad ring and pinout
 -------------------
@@ -164,10 +162,9 @@ Converter port timing
 
 The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
 of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
-the slow and fast corners are given in *Ramie skew table*, written from trig-16 of release
-1.4's release run. The figures below are release 1.3's, from that table as written from
-clip-14 and, for the DAC window, from sign-off's port budget (signoff-clip-14; signoff-14
-on the base reads within 4 ps).
+the slow and fast corners are given in *Ramie skew table*, written from trig-18 of release
+1.4's release run. The figures below are from that table and, for the DAC window, from
+sign-off's port budget (signoff-trig-18; signoff-18 on the base reads within 0.008 ns).
 
 .. list-table::
    :header-rows: 1
@@ -178,28 +175,28 @@ on the base reads within 4 ps).
      - fast (ns)
      - limit
    * - ADC lane offset spread, rising edge
-     - 0.271
-     - 0.098
+     - 0.317
+     - 0.114
      - 0.4 ns
    * - ADC lane offset spread, falling edge
-     - 0.113
-     - 0.059
+     - 0.106
+     - 0.061
      - 0.4 ns
    * - adc_clk skew, 24 capture registers
-     - 0.272
-     - 0.101
+     - 0.318
+     - 0.115
      - 0.5 ns
    * - adc_clk skew, 30 DAC launch registers
-     - 0.071
-     - 0.018
+     - 0.098
+     - 0.023
      - 0.5 ns
-   * - DAC output setup slack (typical: -0.167)
-     - -0.099
-     - -0.163
+   * - DAC output setup slack (typical: -0.176)
+     - -0.106
+     - -0.169
      - 0
    * - DAC output hold slack
-     - -0.109
-     - +0.260
+     - -0.094
+     - +0.265
      - 0
 
 The ADC port meets its targets at both corners. The DAC port misses the data sheet's
@@ -377,17 +374,15 @@ Sign-off status
 ---------------
 
 Release 1.2 added STATUS.OUTPUT_CLIPPED by a functional ECO on the base database, signed
-off as the configuration ``ramie-clip``; release 1.3 rebuilds the base at lower power
-(23.584 mW against 26.594 mW) and makes the same ECO on it. Release 1.4's release run
-(route-16, clip-16 and the ECO 2 builds trig-16 to trig-16d, ``runs/release_14.rst``) gave
-SIGNOFF OPEN for the base and ECO 1 with only the DAC window open, but the project's
-core_clk skew check reads 0.626 ns against 0.6 ns there, and the best ECO 2 database,
-trig-16e, has had only part of the sign-off run. The table below is release 1.3's.
+off as the configuration ``ramie-clip``; release 1.3 rebuilt the base at lower power and
+made the same ECO on it. Release 1.4 adds spare cells to the base and makes
+CONTROL.TRIG_FALLING in metal alone on ECO 1's final database, signed off as
+``ramie-trig``.
 
-The chip is not signed off. In release 1.3's release run both signoff-14 (``ramie``) and
-signoff-clip-14 (``ramie-clip``) passed every check of the sign-off command except slack,
-whose only open items are the DAC window, listed in ``signoff/pending``; ramie-clip also
-passed frozen and its goals:
+The chip is not signed off. In release 1.4's release run signoff-18 (``ramie``),
+signoff-clip-18 (``ramie-clip``) and signoff-trig-18 (``ramie-trig``) passed every check of
+the sign-off command except slack, whose only open items are the DAC window, listed in
+``signoff/pending``. ramie-clip and ramie-trig also passed frozen and their goals:
 
 .. list-table::
    :header-rows: 1
@@ -397,15 +392,15 @@ passed frozen and its goals:
      - open item
      - cause
    * - slack
-     - DAC output setup -0.099 ns and hold -0.105 ns at slow, setup -0.170 ns at typical
-       and -0.164 ns at fast (signoff-14; signoff-clip-14: -0.099, -0.109, -0.167 and
-       -0.163 ns)
+     - DAC output setup -0.114 ns and hold -0.086 ns at slow, setup -0.181 ns at typical
+       and -0.171 ns at fast (signoff-18; signoff-clip-18 and signoff-trig-18: -0.106,
+       -0.094, -0.176 and -0.169 ns)
      - pad variation and rise-fall difference (1.10 of 1.20 ns at slow); three attempts
        recorded in ``runs/dac_window.rst``
 
 Everything else is met: setup and hold inside the core in both modes at every corner, the
 ADC port, clock insertion and skew, slew, capacitance and fanout, DRC with fill, LVS,
-antennas, static IR drop, power and cell area against release 1.3's goals, the bench with
+antennas, static IR drop, power and cell area against release 1.3's goals on all three, the bench with
 its latency, throughput and update figures, equivalence and gate-level simulation. Release
 1.0 (signoff-5) also left one buffer output at 301.2 fF against the 300 fF limit, which
 release 1.1 closed. The README lists each target with its measured figure.

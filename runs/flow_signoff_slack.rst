@@ -289,10 +289,17 @@ optimism term of the eco rounds' margins is gone, and the 0.25 ns setup margin i
 the routing and ECO terms. The eco rounds met core_clk setup at +0.232 ns on route-16 and
 clip-16 in sign-off.
 
+The same command ran on clip-18, ECO 1's final database in the release run of c52f74a,
+with its sign-off folder (signoff-clip-18), and ended with ``PASS flow_signoff_slack``. The
+flow reads at most 0.0001 ns better in setup at slow
+(``u_regs/reflector[2].u_el/u_gate/u_cell/GATE``) and 0.0000 ns in hold at fast over the
+worst 50 endpoints of each reading. Sign-off read core_clk setup +0.261 ns and hold
++0.052 ns on route-18 and clip-18.
+
 Not run
 -------
 
 The comparison covers core_clk in the functional mode only, at slow for setup and fast for
 hold. The typical corner, the shift mode and the other clocks were not compared. The
 figures above are those of release 1.3's build, but for the section on release 1.4's
-database.
+databases.

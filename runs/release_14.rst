@@ -206,7 +206,13 @@ compare-release``, stage by stage, as DEF and database order::
     2 stages compared, 0 differ or failed (.../r6/main/build/clip against .../r7/main/build/clip)
     2 stages compared, 0 differ or failed (.../r6/main/build/trig against .../r7/main/build/trig)
 
-@COMPARE18@
+The release run's folder was then compared with repeat-17 in the same way::
+
+    14 stages compared, 0 differ or failed (.../r8/main/build/flow against .../r7/main/build/flow)
+    2 stages compared, 0 differ or failed (.../r8/main/build/clip against .../r7/main/build/clip)
+    2 stages compared, 0 differ or failed (.../r8/main/build/trig against .../r7/main/build/trig)
+
+route-18's sign-off figures also equal route-17's in every slack of the table above.
 
 Every stage database of the base (floorplan to final), of ECO 1 (``clip_route``,
 ``final``) and of ECO 2 (``edited``, ``final``) is the same in the builds compared. The

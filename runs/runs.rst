@@ -692,6 +692,66 @@ clocks are propagated, and overflow and DRC only after routing.
      - 18 stage databases equal to route-16's, clip-16's and trig-16's
      - not read
      - :doc:`release_14`
+   * - route-17, signoff-17
+     - c5f6981
+     - ``make -k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of 4b68155 (clock gate copies by side of each SRAM); SIGNOFF OPEN
+     - +0.261 / +21.307
+     - -0.181 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.086 (dac_d, slow), core_clk +0.052 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 7 of 7 (core_clk skew 0.470 ns)
+     - 792,739; 24.294 mW
+     - :doc:`release_14`
+   * - clip-17, trig-17
+     - c5f6981 with one and both ECO patches
+     - ECO 1 and ECO 2 of the same run; ramie-clip SIGNOFF OPEN, ramie-trig SIGNOFF FAIL at frozen only (two pending rows no longer needed)
+     - +0.261 / +21.300
+     - -0.176 (dac_d, typical), -0.106 (slow)
+     - not reported
+     - -0.094 (dac_d, slow), core_clk +0.051 (fast)
+     - frozen layers held (Metal5 unchanged); 0 cells added, moved, removed; 122 nets; checks 7 of 7
+     - 792,962; 24.319 mW
+     - :doc:`eco_trig`
+   * - repeat-17
+     - c5f6981 and both ECO patches
+     - ``make THREADS=7 trig`` on a second clean clone of 4b68155, beside route-17
+     - not read
+     - not read
+     - not reported
+     - not read
+     - 18 stage databases equal to route-17's, clip-17's and trig-17's, and to route-18's
+     - not read
+     - :doc:`release_14`
+   * - route-18, signoff-18
+     - c5f6981
+     - ``make -k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of c52f74a; release 1.4's release run, SIGNOFF OPEN
+     - +0.261 / +21.307
+     - -0.181 (dac_d, typical), -0.114 (slow)
+     - not reported
+     - -0.086 (dac_d, slow), core_clk +0.052 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 7 of 7 (core_clk skew 0.470 ns)
+     - 792,739; 24.294 mW
+     - :doc:`release_14`
+   * - clip-18, signoff-clip-18
+     - c5f6981 with eco/clip_rtl.patch
+     - ECO 1 of the same run (13 cells added, 58 nets rerouted); SIGNOFF OPEN
+     - +0.261 / +21.301
+     - -0.176 (dac_d, typical), -0.106 (slow)
+     - not reported
+     - -0.094 (dac_d, slow), core_clk +0.052 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 7 of 7
+     - 792,962; 24.311 mW
+     - :doc:`release_14`
+   * - trig-18, signoff-trig-18
+     - c5f6981 with both ECO patches
+     - ECO 2 of the same run (40 spare gates, 1 spare buffer, 1 spare register, 122 nets); SIGNOFF OPEN
+     - +0.261 / +21.300
+     - -0.176 (dac_d, typical), -0.106 (slow)
+     - not reported
+     - -0.094 (dac_d, slow), core_clk +0.051 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 12 of 12, electrical clean; 0 cells added, moved, removed; checks 7 of 7
+     - 792,962; 24.319 mW
+     - :doc:`eco_trig`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors

@@ -9,52 +9,53 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![routed chip of trig-16, ECO 2 on clip-16 in release 1.4's release run, drawn from its GDS](runs/ramie_chip.png)
+![routed chip of trig-18, ECO 2 on clip-18 in release 1.4's release run, drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
-Every other check of the sign-off command passes on release 1.3 and on its ECO of release
-1.2's change, in the release run of cdc6d83 (see the status below). The figures below are
-release 1.3's. Release 1.4, which adds spare cells and a metal-only ECO, has not released
-(see Releases).
+Every other check of the sign-off command passes on release 1.4's base, on ECO 1 and on
+ECO 2, in the release run of c52f74a (see Releases).
 
 ## Targets and results
 
-Figures come from the release run of release 1.3, recorded in `runs/release_13.rst`: `make
--j2 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of cdc6d83 with an empty
-build folder. It builds route-14 (the base) and the ECO clip-14 on it, runs the sign-off
-command on both (signoff-14 for `ramie`, signoff-clip-14 for `ramie-clip`) and then the
-project's checks (`scripts/run_checks.sh`) on both final databases. Where two figures are
-given, the second is clip-14's. CI repeats the bench figures on every landing.
+Figures come from the release run of release 1.4, recorded in `runs/release_14.rst`: `make
+-k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of c52f74a with an empty
+build folder. It builds route-18 (the base with spare cells), ECO 1 on it (clip-18) and
+ECO 2 on ECO 1 (trig-18), runs the sign-off command on all three (signoff-18 for `ramie`,
+signoff-clip-18 for `ramie-clip`, signoff-trig-18 for `ramie-trig`) and then the project's
+checks (`scripts/run_checks.sh`) on each final database. Where three figures are given,
+they are route-18's, clip-18's and trig-18's. CI repeats the bench figures on every
+landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with the ECO's change (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-14, signoff-clip-14 | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 54.6% after the trees, routing and eco rounds (788,103 um2 of cells; 788,337 with the ECO) | signoff-14 checks, signoff-clip-14 | yes |
-| power, typical corner, workload activity (release 1.3's goal, `signoff/ramie.toml`) | 24.5 mW | 23.584 mW (23.602 mW); release 1.2 read 26.594 and 26.618 mW | signoff-14, signoff-clip-14 | yes |
-| standard-cell area (release 1.3's goal) | 801,000 um2 | 788,103 um2 (788,337 um2); release 1.2 read 834,842 and 835,108 um2 | signoff-14, signoff-clip-14 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.073 ns (+0.062 ns), shift +0.787 ns (spi_sck); DAC pins -0.099 ns (-0.099 ns) | signoff-14, signoff-clip-14 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.033 ns (+0.033 ns) at fast, +0.131 ns at slow; DAC pins -0.105 ns (-0.109 ns) at slow | signoff-14, signoff-clip-14 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | +0.110 func | route-14 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.083 slow, 1.312 fast (the same with the ECO; extracted RC scaled by 1.11 and 0.89) | signoff-14 checks, signoff-clip-14 checks | yes |
-| core_clk skew | 0.6 ns | 0.582 slow, 0.230 fast (the same with the ECO) | signoff-14 checks, signoff-clip-14 checks | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.272 slow, 0.101 fast | signoff-14 checks | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.071 slow, 0.018 fast | signoff-14 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.270 rise and 0.113 fall at slow, 0.097 and 0.059 at fast | signoff-14 checks | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.099 ns and hold -0.105 ns at slow, setup -0.170 ns at typical and -0.164 ns at fast (with the ECO -0.099, -0.109, -0.167 and -0.163 ns; the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-14, signoff-clip-14, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.24% (2.92 mV) on the worse rail | signoff-14, signoff-clip-14 | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with ECO 1, 35,344 with ECO 2 (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-18, -clip-18, -trig-18 | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 54.8% after the trees, spare cells, routing and eco rounds | signoff-18 checks, signoff-18 | yes |
+| power, typical corner, workload activity (release 1.3's goal) | 24.5 mW | 24.294, 24.311 and 24.319 mW | signoff-18, -clip-18, -trig-18 | yes |
+| standard-cell area (release 1.3's goal) | 801,000 um2 | 792,739, 792,962 and 792,962 um2 (spare cells and their ties 6,539 um2) | signoff-18, -clip-18, -trig-18 | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.261 ns on all three, shift +0.919 ns (spi_sck); DAC pins -0.114, -0.106 and -0.106 ns | signoff-18, -clip-18, -trig-18 | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.052, +0.052 and +0.051 ns at fast, adc_clk +0.070 ns at fast; DAC pins -0.086, -0.094 and -0.094 ns at slow | signoff-18, -clip-18, -trig-18 | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | +0.110 func | route-18 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 2.949 slow, 1.335 fast (1.334 with either ECO; sign-off's extraction scaling) | signoff-18 checks, -clip-18, -trig-18 | yes |
+| core_clk skew | 0.6 ns | 0.470 slow, 0.245 fast (0.469 and 0.244 with either ECO) | signoff-18 checks, -clip-18, -trig-18 | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.318 slow, 0.115 fast | signoff-18 checks | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.098 slow, 0.023 fast | signoff-18 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.317 rise and 0.106 fall at slow, 0.114 and 0.061 at fast | signoff-18 checks | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.114 ns and hold -0.086 ns at slow, setup -0.181 ns at typical and -0.171 ns at fast on the base; -0.106, -0.094, -0.176 and -0.169 ns with the ECOs (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-18, -clip-18, -trig-18, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.26% (3.12 mV) on the worse rail | signoff-18, -clip-18, -trig-18 | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1778, 1778, 1778, 322, 145 registers (1778, 1778, 1780, 322, 145 with the ECO) | signoff-14 checks, signoff-clip-14 checks | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on both netlists | signoff-14 checks, signoff-clip-14 checks | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 2.808 ns at slow on the final database, 6 levels for 3,548 sinks (scan_en 9 levels, 4.738 ns) | signoff-14 checks | yes |
-| DRC with fill | clean | clean, every deck (935 bond-pad markers inside the kit's black boxes not counted) | signoff-14, signoff-clip-14 | yes |
-| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-14, signoff-clip-14 | yes |
-| antennas | clean | clean; in a stricter reading without diode credit one clock gate input at a ratio of 201 against 200, under the 220 allowed there, and the SRAM address nets clean (`runs/antenna_strict.rst`) | signoff-14, signoff-clip-14, antenna-14 | yes |
-| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-14, signoff-clip-14 | yes |
-| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-14 checks, signoff-clip-14 checks | yes |
+| scan shift through every chain | exact length | 1790, 1789, 1789, 322, 145 registers with the 34 spare registers (1790, 1789, 1791, 322, 145 with ECO 1 and with ECO 2) | signoff-18 checks, -clip-18, -trig-18 | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on all three netlists | signoff-18 checks, -clip-18, -trig-18 | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 3.139 ns at slow on the final database, 6 levels for 3,543 sinks (scan_en 11 levels, 5.747 ns) | signoff-18 checks | yes |
+| DRC with fill | clean | clean, every deck | signoff-18, -clip-18, -trig-18 | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-18, -clip-18, -trig-18 | yes |
+| antennas | clean | clean; the stricter reading without diode credit was last run on release 1.3 (`runs/antenna_strict.rst`) | signoff-18, -clip-18, -trig-18 | yes |
+| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-18, -clip-18, -trig-18 | yes |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-18 checks, -clip-18, -trig-18 | yes |
+| ECO 2 in metal alone (release 1.4's goal) | no cell added, moved or removed; Metal5 and above unchanged | 0, 0, 0; 122 nets rerouted (goal 150); frozen 12 of 12, layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 among them | signoff-trig-18 | yes |
 
 ## Status
 
@@ -65,9 +66,9 @@ setup at -0.148 ns in the update engine's interpolation multiply, and the three 
 to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second stage of the
 gain multiplier and form the range and phase advances behind the late-read registers
 (`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
-DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 16 of 20
-in its control draw (26 of 30 and 16 of 20 on release 1.2), and each survivor is described
-in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
+DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 17 of 20
+in its control draw on the base in signoff-18 (26 of 30 and 17 of 20 on the patched copies
+of both ECOs), and each survivor is described in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
 at their module's ports by `make prove-mutants`, and since release 1.4 survivors 2 and 91
 too, under stated rules on their inputs (`runs/mutant_proofs.rst`).
 
@@ -82,46 +83,48 @@ each dac_clk edge (`runs/dac_window.rst`). Two eco rounds then repair hold, slew
 10% margin) and capacitance (with a 20% margin) on the extracted database, and a last stage
 routes any net that they left without a wire (none in route-6).
 
-The release run of cdc6d83 (release 1.3) ended with SIGNOFF OPEN for both configurations:
-every check passes but slack, and slack is open only at the DAC pins. The DAC window (DR3)
-stays open after three attempts, at -0.099 ns setup and -0.105 ns hold at slow and about
--0.17 ns setup at typical and fast: the pads' own variation and rise-fall difference take
-1.10 ns of the 1.20 ns window at slow, and a delay cell on the forwarded clock centres each
-edge at one corner only. It is listed in `signoff/pending`, so the chip is **not signed
-off**. The capacitance pin that release 1.0 left open (301.2 fF against 300 fF in
-signoff-5) is closed by the eco rounds' 20% capacitance margin (`runs/eco_cap_margin.rst`)
-and, since release 1.3, by upsizing every driver over 80% of its slow-corner limit.
+The release run of c52f74a (release 1.4) ended with SIGNOFF OPEN for the base, ECO 1 and
+ECO 2: every check passes but slack, and slack is open only at the DAC pins. The DAC window
+(DR3) stays open after three attempts, at -0.114 ns setup and -0.086 ns hold at slow and
+about -0.17 ns setup at typical and fast on the base: the pads' own variation and
+rise-fall difference take 1.10 ns of the 1.20 ns window at slow, and a delay cell on the
+forwarded clock centres each edge at one corner only. It is listed in `signoff/pending`, so
+the chip is **not signed off**. The capacitance pin that release 1.0 left open (301.2 fF
+against 300 fF in signoff-5) is closed by the eco rounds' 20% capacitance margin
+(`runs/eco_cap_margin.rst`) and, since release 1.3, by upsizing every driver over 80% of
+its slow-corner limit.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
 `signoff` measures everything it can on this design; no `tool:` row was needed.
 
 ## Releases
 
-Release 1.4 has not released. It puts 34 spare modules into the base (gates, a delay cell,
-a diode and a scan register each, 6,539 um2 with their ties, 0.82% of the cell area;
+Release 1.4 is commit c52f74a. It puts 34 spare modules into the base (gates, a delay
+cell, a diode and a scan register each, 6,539 um2 with their ties, 0.82% of the cell area;
 *Ramie plan*, Spare cells), makes ECO 1 on it as before, and adds CONTROL.TRIG_FALLING
 (`doc/interface.rst`, Trigger and swap) as ECO 2 in metal alone on ECO 1's final database
-(`runs/eco_trig.rst`): 40 spare gates and a spare register take the change, 17 dead gates
-are tied, no cell is added, moved or removed, and only Metal1 to Metal4 change but for one
-net's Via4 and Metal5 piece, listed in `signoff/pending` after three attempts. Its release
-run (`runs/release_14.rst`: `make -j3 THREADS=7 signoff` on a clean clone of 04302fc, with
-ECO 2 made again at 86a3ad0 in the same folder) gave SIGNOFF OPEN for `ramie` (route-16,
-signoff-16: 28 passed, open only at the DAC window, 24.233 mW, 796,685 um2) and for
-`ramie-clip` (clip-16, signoff-clip-16: 29 passed, the same, 24.251 mW, 796,908 um2, 13
-cells added and 57 nets rerouted), but the project's core_clk skew check fails on both at
-0.626 ns against 0.6 ns at slow (lane 1's line_data registers behind the clock gate copy
-whose group straddles the delay line SRAM), so the checks stand at 6 of 7. ECO 2's first
-build in that run (trig-16, signoff-trig-16) failed: one buffer at 9 loads and core_clk
-setup at -1.214 ns through spares up to 350 um apart. Three more builds in the same folder
-chose spares nearer their logic and closed both. The full sign-off run of the third
-(trig-16c) failed only its goals, at one spare tie cell left open, which sign-off counts
-as removed. The fifth, trig-16e at 09cf413, meets setup (+0.232 ns) and hold (+0.051 ns
-at fast) with the DAC window open as before, passes electrical, routing, antenna and
-structure, adds, moves and removes no cell, reroutes 118 nets (goal 150) and changes Metal5
-and Via4 on the one listed net. It passes the project's checks but the skew check (6 of
-7), and of the sign-off command it has had only those checks.
-A second build of the same inputs gave equal databases at every stage of the base, ECO 1
-and ECO 2 (`make compare-release`).
+(`runs/eco_trig.rst`): 40 spare gates, a spare buffer and a spare register take the
+change, 17 dead gates are tied, no cell is added, moved or removed, and only Metal1 to
+Metal4 and Via1 to Via3 change. The tree stage groups each clock gate's registers by side
+of every SRAM, which took core_clk skew from 0.626 ns (route-16) to 0.470 ns. Its release
+run (`runs/release_14.rst`) is `make -k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record` on a
+clean clone of c52f74a with an empty build folder, from 10:22 to 12:09 (1 h 47 min), beside
+other builds. Verdict lines:
+
+    SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-trig (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+Slack is open only at the DAC window rows of the pending list. ramie-clip passes frozen
+(5 of 5) and its goals (13 cells added, 58 nets rerouted), ramie-trig passes frozen (12 of
+12, Metal5 and the layers above it unchanged) and its goals (no cell added, moved or
+removed, 122 nets rerouted against 150), and the power and area goals pass on all three.
+The project's checks pass 7 of 7 on all three. The same commit's build inputs were built
+three times (route-17 and repeat-17 at 4b68155, route-18 at c52f74a, which changes only
+the pending list), and `make compare-release` found every stage database of the base, ECO 1
+and ECO 2 equal. Commits after c52f74a change only documents and run records. The first
+release run of release 1.4 (route-16, clip-16, trig-16 at 04302fc), which failed the
+project's skew check, is described in the same record and in `runs/eco_trig.rst`.
 
 Release 1.3 is commit cdc6d83: the power and area recovery of the base
 (`runs/power_area.rst`), with the RTL, bench, constraints, outline and pad ring of release
@@ -152,10 +155,10 @@ run, the pending list's text, documents and run records. The earlier runs of rel
 none of which released, and their causes are in `runs/release_13.rst`.
 
 Each release is built from its commit on a clean clone with an empty build folder: release
-1.3 by `make -j2 THREADS=7 signoff` at cdc6d83, release 1.2 by `make -j2 THREADS=8 signoff`
+1.4 by `make -k -j3 THREADS=7 signoff` at c52f74a, release 1.3 by `make -j2 THREADS=7 signoff` at cdc6d83, release 1.2 by `make -j2 THREADS=8 signoff`
 at d6df315, release 1.1 by `make` and then `make signoff` at f05431d, release 1.0 likewise
-at 6010dc3. The databases of each release's figures are named below: route-14 and clip-14
-for release 1.3, route-8 and clip-8 for release 1.2, route-6 for release 1.1, route-5 for
+at 6010dc3. The databases of each release's figures are named below: route-18, clip-18 and
+trig-18 for release 1.4, route-14 and clip-14 for release 1.3, route-8 and clip-8 for release 1.2, route-6 for release 1.1, route-5 for
 release 1.0.
 
 Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED, which tells the host that the sum of the
@@ -212,7 +215,7 @@ constraints and every other flow script are the same. The hand-off is
 made by `make views` (GDS with seal ring and fill, LEF, Liberty at three corners, netlist,
 SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew table of every
 converter lane and both converter clocks at slow and fast; the committed table is from
-trig-16, made by release 1.4's release run, whose converter ports ECO 2 leaves as clip-16
+trig-18, made by release 1.4's release run, whose converter ports ECO 2 leaves as clip-18
 has them) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
 port timing as measured, the latency and what is and is not signed off.
 
