@@ -22,7 +22,7 @@ Two runs came before it. The first release run, of 04302fc (route-16, clip-16, t
 failed the project's core_clk skew check at 0.626 ns on the base, because one clock gate
 copy of lane 1 served registers on both sides of the delay line SRAM. From 4b68155 the
 tree stage groups each gate's registers by side of every SRAM and within 400 um (*Ramie
-plan*, Clock trees). Its whole build and sign-off, route-17, clip-17 and trig-17 on a clean
+plan*, Clock trees). The whole build and sign-off of that commit, route-17, clip-17 and trig-17 on a clean
 clone of 4b68155, passed every check of the three configurations but one: ramie-trig's
 frozen check failed only because the two pending rows of the held layers were no longer
 needed (``nothing fails under the pending row ... remove the row``). c52f74a removes those
