@@ -7,16 +7,17 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC ?= constraints/ramie_func.sdc
 SDC_SHIFT ?= constraints/ramie_shift.sdc
 SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
+BLOCK_SETUP ?=
 
 export BUILD_DIR := $(BUILD)
-export THREADS RTL_FILES SDC_FUNC SDC_SHIFT
+export THREADS RTL_FILES SDC_FUNC SDC_SHIFT BLOCK_SETUP
 export TMPDIR := /tmp
 export YOSYS_MAX_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
+FLOW_COMMON := flow/setup.tcl $(BLOCK_SETUP) flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release ramie9 ramie9-place ramie9-ci-flow ramie9-views signoff-ramie9 FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -353,6 +354,20 @@ $(TRIG)/views/ramie_chip.lef: $(TRIG)/views.md5
 trig: $(TRIG)/final.gds
 trig-views: $(TRIG)/views/ramie_chip.lef
 
+# The nine-reflector derivative of release 1.5: the base's stages on its generated sources,
+# in a folder of its own, with its settings over the base's.
+RAMIE9 ?= build/ramie9
+RAMIE9_MAKE = $(MAKE) --no-print-directory BUILD=$(RAMIE9)/flow BLOCK_SETUP=flow/ramie9/setup.tcl \
+  RTL_FILES="$$(ls $(RAMIE9)/src/rtl/*.sv | sort | tr '\n' ' ')"
+ramie9-place: ramie9-source
+	$(RAMIE9_MAKE) place timing check-floorplan
+ramie9-ci-flow: ramie9-source
+	$(RAMIE9_MAKE) ci-flow
+ramie9: ramie9-source
+	$(RAMIE9_MAKE) $(RAMIE9)/flow/final.gds
+ramie9-views: ramie9
+	$(RAMIE9_MAKE) $(RAMIE9)/flow/views/ramie_chip.lef
+
 # proofs that the mutants check's survivors cannot be seen at their module's ports, for
 # release 1.1 and for the patched copy of release 1.2 (outside CI, about 10 minutes each)
 prove-mutants:
@@ -371,7 +386,7 @@ test:
 # first: listed last, they were never made in route-12's run, since make starts nothing new
 # once a sign-off run has failed.
 SIGNOFF_ARGS ?=
-signoff: doc/skew_table.rst runs/ramie_chip.png signoff-release signoff-clip signoff-trig
+signoff: doc/skew_table.rst runs/ramie_chip.png signoff-release signoff-clip signoff-trig signoff-ramie9
 signoff-release: $(BUILD)/final.gds $(BUILD)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie.toml $(SIGNOFF_ARGS) || status=1; \
@@ -387,6 +402,12 @@ signoff-trig: $(TRIG)/final.gds $(TRIG)/views/ramie_chip.lef
 	@status=0; \
 	  signoff run signoff/ramie_trig.toml $(SIGNOFF_ARGS) || status=1; \
 	  CHECK_LOGS=build/checks_trig FREEZE_DB=$(BUILD)/scan.odb bash scripts/run_checks.sh $(TRIG)/final.odb || status=1; \
+	  exit $$status
+
+signoff-ramie9: ramie9-views doc/skew_table_ramie9.rst runs/ramie9_chip.png
+	@status=0; \
+	  signoff run signoff/ramie9.toml $(SIGNOFF_ARGS) || status=1; \
+	  CHECK_LOGS=build/checks_ramie9 bash scripts/run_checks.sh $(RAMIE9)/flow/final.odb || status=1; \
 	  exit $$status
 
 # stamps are kept between runs, and a target whose recipe fails is deleted, since a
@@ -412,11 +433,31 @@ $(RELEASED)/skew_table.md5: $(RELEASED)/final.odb scripts/skew_table.tcl scripts
 	$(stamp)
 skew-table: doc/skew_table.rst
 doc/skew_table.rst: $(RELEASED)/skew_table.md5
-	$(call run_in,$(RELEASED),skew_table,DB=$(RELEASED)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
-	@grep -E '^(PASS|FAIL) skew_table' $(RELEASED)/logs/skew_table.log
+	$(call skew_table,$(RELEASED))
+
+# $(call skew_table,folder): the table of the folder's final database
+define skew_table
+	$(call run_in,$(1),skew_table,DB=$(1)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
+	@grep -E '^(PASS|FAIL) skew_table' $(1)/logs/skew_table.log
+endef
 
 $(RELEASED)/chip_image.md5: $(RELEASED)/final.gds flow/chip_image.py FORCE
 	$(stamp)
 chip-image: runs/ramie_chip.png
 runs/ramie_chip.png: $(RELEASED)/chip_image.md5
 	$(call run_in,$(RELEASED),chip_image,klayout -zz -r flow/chip_image.py -rd gds=$(RELEASED)/final.gds -rd image=$@)
+
+# the derivative's table and picture, from the top make only, since the derivative's own
+# make builds these databases itself
+ifneq ($(BUILD),$(RAMIE9)/flow)
+$(RAMIE9)/flow/final.odb $(RAMIE9)/flow/final.gds: ramie9-views ;
+$(RAMIE9)/flow/skew_table.md5: $(RAMIE9)/flow/final.odb scripts/skew_table.tcl scripts/timing_session.tcl flow/lib/extract.tcl \
+  $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
+	$(stamp)
+doc/skew_table_ramie9.rst: $(RAMIE9)/flow/skew_table.md5
+	$(call skew_table,$(RAMIE9)/flow)
+$(RAMIE9)/flow/chip_image.md5: $(RAMIE9)/flow/final.gds flow/chip_image.py FORCE
+	$(stamp)
+runs/ramie9_chip.png: $(RAMIE9)/flow/chip_image.md5
+	$(call run_in,$(RAMIE9)/flow,chip_image,klayout -zz -r flow/chip_image.py -rd gds=$(RAMIE9)/flow/final.gds -rd image=$@)
+endif

@@ -128,6 +128,7 @@ set spare_area_limit 0.01
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 200.0
 set trunk_layers {Metal3 Metal4 Metal5}
+set trunk_regions none
 set macro_clock_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_8
@@ -136,3 +137,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set dummy_load_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_buffer_distance 100
+set gate_cluster_size 48
+
+# a derivative's own settings over these
+if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {
+  source $::env(BLOCK_SETUP)
+}

@@ -1,0 +1,18 @@
+# floorplan
+# The lane column leaves a wider strip at the east edge for the combiner, the output FIFO
+# and the DAC launch registers of three lanes.
+set east_band 120.0
+
+# spare cells, at the base's pitch over the larger core
+set spare_coarse_grid 6
+set spare_fine_centre {475.0 940.0}
+
+# clock tree
+# The trunk ends at the sink centre of each lane and of the west part, one branch each.
+set trunk_regions lanes
+set trunk_lane_reach 450.0
+set trunk_branch_step 0.05
+
+# Gate copies of at most 32 registers keep each gated subtree to two levels, since a
+# third level put a lane's shadow registers 0.4 ns behind the ungated ones in ramie9-t1.
+set gate_cluster_size 32
