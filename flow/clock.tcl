@@ -31,15 +31,20 @@ set macro_clocks [detach_macro_clocks]
 # A group that wrapped round lane 1's delay line SRAM left its gate driving 0.19 pF, and
 # its registers set the core_clk skew at 0.626 ns (route-16), so groups keep to one side
 # of every SRAM and within a span.
-set gate_cluster_size 48
 set gate_cluster_span 400.0
 clone_clock_gates $gate_cluster_size [ord::microns_to_dbu $gate_cluster_span]
 
-# core_clk trunk, southwest pad to core centre
-set core [$block getCoreArea]
-set centre_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
-set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
-set trunk_nets [insert_trunk core_clk $centre_x $centre_y $trunk_spacing $trunk_buffer]
+# core_clk trunk, southwest pad to core centre or to each region's sink centre
+set trunk_branches {}
+if {$trunk_regions eq "lanes"} {
+  set trunk_branches [insert_branched_trunk core_clk [lane_regions $trunk_lane_reach] $trunk_spacing $trunk_buffer]
+  set trunk_nets [concat {*}[lmap branch $trunk_branches {lindex $branch 2}]]
+} else {
+  set core [$block getCoreArea]
+  set centre_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set trunk_nets [insert_trunk core_clk $centre_x $centre_y $trunk_spacing $trunk_buffer]
+}
 trunk_rule trunk_rule $trunk_layers
 foreach net $trunk_nets {
   assign_ndr -ndr trunk_rule -net [$net getName]
@@ -55,6 +60,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none -repair_clock_nets -balance_levels
+if {[llength $trunk_branches] > 1} {
+  remove_root_buffers core_clk $trunk_branches
+}
 attach_macro_clocks $macro_clocks $macro_clock_buffer
 
 # dummy loads as inverters of the same input capacitance, not buffers
@@ -70,6 +78,11 @@ set ::clock_tree_built 1
 read_mode_constraints func
 hold_dac_port
 estimate_parasitics -placement
+
+# branches to one mean arrival
+if {[llength $trunk_branches] > 1} {
+  balance_trunk_branches $trunk_branches $trunk_branch_step $trunk_buffer
+}
 
 # late gates and inverters taken from higher up their trees
 foreach pass {1 2} {

@@ -118,6 +118,213 @@ proc insert_trunk {port end_x end_y spacing master} {
   return $nets
 }
 
+# One region for each lane: the rows of its two SRAMs, halfway to the next lane, from reach
+# west of the lane column to the east edge. The last region, the rest of the core, takes
+# every sink that no lane region holds.
+proc lane_regions {reach} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $::delay_line_master $::sine_table_master]} {
+      continue
+    }
+    if {![regexp {lane\D*(\d+)} [$inst getName] -> lane]} {
+      error "cannot find the lane index in [$inst getName]"
+    }
+    set box [$inst getBBox]
+    dict lappend lanes $lane [list [$box xMin] [$box yMin] [$box yMax]]
+  }
+
+  set rows {}
+  dict for {lane boxes} $lanes {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    lappend rows [list $lane $x0 $y0 $y1]
+  }
+  set rows [lsort -integer -index 2 $rows]
+
+  set regions {}
+  set reach [ord::microns_to_dbu $reach]
+  for {set i 0} {$i < [llength $rows]} {incr i} {
+    lassign [lindex $rows $i] lane x0 y0 y1
+    set lower [expr {$i == 0 ? [$core yMin] : ([lindex $rows $i-1 3] + $y0) / 2}]
+    set upper [expr {$i == [llength $rows] - 1 ? [$core yMax] : ($y1 + [lindex $rows $i+1 2]) / 2}]
+    lappend regions [list lane$lane [expr {$x0 - $reach}] $lower [$core xMax] $upper]
+  }
+  lappend regions [list west [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  return $regions
+}
+
+# A trunk of its own from the pad to the sink centre of each region, so that each tree
+# below spans one region. Returns name, first buffer and nets of each branch.
+proc insert_branched_trunk {port regions spacing master} {
+  set pad [pad_of_port $port]
+  set core_pin [$pad findITerm p2c]
+  set pad_net [$core_pin getNet]
+  lassign [$core_pin getAvgXY] found start_x start_y
+
+  set members [dict create]
+  foreach iterm [clock_pin_loads $pad_net] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    foreach region $regions {
+      lassign $region name x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dict lappend members $name $iterm
+        break
+      }
+    }
+  }
+
+  set branches {}
+  foreach region $regions {
+    set name [lindex $region 0]
+    if {![dict exists $members $name]} {
+      continue
+    }
+    set loads [dict get $members $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set end_x [expr {$sum_x / [llength $loads]}]
+    set end_y [expr {$sum_y / [llength $loads]}]
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set count [expr {max(1, int(ceil($length / [ord::microns_to_dbu $spacing])))}]
+
+    set nets {}
+    set first ""
+    set previous $pad_net
+    for {set i 1} {$i <= $count} {incr i} {
+      set x [expr {$start_x + ($end_x - $start_x) * $i / double($count)}]
+      set y [expr {$start_y + ($end_y - $start_y) * $i / double($count)}]
+      set buffer [new_cell $master "${port}_trunk_${name}_$i" $x $y]
+      set net [new_clock_net "${port}_trunk_${name}_$i"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $net
+      if {$first eq ""} {
+        set first $buffer
+      }
+      lappend nets $net
+      set previous $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    set micron [ord::microns_to_dbu 1.0]
+    puts [format "%s branch %s: %d sinks, %d x %s over %.0f um to (%.0f, %.0f)" $port $name [llength $loads] \
+      $count $master [expr {$length / $micron}] [expr {$end_x / $micron}] [expr {$end_y / $micron}]]
+    lappend branches [list $name $first $nets]
+  }
+  return $branches
+}
+
+# The tree builder buffers the pad's net again as a small tree of its own in front of the
+# branches, two levels on every branch. Those buffers are taken out and the branches hang
+# on the pad's net again.
+proc remove_root_buffers {port branches} {
+  set pad_net [[[pad_of_port $port] findITerm p2c] getNet]
+  set firsts [lmap branch $branches {[lindex $branch 1] getName}]
+  set buffers [dict create]
+  foreach branch $branches {
+    set net [[[lindex $branch 1] findITerm A] getNet]
+    while {$net ne $pad_net} {
+      set driver [[net_driver $net] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "[$driver getName] between the pad and a branch is not a buffer"
+      }
+      dict set buffers [$driver getName] $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  dict for {name buffer} $buffers {
+    foreach iterm [clock_pin_loads [[$buffer findITerm X] getNet]] {
+      set load [[$iterm getInst] getName]
+      if {$load ni $firsts && ![dict exists $buffers $load]} {
+        error "$name also drives $load"
+      }
+    }
+  }
+  foreach branch $branches {
+    set input [[lindex $branch 1] findITerm A]
+    $input disconnect
+    $input connect $pad_net
+  }
+  dict for {name buffer} $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  puts "[dict size $buffers] buffers taken out between the $port pad and its branches"
+}
+
+# latest arrival of the registers below a net, each counted from its own clock edge
+proc latest_register_arrival {net} {
+  set registers [registers_below $net]
+  if {[llength $registers] == 0} {
+    error "no registers below [$net getName]"
+  }
+  set latest 0.0
+  foreach inst $registers {
+    lassign [clock_source $inst] source inverted
+    set period [get_property [get_clocks $source] period]
+    set latest [expr {max($latest, [clock_arrival $inst CLK] - ($inverted ? $period / 2 : 0))}]
+  }
+  return $latest
+}
+
+# A branch whose latest register arrives early gets buffers at its start, beside the pad,
+# until it is within a step of the latest branch, so that balancing never adds to the
+# insertion delay. Each buffer is counted at the delay of the branch's first buffer.
+proc balance_trunk_branches {branches step master} {
+  foreach pass {1 2 3 4} {
+    set lates {}
+    foreach branch $branches {
+      lassign $branch name first nets
+      lappend lates [latest_register_arrival [lindex $nets end]]
+    }
+    set latest [tcl::mathfunc::max {*}$lates]
+    set added 0
+    foreach branch $branches late $lates {
+      lassign $branch name first nets
+      puts [format "pass %d: branch %s latest arrival %.3f ns, %.3f before the latest" $pass $name $late [expr {$latest - $late}]]
+      if {$latest - $late <= $step} {
+        continue
+      }
+      set input [$first findITerm A]
+      set stage [expr {[get_property [get_pins "[$first getName]/X"] arrival_max_rise] \
+        - [get_property [get_pins "[$first getName]/A"] arrival_max_rise]}]
+      set count [expr {int(floor(($latest - $late) / $stage))}]
+      lassign [$first getLocation] x y
+      for {set i 1} {$i <= $count} {incr i} {
+        set name_i "[$first getName]_delay_${pass}_$i"
+        set buffer [new_cell $master $name_i $x $y]
+        set net [new_clock_net $name_i]
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # double width and spacing on the trunk
 proc trunk_rule {name layers} {
   set widths {}
