@@ -255,8 +255,8 @@ $(CLIP)/edits.tcl: $(CLIP)/edits.md5
 # The check reads the routed ECO on extracted parasitics and gives a new cell the next
 # drive strength where it misses the setup margin or a slew or capacitance limit. The ECO
 # round then runs again with those sizes, up to three rounds.
-$(CLIP)/eco.md5: $(BUILD)/final.odb $(CLIP)/edits.tcl flow/clip_eco.tcl flow/clip_check.tcl flow/lib/extract.tcl \
-  flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(CLIP)/eco.md5: $(BUILD)/final.odb $(CLIP)/edits.tcl flow/clip_eco.tcl flow/clip_check.tcl flow/lib/eco.tcl \
+  flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(CLIP)/final.def: $(CLIP)/eco.md5
 	@rm -f $(CLIP)/resizes.tcl $(CLIP)/resizes_next.tcl $(CLIP)/final.odb
@@ -325,7 +325,7 @@ $(TRIG)/edits.tcl: $(TRIG)/edits.md5
 	@cat $(TRIG)/reports/trig_mapped.rpt
 
 $(TRIG)/eco.md5: $(CLIP)/final.odb $(TRIG)/edits.tcl flow/trig_eco.tcl flow/trig_route.tcl flow/trig_final.tcl \
-  flow/trig_check.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+  flow/trig_check.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TRIG)/final.def: $(TRIG)/eco.md5
 	$(call run_in,$(TRIG),trig_eco,BUILD_DIR=$(TRIG) BASE_DB=$(CLIP)/final.odb EDITS=$(TRIG)/edits.tcl $(OPENROAD) flow/trig_eco.tcl)

@@ -3,6 +3,7 @@ source flow/lib/load.tcl
 source flow/lib/timing.tcl
 source flow/lib/extract.tcl
 source flow/lib/routing.tcl
+source flow/lib/eco.tcl
 
 read_physical
 load_design $::env(BASE_DB)
@@ -28,11 +29,6 @@ global_route -start_incremental
 # edits
 set new_insts {}
 set touched_nets {}
-
-# the database keeps brackets in names escaped
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -118,10 +114,6 @@ if {[info exists ::env(RESIZES)] && [file exists $::env(RESIZES)]} {
 # places: each new cell at the mean of the start cells on its nets, or of its placed new
 # neighbours where it has none, so that a new gate on an existing path stays on that path;
 # each new register beside the logic of its next state
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set placed {}
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_insts {
@@ -232,12 +224,7 @@ dict for {name candidates} $new_registers {
     if {$chosen eq "" && $pin ne "CLK"} {
       set net [[[lindex $by_distance 0 1] findITerm $pin] getNet]
       while {$chosen eq ""} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
+        set driver [driver_of $net]
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
           break
         }

@@ -1,19 +1,10 @@
 source flow/setup.tcl
 source flow/lib/load.tcl
+source flow/lib/eco.tcl
 
 read_physical
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
-
-# the database keeps brackets in names escaped
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc net_loads {net} {
   set loads 0
@@ -27,15 +18,6 @@ proc net_loads {net} {
 
 proc is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # wiring above Metal4, or a non-default rule, which the change must leave as it is
