@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/eco.tcl
 
+file delete -force $build_dir/edited.def $build_dir/edited.odb $build_dir/changed_nets.txt
 read_physical
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
@@ -116,19 +117,38 @@ proc split_load {net x y} {
   return $output
 }
 
-# every net whose pins change is routed again
+# Every net whose pins change is routed again, on Metal2 to Metal4. Whether it has wiring
+# above Metal4 is read when it is first touched, since a dead gate's output net is
+# destroyed before the end.
 set changed {}
+set moves {}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc touch_net {net iterm move} {
+  if {![dict exists $::changed [$net getName]]} {
+    dict set ::changed [$net getName] [high_wiring $net]
+  }
+  dict lappend ::moves [$net getName] [list [pin_name $iterm] $move]
+}
 proc disconnect_pin {iterm} {
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    dict set ::changed [$net getName] 1
+    touch_net $net $iterm leaves
     $iterm disconnect
   }
 }
 proc connect_pin {iterm net} {
   disconnect_pin $iterm
   $iterm connect $net
-  dict set ::changed [$net getName] 1
+  touch_net $net $iterm joins
+}
+
+# pins of the change on nets with wiring above Metal4 that keep their wiring
+set held_pins {}
+set notes {}
+proc held_pin {net pin outcome} {
+  dict lappend ::held_pins [$net getName] [list $pin $outcome]
 }
 
 # free spares: a spare gate whose inputs all hang on ties, and a spare register whose data
@@ -444,16 +464,25 @@ foreach cell $cells {
   # a net with wiring above Metal4, or with no load to spare, is read through a buffered copy
   foreach {pin net_name} $pins {
     set net [eco_net $net_name]
-    if {[[$inst findITerm $pin] isInputSignal] && ([high_wiring $net] || [net_loads $net] >= $max_fanout)} {
+    set input [[$inst findITerm $pin] isInputSignal]
+    if {$input && [high_wiring $net]} {
+      set copy [buffered_copy $net $sx $sy]
+      if {$copy ne ""} {
+        puts $report "gate $name reads [$copy getName], a buffered copy of [$net getName]"
+        held_pin $net [$inst getName]/$pin "moved to the buffered copy [$copy getName]"
+        set net $copy
+      } else {
+        dict set notes [$inst getName]/$pin "no buffered copy with a load to spare"
+        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
+      }
+    } elseif {$input && [net_loads $net] >= $max_fanout} {
       set copy [buffered_copy $net $sx $sy]
       if {$copy ne ""} {
         puts $report "gate $name reads [$copy getName], a buffered copy of [$net getName]"
         set net $copy
-      } elseif {[net_loads $net] >= $max_fanout} {
+      } else {
         set net [split_load $net $sx $sy]
         puts $report "gate $name reads [$net getName], behind a spare buffer that also drives one of the full net's loads"
-      } else {
-        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
       }
     }
     connect_pin [$inst findITerm $pin] $net
@@ -542,7 +571,8 @@ while {[llength $released] > 0} {
     } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       # an input on a net with wiring above Metal4 stays there, so that the net keeps it
       if {[high_wiring [$iterm getNet]]} {
-        puts $::report "dead [$inst getName]/[[$iterm getMTerm] getName] stays on [[$iterm getNet] getName], which has wiring above Metal4"
+        puts $::report "dead [pin_name $iterm] stays on [[$iterm getNet] getName], which has wiring above Metal4"
+        held_pin [$iterm getNet] [pin_name $iterm] "stays on it (dead gate)"
         continue
       }
       lappend released [$iterm getNet]
@@ -599,7 +629,49 @@ foreach inst [$block getInsts] {
   }
   puts $report "tie [$inst getName] takes $moved"
 }
+
+# held layers
+# A net with wiring above Metal4 keeps it only if no pin joins or leaves it, since the
+# routing session holds every other net as it is and routes the changed ones on Metal2 to
+# Metal4 (u_core/net11596 of clip-16 lost its Via4 and Metal5 piece so). A dead gate's
+# input that stays on such a net is listed, and stops nothing unless another pin moves.
+set rerouted {}
+dict for {name high} $changed {
+  if {$high} {
+    lappend rerouted $name
+  }
+}
+set high_nets [lsort -unique [concat [dict keys $held_pins] $rerouted]]
+foreach name $high_nets {
+  set entries {}
+  if {[dict exists $held_pins $name]} {
+    set entries [dict get $held_pins $name]
+  }
+  if {$name in $rerouted} {
+    foreach move [dict get $moves $name] {
+      lassign $move pin outcome
+      if {[dict exists $notes $pin]} {
+        append outcome ", [dict get $notes $pin]"
+      }
+      lappend entries [list $pin $outcome]
+    }
+  }
+  foreach entry $entries {
+    lassign $entry pin outcome
+    set line "above Metal4: [expr {$name in $rerouted ? "rerouted" : "held"}] $name, pin $pin $outcome"
+    puts $report $line
+    puts $line
+  }
+}
+set line "above Metal4: [llength $high_nets] nets with pins of the change, [llength $rerouted] of them rerouted"
+puts $report $line
+puts $line
 close $report
+if {[llength $rerouted] > 0} {
+  error "the change moves pins on nets with wiring above Metal4, which would be routed again on\
+    Metal2 to Metal4 against the frozen layers: [join $rerouted {, }]\
+    (every such pin is listed in $build_dir/reports/trig_spares.rpt)"
+}
 
 # the changed nets lose their wires, and the rest is written for the routing session
 set names {}
