@@ -255,7 +255,7 @@ $(CLIP)/edits.tcl: $(CLIP)/edits.md5
 # The check reads the routed ECO on extracted parasitics and gives a new cell the next
 # drive strength where it misses the setup margin or a slew or capacitance limit. The ECO
 # round then runs again with those sizes, up to three rounds.
-$(CLIP)/eco.md5: $(BUILD)/final.odb $(CLIP)/edits.tcl flow/clip_eco.tcl flow/clip_check.tcl flow/lib/eco.tcl \
+$(CLIP)/eco.md5: $(BUILD)/final.odb $(CLIP)/edits.tcl flow/clip_eco.tcl flow/eco_check.tcl flow/lib/eco.tcl \
   flow/lib/extract.tcl flow/lib/routing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(CLIP)/final.def: $(CLIP)/eco.md5
@@ -264,7 +264,9 @@ $(CLIP)/final.def: $(CLIP)/eco.md5
 	  echo "clip_eco round $$round: $(CLIP)/logs/clip_eco_$$round.log"; \
 	  BUILD_DIR=$(CLIP) BASE_DB=$(BUILD)/final.odb EDITS=$(CLIP)/edits.tcl RESIZES=$(CLIP)/resizes.tcl \
 	    $(OPENROAD) flow/clip_eco.tcl > $(CLIP)/logs/clip_eco_$$round.log 2>&1 || exit 1; \
-	  BUILD_DIR=$(CLIP) $(OPENROAD) flow/clip_check.tcl > $(CLIP)/logs/clip_check_$$round.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(CLIP) ECO=clip CHECK_DB=$(CLIP)/clip_route.odb FINAL_DEF=$(CLIP)/final.def \
+	    NEW_CELLS="clip_* *word_clipped* *u_output_clipped*" RESIZES_NEXT=$(CLIP)/resizes_next.tcl \
+	    $(OPENROAD) flow/eco_check.tcl > $(CLIP)/logs/clip_check_$$round.log 2>&1 || exit 1; \
 	  grep -hE '^(cells added|nets routed|register|repair resized|new pin)' \
 	    $(CLIP)/logs/clip_eco_$$round.log $(CLIP)/logs/clip_check_$$round.log; \
 	  if [ -f $(CLIP)/final.odb ]; then exit 0; fi; \
@@ -325,14 +327,14 @@ $(TRIG)/edits.tcl: $(TRIG)/edits.md5
 	@cat $(TRIG)/reports/trig_mapped.rpt
 
 $(TRIG)/eco.md5: $(CLIP)/final.odb $(TRIG)/edits.tcl flow/trig_eco.tcl flow/trig_route.tcl flow/trig_final.tcl \
-  flow/trig_check.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+  flow/eco_check.tcl flow/lib/eco.tcl flow/lib/extract.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TRIG)/final.def: $(TRIG)/eco.md5
 	$(call run_in,$(TRIG),trig_eco,BUILD_DIR=$(TRIG) BASE_DB=$(CLIP)/final.odb EDITS=$(TRIG)/edits.tcl $(OPENROAD) flow/trig_eco.tcl)
 	@cat $(TRIG)/reports/trig_spares.rpt
 	$(call run_in,$(TRIG),trig_route,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_route.tcl)
 	$(call run_in,$(TRIG),trig_final,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_final.tcl)
-	$(call run_in,$(TRIG),trig_check,BUILD_DIR=$(TRIG) $(OPENROAD) flow/trig_check.tcl)
+	$(call run_in,$(TRIG),trig_check,BUILD_DIR=$(TRIG) ECO=trig CHECK_DB=$(TRIG)/final.odb $(OPENROAD) flow/eco_check.tcl)
 	@grep -hE '^(changed net|nets rebuilt|session)' $(TRIG)/logs/trig_check.log $(TRIG)/logs/trig_final.log $(TRIG)/logs/trig_route.log
 
 $(TRIG)/gds.md5: $(TRIG)/final.def flow/stream.py flow/fill.py FORCE
