@@ -121,18 +121,159 @@ session's first base with spares.
    and a dead gate's input on such a net stays there.
 
 On clip-16, the third attempt left one net whose Metal5 changed: ``u_core/net11596``
-gained an input of the change (spare ``spare_07_nand2_1``), and its Via4 at
+gained input A of ``trig_gate_11`` (spare ``spare_07_nand2_1`` on trig-16,
+``spare_33_nand2_0`` from trig-16b on), and its Via4 at
 (762.72, 1052.52) um and the Metal5 piece above it were gone. It had no buffered copy with
 a load to spare within three buffers (its driver's input and the other branch,
 ``u_regs/net11595``, have wiring above Metal4 or eight loads).
 
 On clip-17 and clip-18, the bases of 4b68155, the same scripts change no net with wiring
 above Metal4. No gate of the change and no dead gate's input lands on such a net
-(``spare_07_nand2_1`` now reads ``u_regs/_1231_``, and ``u_core/net11596`` keeps its six
-pins), and none of the nine nets that the first session let go has wiring there. Sign-off's
+(``trig_gate_11`` reads ``u_core/rcs_address[3]`` instead, and ``u_core/net11596`` keeps
+its six pins), and none of the nine nets that the first session let go has wiring there. Sign-off's
 frozen check passes every item on trig-17 and trig-18, the layers Metal5, TopMetal1,
 TopMetal2, Via4, TopVia1 and TopVia2 among them, so the held-layers rows are gone from
-``signoff/pending``. Why the change read the other net on clip-16 was not traced.
+``signoff/pending``. Why the change read that net on clip-16 alone is traced below.
+
+Nets above Metal4 on clip-16
+----------------------------
+
+``flow/patch_cells.py`` cuts each cone of the change at a net of ECO 1's netlist with the
+same signature, which a SAT proof then confirms. Of the nets with that signature it passes
+over every one whose driver already has eight loads (the kit's fanout limit), and tries
+the rest with nets driven by logic ahead of nets driven by a buffer, then by the shortest
+name. Input A of ``trig_gate_11`` (a nand2) is bit 3 of lane slot 0's table address in the
+patched netlist. It equals ``u_core/rcs_address[3]``, the output of the register
+``u_regs/u_request/data_out[35]``, and the buffered copies below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads on clip-16
+     - loads on clip-18
+     - wiring above Metal4
+   * - ``u_core/rcs_address[3]``
+     - register ``data_out[35]``
+     - 8
+     - 1 (``fanout15460``) and the diode ``ANTENNA_272``
+     - none
+   * - ``u_core/net15459``
+     - buf_2 ``fanout15460``
+     - (no such net)
+     - 8
+     - none
+   * - ``u_core/net11596``
+     - buf_2 ``place11597``
+     - 5
+     - 5
+     - Metal5 and Via4 on both
+   * - ``u_core/u_regs/net11595``
+     - buf_1 ``place11596``
+     - 8
+     - 8
+     - none
+
+On clip-16 the register's own net was full, so the cut took ``u_core/net11596``, the only
+equal net with a load to spare (``trig_cells.rpt``: ``proved:
+u_core/lane_slot[0].u_lane/table_address[3] = u_core/net11596``). The ECO 2 stage then
+looked for a buffered copy of it with a load to spare and found none, because the nets
+above and below it were full too. The gate read the net itself, and the routing session
+rebuilt the net on Metal2 to Metal4.
+
+On route-18 the base's eco_1 stage put the antenna diode ``ANTENNA_272`` on
+``u_core/rcs_address[3]``, which took the net to nine pins besides its driver, and the
+eco_2 stage's repair split it with the buffer ``fanout15460``, which now drives the eight
+loads. The register's net is left with one load and a register driver, so the cut takes it
+(``proved: ... = u_core/rcs_address[3]`` on trig-18). The diode is in route-18's
+``eco_1.odb`` and the buffer in its ``eco_2.odb``, and neither is in any stage of route-16.
+The two bases' ``edits.tcl`` differ in this one net alone. The difference is therefore the
+base's net structure around one antenna diode, read through the fanout limit of the cut,
+and not a rule of ECO 2. ``u_core/net11596`` keeps its Metal5 on clip-18 and trig-18, so a
+base on which the register's net is full brings the case back.
+
+The ECO 2 stage (``flow/trig_eco.tcl``) now finds such a case itself. When a pin of the
+change first joins or leaves a net, the stage reads whether that net has wiring above
+Metal4 or a non-default rule. Every pin of the change on such a net is listed in
+``trig_spares.rpt`` and in the log, on lines that begin ``above Metal4:``. They cover a gate
+input that moved to a buffered copy (with the copy's name), a dead gate's input that stays,
+and every pin that joins or leaves the net. A gate input on such a net that has no buffered
+copy with a load to spare still joins it, so that the list is whole, and a full net of this
+kind is no longer split. Any net with wiring above Metal4 whose pins change is marked
+rerouted, and the stage then stops with exit status 1 before it writes the edited database,
+naming the nets. A dead gate's input
+that stays on such a net is marked held, and stops nothing, when no pin of the change joins
+or leaves that net. The routing session holds every net outside ``changed_nets.txt`` as it
+is and lets go only held nets without wiring above Metal4, so the wiring of a held net is
+not touched. On a net that another pin of the change moves, the same input is listed under
+rerouted and stops the stage.
+
+On a copy of clip-16's final database with trig-16e's ``edits.tcl`` (the five attempts have
+the same edits)::
+
+  above Metal4: rerouted u_core/net11596, pin spare_33_nand2_0/A joins, no buffered copy with a load to spare
+  above Metal4: held u_core/net12808, pin u_core/u_chirp_ctl/_090_/B stays on it (dead gate)
+  above Metal4: 2 nets with pins of the change, 1 of them rerouted
+  Error: trig_eco.tcl, 674 the change moves pins on nets with wiring above Metal4, which would be routed again on Metal2 to Metal4 against the frozen layers: u_core/net11596 (every such pin is listed in build/trig16/reports/trig_spares.rpt)
+
+On a copy of clip-18's final database with trig-18's ``edits.tcl``::
+
+  above Metal4: 0 nets with pins of the change, 0 of them rerouted
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trig-16e
+     - clip-16, checked stage
+     - trig-18
+     - clip-18, checked stage
+   * - ``trig_gate_11`` input A
+     - ``u_core/net11596``
+     - ``u_core/net11596``
+     - ``u_core/rcs_address[3]``
+     - ``u_core/rcs_address[3]``
+   * - nets above Metal4 with pins of the change
+     - not listed
+     - 2
+     - not listed
+     - 0
+   * - of them rerouted
+     - 1, found by sign-off's frozen check
+     - 1, the stage stops
+     - 0
+     - 0
+   * - edited database
+     - written
+     - not written
+     - written
+     - equal to trig-18's
+
+What was run, in a build folder of its own with copies of the two release runs' databases
+and at 4 threads:
+
+- ``flow/trig_eco.tcl`` on clip-16, as above. Its ``trig_spares.rpt`` equals trig-16e's
+  but for the three added lines.
+- ``flow/trig_eco.tcl``, ``flow/trig_route.tcl``, ``flow/trig_final.tcl`` and
+  ``flow/eco_check.tcl`` on clip-18. ``STAGES="edited final" bash
+  scripts/compare_builds.sh`` against trig-18 gives ``edited same`` and ``final same``, and
+  ``changed_nets.txt``, ``routed.def``, ``final.def``, ``trig_slack.rpt`` and the check's
+  log are equal to trig-18's. The spares report gains only the summary line.
+- ``flow/clip_eco.tcl`` (with its shared procedures now in ``flow/lib/eco.tcl``) and
+  ``flow/eco_check.tcl`` with ECO 1's settings on route-18's final database with clip-18's
+  edits. ``STAGES="clip_route final"`` gives ``same`` for both, and the check's log equals
+  clip-18's.
+- The former ``flow/clip_check.tcl`` and ``flow/trig_check.tcl`` beside ``flow/eco_check.tcl``
+  on copies of clip-18's ``clip_route.odb`` and trig-18's ``final.odb``. The logs (185 and
+  205 lines) and every file written are equal.
+- ``flow/eco_check.tcl`` on a copy of clip-18's ``clip_route.odb`` with the wire of
+  ``u_core/net11596`` removed, which stops with ``nets without wiring: u_core/net11596``.
+
+Sign-off was not run, since no database differs from trig-18's, and no base other than
+route-16 and route-18 was tried. The cut in ``flow/patch_cells.py`` is unchanged and can
+still choose a net with wiring above Metal4, because it reads the netlist alone. The stage
+then stops, and the base or the cut must change before ECO 2 can be made.
 
 Results
 -------
