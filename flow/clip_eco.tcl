@@ -183,16 +183,7 @@ proc net_loads {net} {
 dict for {name candidates} $new_registers {
   set inst [$block findInst $name]
   lassign [cell_center $inst] x y
-  set by_distance {}
-  foreach candidate $candidates {
-    set other [$block findInst [db_name $candidate]]
-    if {$other eq "NULL" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
-      continue
-    }
-    lassign [cell_center $other] ox oy
-    lappend by_distance [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
-  }
-  set by_distance [lsort -integer -index 0 $by_distance]
+  set by_distance [registers_by_distance $inst $candidates]
   if {[llength $by_distance] == 0} {
     error "no scan register to take the clock of $name from"
   }

@@ -329,18 +329,9 @@ foreach register $registers {
 
   # reset from the nearest register that shares it, on a leaf with a load to spare and no
   # wiring above Metal4 (trig-16c took a reset tree net one level up, whose Via4 then went)
-  set by_distance {}
-  foreach candidate $candidates {
-    set other [$block findInst [db_name $candidate]]
-    if {$other eq "NULL" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
-      continue
-    }
-    lassign [cell_center $other] ox oy
-    lassign [cell_center $inst] rx ry
-    lappend by_distance [list [expr {abs($ox - $rx) + abs($oy - $ry)}] $other]
-  }
+  set by_distance [registers_by_distance $inst $candidates]
   set chosen ""
-  foreach entry [lsort -integer -index 0 $by_distance] {
+  foreach entry $by_distance {
     lassign $entry reach other
     if {$reach > [ord::microns_to_dbu $leaf_reach]} {
       break
@@ -353,7 +344,7 @@ foreach register $registers {
   }
   # a reset tree with no leaf to spare nearby is joined one level up
   if {$chosen eq "" && [llength $by_distance] > 0} {
-    set net [[[lindex [lsort -integer -index 0 $by_distance] 0 1] findITerm RESET_B] getNet]
+    set net [[[lindex $by_distance 0 1] findITerm RESET_B] getNet]
     while {$chosen eq ""} {
       set driver [driver_of $net]
       if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
@@ -367,7 +358,7 @@ foreach register $registers {
   }
   # failing that, the nearest leaf without wiring above Metal4 gives a load to a spare buffer
   if {$chosen eq ""} {
-    foreach entry [lsort -integer -index 0 $by_distance] {
+    foreach entry $by_distance {
       set net [[[lindex $entry 1] findITerm RESET_B] getNet]
       if {![high_wiring $net]} {
         lassign [cell_center $inst] rx ry

@@ -215,7 +215,7 @@ the same edits)::
   above Metal4: rerouted u_core/net11596, pin spare_33_nand2_0/A joins, no buffered copy with a load to spare
   above Metal4: held u_core/net12808, pin u_core/u_chirp_ctl/_090_/B stays on it (dead gate)
   above Metal4: 2 nets with pins of the change, 1 of them rerouted
-  Error: trig_eco.tcl, 674 the change moves pins on nets with wiring above Metal4, which would be routed again on Metal2 to Metal4 against the frozen layers: u_core/net11596 (every such pin is listed in build/trig16/reports/trig_spares.rpt)
+  Error: trig_eco.tcl, 665 the change moves pins on nets with wiring above Metal4, which would be routed again on Metal2 to Metal4 against the frozen layers: u_core/net11596 (every such pin is listed in build/trig16/reports/trig_spares.rpt)
 
 On a copy of clip-18's final database with trig-18's ``edits.tcl``::
 
