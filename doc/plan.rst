@@ -897,3 +897,201 @@ and ``eco/trig_bench.patch`` applied. In the patched RTL ``regs`` holds the bit 
 ordinary register written with the other CONTROL bits, and ``chirp_ctl`` takes the
 synchronizer output and its previous value each through the polarity before it forms the
 edge, so no gate is added in front of the synchronizer.
+
+Nine-reflector derivative
+-------------------------
+
+``ramie9`` is release 1.4's product with ``LANES = 3``: three lanes, nine reflectors and ten
+SRAMs on an outline of its own, so every mask is new. Its RTL is the base's with
+STATUS.OUTPUT_CLIPPED and CONTROL.TRIG_FALLING built in. Pinout, pad order on each side,
+clocks, modes, port timing and every target of the specification are those of ``ramie``,
+and its limits are ``signoff/ramie9.limits.toml``. The released ``ramie`` and its two ECOs
+stay as they are and still build. What differs at the pins and registers is given in
+*Ramie interface* (Three lanes).
+
+make generates the sources under ``build/ramie9/src`` from main's RTL by applying
+``eco/clip_rtl.patch`` and ``eco/trig_rtl.patch`` and setting ``LANES = 3`` in
+``ramie_pkg``. No copy is edited by hand, and main's RTL does not change. The bench is ECO
+2's patched bench (``eco/clip_bench.patch`` and ``eco/trig_bench.patch``) with cases that
+the model generates for three lanes, and main's bench and cases stay as released. The flow
+is the base's, with ``flow/ramie9/setup.tcl`` read after ``flow/setup.tcl``. The figures
+below come from the trial synthesis, floorplan and global placement of run ramie9-t1, and
+the base's from release 1.4 (route-18 and signoff-18).
+
+Outline
+~~~~~~~
+
+The core follows the base's rule (Core and die size) at the derivative's first synthesis.
+The netlist has 47,648 standard cells (35,252 in the base) of 780,707 um\ :sup:`2`, 7,696 of
+them registers (5,801 in the base). Their scan twins add 111,709 um\ :sup:`2`, and the ten
+macros take 872,347 um\ :sup:`2`. With the base's growth of 1.08 they need (780,707 +
+111,709) x 1.08 + 872,347 = 1,836,156 um\ :sup:`2`, which at 52% is a square of 1,879 um. On
+whole sites and rows the core is 1,879.20 x 1,882.44 um (1,618 um in the base). The ring
+adds 70 + 70 + 180 + 20 = 340 um on each side, so the die is 2,562 um square, 6.56
+mm\ :sup:`2` against the limit of 6.58 mm\ :sup:`2`. Global placement holds 966,551
+um\ :sup:`2` of cells, 52.0% with the macros.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places the lanes as in the base, in one column 120 um from the east
+edge. Lane 0 hangs from the north edge and lane 1 stands on the south edge. Lane 2 hangs
+below lane 0, its delay line back to back with lane 0's sine table across a 41 um gap that
+a soft blockage keeps clear. In each lane the sine table faces the delay line across
+149 um that holds the read registers, and 158 um stay open between lane 1 and lane 2 for
+lane 2's path to the east strip. The RCS cluster keeps the base's 100 um from the west
+edge and 111 um from the north edge. Coordinates are in um from the southwest corner of
+the core.
+
+=================== ====== ============================ =====================
+macro               orient x                            y
+=================== ====== ============================ =====================
+lane 0 delay line   R0     1,073.28 to 1,758.77         1,659.42 to 1,879.19
+lane 0 sine table   MX     1,073.28 to 1,489.92         1,319.22 to 1,510.56
+lane 2 delay line   R0     1,073.28 to 1,758.77         1,058.40 to 1,278.17
+lane 2 sine table   MX     1,073.28 to 1,489.92         718.20 to 909.54
+lane 1 delay line   R0     1,073.28 to 1,758.77         340.20 to 559.97
+lane 1 sine table   MX     1,073.28 to 1,489.92         0 to 191.34
+RCS banks 0, 1      R0     99.84 to 336.64, 376.80 to   1,580.04 to 1,771.38
+                           613.60
+RCS banks 2, 3      MX     the same                     1,258.74 to 1,450.08
+=================== ====== ============================ =====================
+
+Pad ring
+~~~~~~~~
+
+Each side keeps the base's 19 slots in the base's order (``flow/pad_ring.tcl``), 100 um
+apart on the longer side (86 um in the base), so slot *n* covers about 100(\ *n* - 1) to
+100(\ *n* - 1) + 80 um along its edge in core coordinates. Every signal pad faces free
+core edge. The core supply pads face the lane SRAMs on the south and north edges, and the
+RCS cluster or lane 0's delay line behind the west band and the east strip. adc_d[11:9]
+face RCS bank 2 across the 100 um west band, which holds their capture registers, as
+adc_d[10:8] do in the base.
+
+===== ======== =========================================== ================================
+side  slots    pads                                        faces
+===== ======== =========================================== ================================
+south 1 to 10  core_clk, test_mode, scan_en, scan_in[4:0], free core edge
+               scan_out[0], IOVSS
+south 11 to 15 VDD, VSS, VDD, VSS, IOVDD                   lane 1 sine table on the edge
+south 16 to 19 scan_out[4:1]                               free core edge, from 10 um east
+                                                           of that table
+west  1 to 12  IOVSS, IOVDD, adc_d[5:0], adc_clk,          free core edge
+               adc_d[8:6]
+west  13 to 18 adc_d[11:9], VDD, VSS, VDD                  RCS banks 2 and 0 behind the
+                                                           west band
+west  19       VSS                                         free core edge
+east  1 to 19  IOVSS, IOVDD, dac_d[6:0], dac_clk,          east strip, with the delay lines
+               dac_d[13:7], VDD, VSS                       120 um behind it
+north 1 to 10  IOVDD, spi_sck, spi_cs_n, spi_mosi,         north band, with RCS banks 0 and
+               spi_miso, chirp_trig, rst_n, IOVSS in       1 behind slots 2 to 7
+               slots 2 to 9
+north 11 to 19 VDD, VSS, VDD, VSS in slots 11, 12, 15, 16  lane 0 delay line on the edge,
+                                                           up to slot 18
+===== ======== =========================================== ================================
+
+Fit
+~~~
+
+The table is measured on the global placement of ramie9-t1. A cell counts in the region
+that holds its centre, and the free area lies outside the macros and their 20 um halos.
+The lane rows span x = 634 to 1,759 um, from the RCS cluster's halo to the east edge of
+the column, and meet halfway between lanes (y = 639 and 1,299 um). The east strip is
+x = 1,759 to 1,879 um. West of x = 634 um the north band lies above the cluster
+(y > 1,771 um), the RCS cluster region holds the cluster with the west band beside it
+(y = 1,239 to 1,771 um), and the west part lies below.
+
+============ =================== ========= ======= ======= ===================================
+region       planned for         free um2  cells   density largest contents (1,000 um2)
+============ =================== ========= ======= ======= ===================================
+lane 0 row   lane 0              379,696   129,305 0.34    lane 0 119, ``upd_engine`` 8
+lane 2 row   lane 2              453,064   220,557 0.49    lane 2 130, ``upd_engine`` 31,
+                                                           ``spi_slave`` 12, lane 0 13,
+                                                           combiner 13, ``regs`` 11
+lane 1 row   lane 1              439,681   172,486 0.39    lane 1 135, lane 2 24, lane 0 8
+east strip   combiner, DAC side  211,452   66,356  0.31    ``out_fifo`` and ``dac_if`` 30,
+                                                           lane 0 20, combiner 10
+north band   ``regs``,           59,288    2,787   0.05    ``upd_engine`` 2
+             ``spi_slave``
+RCS cluster  RCS read registers  92,336    31,304  0.34    ``upd_engine`` 31
+west part    ``upd_engine``,     784,866   343,756 0.44    ``regs`` 162, lanes 97,
+             ADC side                                      ``upd_engine`` 52, ``in_fifo`` and
+                                                           ``adc_if`` 26
+core                             2,420,383 966,551 0.40
+============ =================== ========= ======= ======= ===================================
+
+Every region stays under the placement density of 0.60 (0.63 after the repair inside
+global placement). The densest is lane 2's row at 0.49, which also takes part of the update
+engine, ``spi_slave`` and parts of lane 0 and the combiner. The north band cannot
+hold ``regs``, which takes 173,520 um\ :sup:`2` against the band's 59,288 um\ :sup:`2` of
+free area, so ``regs`` is placed below the RCS cluster, as in the base. The lanes place
+about 97,000 um\ :sup:`2` beside ``upd_engine``, mostly the shadow banks and active
+parameter registers that the update pass writes. The global router's estimate is worse
+than on the base's placement: a total overflow of 503 against 246, and 1.16 against 1.10
+in the worst 0.5% of tiles.
+
+Clock trees
+~~~~~~~~~~~
+
+core_clk keeps its pad beside the southwest corner, but its farthest sinks lie about
+3.4 mm from it (2.9 mm in the base), and it has a third more registers. The trunk therefore
+branches at the pad's core-side pin. Each branch runs to the sink centre of one region as a
+chain of ``sg13g2_buf_16`` about every 200 um on the trunk's wide rule, and the tree below
+it spans that region alone. A lane's region covers the rows of its two SRAMs up to halfway
+to the next lane, from 450 um west of the column to the east edge, and the west part takes
+every other sink. A branch whose registers arrive early on average gets buffers at its
+start, beside the pad, until its mean arrival is within 0.05 ns of the latest branch's
+(``trunk_regions``, ``trunk_lane_reach`` and ``trunk_branch_step`` in
+``flow/ramie9/setup.tcl``).
+
+On the global placement of ramie9-t1 the branches measure as below, counting the sinks on
+the pad's net before the clock gates are copied. The base's trunk takes 0.67 ns per mm at
+slow (1.076 ns over 1,602 um on route-18, with the parasitics of its insertion check).
+The branches of lane 2, lane 1 and the west part are then 0.37, 0.63 and 1.15 ns early,
+and at about 0.12 ns for each ``sg13g2_buf_16`` they take about 18 buffers at their start,
+so the trunk has about 61 buffers against the base's 9.
+
+======= ===== =========== =======
+branch  sinks length, um  buffers
+======= ===== =========== =======
+lane 0  70    2,810       15
+lane 2  422   2,255       12
+lane 1  257   1,867       10
+west    451   1,094       6
+======= ===== =========== =======
+
+=========================================== ======= ====== ======
+item                                        budget  limit  margin
+=========================================== ======= ====== ======
+lane 0 branch, pad core-side pin to its end 1.9 ns
+tree below a branch                         1.3 ns
+core_clk insertion at slow                  3.2 ns  3.5 ns 0.3 ns
+core_clk skew at slow                       0.5 ns  0.6 ns 0.1 ns
+branch mean arrivals                        0.05 ns
+=========================================== ======= ====== ======
+
+Below the base's trunk end the tree took 1.40 to 1.87 ns at slow (register arrivals of
+2.478 to 2.949 ns), so a tree below a branch must be about 0.6 ns faster over its smaller region.
+The clock stage therefore runs on the trial placement before the outline and the lane
+column are fixed, and the trunk or the floorplan is changed there if insertion misses.
+adc_clk keeps the base's tree and budgets over a core that is 261 um wider.
+
+Spares, scan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare modules keep the base's mix. The coarse grid is 6 x 6 at 313 um, near the base's
+323.6 um, and the fine 3 x 3 grid at a third of that pitch is centred at (420, 660) um as in
+the base. No core register is then more than about 341 um from a spare of each type
+(352 um in the base). The 45 modules
+take 8,655 um\ :sup:`2` with their ties, 0.90% of the cells at global placement.
+
+The five scan chains keep their pins, clocks and order rules. Stitching on ramie9-t1 puts
+2,425, 2,425 and 2,424 registers on the core_clk chains, the 45 spare registers among
+them, 322 on adc_clk and 145 on spi_sck. A load of the longest chain takes 97 us at
+25 MHz.
+
+The power grid keeps the base's rules and widths (Power grid), with a Metal5 macro grid on
+each of the ten SRAMs, and the ring keeps seven VDD/VSS pairs and four IOVDD/IOVSS pairs.
+signoff-18 reads a static drop of 0.26% (3.12 mV) with 17.2 mW drawn in the core. The
+derivative's core draws about 23.9 mW, so the drop is estimated near 0.4%, and
+sign-off checks it against the 3% limit.
