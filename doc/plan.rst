@@ -1093,5 +1093,44 @@ them, 322 on adc_clk and 145 on spi_sck. A load of the longest chain takes 97 us
 The power grid keeps the base's rules and widths (Power grid), with a Metal5 macro grid on
 each of the ten SRAMs, and the ring keeps seven VDD/VSS pairs and four IOVDD/IOVSS pairs.
 signoff-18 reads a static drop of 0.26% (3.12 mV) with 17.2 mW drawn in the core. The
-derivative's core draws about 23.9 mW, so the drop is estimated near 0.4%, and
+derivative's core draws about 23.9 mW (Goals), so the drop is estimated near 0.4%, and
 sign-off checks it against the 3% limit.
+
+Goals
+~~~~~
+
+The power goal (``power_mw``, sign-off's power on the workload at the typical corner) and
+the cell area goal (``cell_area_um2``) of ``signoff/ramie9.toml`` are derived from route-18
+by unit. Its final database is split by instance hierarchy, with clock tree and repair
+cells by their names, and signoff-18's instance power is summed the same way.
+
+================================ ========= ========= ====== ======
+unit                             base um2  ramie9    base   ramie9
+                                           um2       mW     mW
+================================ ========= ========= ====== ======
+``lane_slot[0]``, ``[1]``, SRAMs 374,991   577,089   4.468  6.829
+``u_upd`` with the RCS banks     129,009   130,459   0.039  0.049
+``u_regs``                       122,546   178,505   0.649  0.945
+FIFOs and converter ports        59,578    59,535    2.376  2.376
+pads                                                 7.120  7.120
+clock trees                      53,146    72,560    8.561  12.393
+spare modules                    6,539     8,655     0.178  0.236
+other                            46,929    56,853    0.904  1.034
+total                            792,739   1,083,656 24.294 30.982
+goal                             801,000   1,095,000 24.5   31.3
+================================ ========= ========= ====== ======
+
+The lanes, ``u_upd``, ``u_regs``, the ports and the combiner are scaled by their cell area
+at global placement on ramie9-t1 against route-18's. The lanes come to 1.539 times, a third
+lane with 2.6% more repair in each on the larger core, and ``u_regs`` to 1.457 times for
+nine register banks instead of six. Lane SRAM power is taken 1.5 times, and ``u_upd``'s
+power 1.25 times for a pass of 45 instead of 36 core cycles. The ports and pads stay the
+same at the same sample rate. The core_clk tree below the trunk grows with its registers,
+7,274 against 5,368 in the chains, and the trunk takes about 61 ``sg13g2_buf_16`` at 45.4
+um\ :sup:`2` and 18 to 24 uW each. The adc_clk and spi_sck trees are the base's. Other
+holds the combiner (1.222 times), ``spi_slave``, ``chirp_ctl`` and the synchronizers as
+synthesized, the buffers on the buses between units, which reach one lane more across a
+larger core (1.539 times, as the lanes), and the remaining repair cells (1.342 times, as
+the synthesized cell area). Each goal adds about 1% to its total, as the base's did (24.5
+mW and 801,000 um\ :sup:`2` against 24.294 mW and 792,739 um\ :sup:`2`). The clock trees
+are the least certain row, and the trial's clock stage replaces their estimate.
