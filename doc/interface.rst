@@ -2,7 +2,7 @@ Ramie interface
 ===============
 
 Ramie delays, Doppler-shifts and scales a complex IF for up to nine reflectors (three for
-each of ``LANES`` lanes, six in this build). This document specifies what is seen at the
+each of ``LANES`` lanes, six in ``ramie`` and nine in the derivative ``ramie9``). This document specifies what is seen at the
 pins and registers, to the bit, so that a testbench and the reference model in ``model/``
 can be written from it alone. The structure follows the DRFM modulator of *A 500 MHz GaAs
 Digital RF Memory Modulator IC* (Architecture section): capture, delay memory, Doppler
@@ -415,3 +415,27 @@ In scan test ``test_mode`` is 1. It bypasses the reset synchronizers so that rst
 every register directly, and it holds the SPI clear inactive. ``scan_en`` selects shift.
 There are five chains: three on core_clk, one on adc_clk (falling-edge registers first) and
 one on spi_sck.
+
+Three lanes
+-----------
+
+The derivative ``ramie9`` is built with ``LANES = 3`` and holds OUTPUT_CLIPPED and
+TRIG_FALLING. Its pins, pin timing, sample stream, arithmetic, latency, SPI frames, resets
+and every rule above are those of ``ramie``. Only these figures depend on ``LANES``:
+
+================================== ====================== ======================
+item                               ``ramie``, two lanes   ``ramie9``, three lanes
+================================== ====================== ======================
+reflectors *r* = 3\ *L* + *s*      0 to 5                 0 to 8
+ID                                 0x52540102             0x52540103
+reflector registers                0x0100 to 0x015A       0x0100 to 0x018A
+sine tables                        0x1000 to 0x13FF       0x1000 to 0x15FF
+REFLECTOR_FLAGS, MAP_ERROR         [5:0]                  [8:0]
+REFLECTOR_FLAGS, RANGE_ERROR       [21:16]                [24:16]
+last shadow write after edge *E*   at most 41 cycles      at most 50 cycles
+================================== ====================== ======================
+
+Reflector addresses beyond the last reflector (up to 0x01FF) and sine table addresses
+beyond the last lane (up to 0x1FFF) are unused, and REFLECTOR_FLAGS bits of reflectors
+that do not exist read 0. UPDATE_CYCLES reports the pass as above, and the workload run
+prints ``FIGURE reflectors`` as 9.
