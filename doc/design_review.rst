@@ -253,3 +253,63 @@ cover them.
        must keep bit 4 (*Ramie interface*, Trigger and swap).
      - ``test=trig``, read-back through every reset bit and after rst_n; the workload with
        the bit written 0 gives release 1.3's DAC words
+
+Release 1.5
+-----------
+
+The plan of the derivative ``ramie9``, release 1.4's product with ``LANES = 3`` on an
+outline of its own, was reviewed against release 1.4 for faults in ordinary operation, at
+limits and mode changes, and against its budgets. Three faults (D1 to D3) were folded into
+the plan (*Ramie plan*, Nine-reflector derivative) before the build. The review found that
+these hold: the RTL at ``LANES = 3`` (the combiner's width, the widths of the shadow lane
+and reflector indices, and an update pass of 50 of 64 cycles with the interval counter
+reaching 14), the macro area (872,347 um\ :sup:`2`), the outline under the die ceiling of
+6,580,000 um\ :sup:`2`, the scan chains of about 2,400 registers, the latency budget and
+the static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Three lane rows of 220 um with two 400 um channels take 1,460 um of the 1,880 um core
+       height. Two lanes then share one channel at about 97% placement density, and a
+       channel for each row leaves 21 um.
+     - high
+     - Each lane is stacked as in the base, its sine table facing its delay line across a
+       150 um channel, and the three lanes form one column at the east side with their
+       multipliers in a band west of it. The plan carries a fit table of cell area and
+       density for each region.
+     - the fit table of *Ramie plan* (Nine-reflector derivative, Fit), measured on the
+       global placement of ramie9-t1 (densest region 0.49 against 0.60), with that
+       placement's congestion map and picture
+   * - D2
+     - With lane rows the west part is 598 um wide against the 634 um that the RCS cluster
+       needs. The cluster then covers the pad fronts of adc_d[11:9] at the derivative's
+       100 um slot pitch, and the north control pads face macros, so ``regs`` and
+       ``spi_slave`` cannot sit under them.
+     - high
+     - With the east column the west part is 1,053 um wide. The RCS cluster stands at
+       x = 100 to 614 um, 100 um from the west edge and under a 111 um north band, so every
+       signal pad faces free core edge and adc_d[11:9] keep their capture registers in the
+       west band.
+     - the pad-facing table of *Ramie plan* (Nine-reflector derivative, Pad ring), and the
+       ADC lane table and adc_clk capture skew of the project's checks on the derivative's
+       final database
+   * - D3
+     - The farthest core_clk sinks move from about 2.9 to 3.4 mm from the corner pad. At
+       the base's 0.7 ns per mm of trunk, with its trees at 2.949 to 3.301 ns, insertion
+       extrapolates to 3.3 to 3.65 ns against 3.5 ns, and a skew budget of 0.4 ns lay
+       below the base's own 0.470 ns.
+     - high
+     - The trunk branches to the sink centre of each lane region and of the west part,
+       with the branches balanced at their start. The budgets are 3.2 ns of insertion and
+       0.5 ns of skew at slow, and the clock stage runs on the first trial placement before
+       the outline and the lane column are fixed.
+     - core_clk insertion and skew of the project's checks on the trial's clock tree and on
+       the derivative's final database, at slow and fast
