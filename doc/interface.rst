@@ -2,11 +2,11 @@ Ramie interface
 ===============
 
 Ramie delays, Doppler-shifts and scales a complex IF for up to nine reflectors (three for
-each of ``LANES`` lanes, six in ``ramie`` and nine in the derivative ``ramie9``). This document specifies what is seen at the
-pins and registers, to the bit, so that a testbench and the reference model in ``model/``
-can be written from it alone. The structure follows the DRFM modulator of *A 500 MHz GaAs
-Digital RF Memory Modulator IC* (Architecture section): capture, delay memory, Doppler
-modulator and amplitude modulator.
+each of ``LANES`` lanes, six in ``ramie`` and nine in the derivative ``ramie9``). This
+document specifies what is seen at the pins and registers, to the bit, so that a testbench
+and the reference model in ``model/`` can be written from it alone. The structure follows
+the DRFM modulator of *A 500 MHz GaAs Digital RF Memory Modulator IC* (Architecture
+section): capture, delay memory, Doppler modulator and amplitude modulator.
 
 Pins
 ----

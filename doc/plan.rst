@@ -1071,9 +1071,9 @@ branch mean arrivals                        0.05 ns
 =========================================== ======= ====== ======
 
 Below the base's trunk end the tree took 1.40 to 1.87 ns at slow (register arrivals of
-2.478 to 2.949 ns), so a tree below a branch must be about 0.6 ns faster over its smaller region.
-The clock stage therefore runs on the trial placement before the outline and the lane
-column are fixed, and the trunk or the floorplan is changed there if insertion misses.
+2.478 to 2.949 ns), so a tree below a branch must be about 0.6 ns faster over its smaller
+region. The clock stage therefore runs on the trial placement before the outline and the
+lane column are fixed, and the trunk or the floorplan is changed there if insertion misses.
 adc_clk keeps the base's tree and budgets over a core that is 261 um wider.
 
 Spares, scan and power grid
