@@ -882,7 +882,7 @@ netlist and cuts each cone at the first net that the released database already h
 proved equal (or complemented) by a SAT check of the two cones. ``flow/clip_eco.tcl``
 places the new cells in free sites with every start cell fixed, puts each new register
 into the scan chain of its nearest register of the same clock and reset, and routes the
-changed nets. ``flow/clip_check.tcl`` extracts the result, gives a new cell the next drive
+changed nets. ``flow/eco_check.tcl`` extracts the result, gives a new cell the next drive
 strength where it misses the setup margin or an electrical limit, and sends the stage
 round again with those sizes. The ECO has its own sign-off configuration,
 ``signoff/ramie_clip.toml`` (name ``ramie-clip``), with the same limits, a ``[frozen]``
