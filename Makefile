@@ -16,7 +16,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig ramie9-source prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -226,13 +226,13 @@ ci-flow: $(BUILD)/stitch.odb flow/ci_checks.tcl flow/lib/checks.tcl flow/lib/pad
 # sources are a copy, synthesised on their own; the cells that the change needs are taken
 # from that netlist and placed and routed on the released final database.
 CLIP ?= build/clip
-CLIP_SOURCES := eco/clip_source.sh eco/clip_rtl.patch eco/clip_bench.patch design.json $(RTL_FILES) \
+CLIP_SOURCES := eco/patched_source.sh eco/clip_rtl.patch eco/clip_bench.patch design.json $(RTL_FILES) \
   $(sort $(wildcard tb/*.sv model/*.py tests/cases/*))
 $(CLIP)/source.md5: $(CLIP_SOURCES) FORCE
 	$(stamp)
 $(CLIP)/src.md5: $(CLIP)/source.md5
 	@mkdir -p $(@D)
-	bash eco/clip_source.sh
+	bash eco/patched_source.sh $(CLIP)/src clip_rtl clip_bench
 	@cd $(CLIP) && find src -type f -not -path '*/__pycache__/*' | sort | xargs md5sum > src.md5.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 clip-source: $(CLIP)/src.md5
@@ -294,12 +294,12 @@ clip-views: $(CLIP)/views/ramie_chip.lef
 # needs are mapped onto spare types, placed on the nearest free spares, and only the nets
 # whose pins change are routed, with every other net held as it is.
 TRIG ?= build/trig
-TRIG_SOURCES := eco/trig_source.sh eco/trig_rtl.patch eco/trig_bench.patch $(CLIP_SOURCES)
+TRIG_SOURCES := eco/trig_rtl.patch eco/trig_bench.patch $(CLIP_SOURCES)
 $(TRIG)/source.md5: $(TRIG_SOURCES) FORCE
 	$(stamp)
 $(TRIG)/src.md5: $(TRIG)/source.md5
 	@mkdir -p $(@D)
-	bash eco/trig_source.sh
+	bash eco/patched_source.sh $(TRIG)/src clip_rtl clip_bench trig_rtl trig_bench
 	@cd $(TRIG) && find src -type f -not -path '*/__pycache__/*' | sort | xargs md5sum > src.md5.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 trig-source: $(TRIG)/src.md5
@@ -352,6 +352,18 @@ $(TRIG)/views/ramie_chip.lef: $(TRIG)/views.md5
 
 trig: $(TRIG)/final.gds
 trig-views: $(TRIG)/views/ramie_chip.lef
+
+# the nine-reflector derivative ramie9: release 1.4's product with both ECOs' patches on
+# main's sources and LANES = 3, its bench that of ECO 2 with cases for three lanes
+RAMIE9 ?= build/ramie9
+$(RAMIE9)/source.md5: $(TRIG_SOURCES) FORCE
+	$(stamp)
+$(RAMIE9)/src.md5: $(RAMIE9)/source.md5
+	@mkdir -p $(@D)
+	bash eco/patched_source.sh --lanes 3 $(RAMIE9)/src clip_rtl clip_bench trig_rtl trig_bench
+	@cd $(RAMIE9) && find src -type f -not -path '*/__pycache__/*' | sort | xargs md5sum > src.md5.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ramie9-source: $(RAMIE9)/src.md5
 
 # proofs that the mutants check's survivors cannot be seen at their module's ports, for
 # release 1.1 and for the patched copy of release 1.2 (outside CI, about 10 minutes each)
