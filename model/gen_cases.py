@@ -879,6 +879,11 @@ def signed16(value):
     return value & 0xFFFF
 
 
+def present(case, reflectors):
+    # the entries for reflectors that the case's lane count has
+    return {r: values for r, values in reflectors.items() if r < case.reflectors}
+
+
 def configure(case, shift, slope, reflectors):
     case.write(m.ADDR_OUTPUT_SHIFT, shift)
     case.write(m.ADDR_BEAT_SLOPE, slope)
@@ -904,9 +909,9 @@ def workload(case):
     for r in range(case.reflectors):
         reflectors[r] = dict(
             config=1 | ((r % 8) << 1),
-            range=((24 + 61 * r) << 15) | rng.randrange(1 << 15),
+            range=((24 + 366 // case.reflectors * r) << 15) | rng.randrange(1 << 15),
             range_step=signed16(rng.choice((1, -1)) * rng.randint(0x0400, 0x2000)),
-            az=((3 + 4 * r) << 11) | rng.randrange(2048),
+            az=((3 + 27 // case.reflectors * r) << 11) | rng.randrange(2048),
             az_step=signed16(rng.choice((1, -1)) * rng.randint(0x40, 0x180)),
             el=((1 + r % 5) << 13) | rng.randrange(8192),
             el_step=signed16(rng.choice((1, -1)) * rng.randint(0x20, 0x100)),
@@ -958,8 +963,19 @@ def moving(case):
         5: dict(config=1 | (5 << 1), range=(12 << 15), range_step=0, az=(8 << 11) | 0x3FF,
                 az_step=0, el=(3 << 13) | 0x0FFF, el_step=0, doppler=0x00000000,
                 gain=0x9000, phase=0x01234567, phase_step=0x76543210),
+        6: dict(config=1 | (6 << 1), range=(500 << 15) | 0x2000, range_step=0x7800,
+                az=(12 << 11) | 0x6AB, az_step=signed16(-0x0200), el=(2 << 13) | 0x0400,
+                el_step=0x0500, doppler=0x0C000000, gain=0xF000, phase=0x3C3C3C3C,
+                phase_step=0x05000000),
+        7: dict(config=1 | (7 << 1), range=(256 << 15) | 0x0F0F, range_step=signed16(-0x2800),
+                az=(25 << 11) | 0x100, az_step=0x0090, el=(6 << 13) | 0x1000, el_step=0x0300,
+                doppler=0xFC800000, gain=0xC800, phase=0x0F1E2D3C, phase_step=0xE0000000),
+        8: dict(config=1 | (4 << 1), range=(64 << 15) | 0x5A5A, range_step=signed16(-0x1000),
+                az=(17 << 11) | 0x080, az_step=signed16(-0x0120), el=(4 << 13) | 0x0200,
+                el_step=signed16(-0x0280), doppler=0x01000000, gain=0xA800, phase=0x55555555,
+                phase_step=0x12345678),
     }
-    configure(case, 13, 0x0400, reflectors)
+    configure(case, 13, 0x0400, present(case, reflectors))
     start_run(case)
     case.calibrate()
     for index, length in enumerate((70, 90, 110, 80, 130, 60)):
@@ -1007,9 +1023,11 @@ def dr1_taps(case):
     high = (511 << 15) | 0x4000
     up, down = 0x7FFF, signed16(-0x7FFF)
     first = {0: (low, up), 1: (high, down), 2: ((1 << 15) | 0x4000, down),
-             3: ((510 << 15) | 0x4000, up), 4: (low, up), 5: (high, down)}
+             3: ((510 << 15) | 0x4000, up), 4: (low, up), 5: (high, down),
+             6: (high, down), 7: (low, up), 8: (high, down)}
     second = {0: ((510 << 15) | 0x4000, up), 1: ((1 << 15) | 0x4000, down), 2: (high, down),
-              3: (low, up), 4: (high, down), 5: ((1 << 15) | 0x4000, down)}
+              3: (low, up), 4: (high, down), 5: ((1 << 15) | 0x4000, down),
+              6: (low, up), 7: (high, down), 8: (low, up)}
     reflectors = {}
     for r in range(case.reflectors):
         reflectors[r] = dict(config=1 | ((r % 4) << 1), range=first[r][0], range_step=first[r][1],
@@ -1064,6 +1082,8 @@ def dr8_trigger_step(case):
 
 
 def pass_writes(case):
+    # held writes go to the last reflector of the pass
+    last = case.reflectors - 1
     case.power_up()
     case.load_tables()
     reflectors = {
@@ -1071,9 +1091,9 @@ def pass_writes(case):
                 doppler=0x08000000, gain=0xE000, phase=0x12300000, phase_step=0x18000000),
         3: dict(config=1 | (2 << 1), range=(9 << 15) | 0x5555, az=(7 << 11) | 0x400,
                 el=(1 << 13) | 0x800, doppler=0xF8000000, gain=0xC000, phase=0x56600000),
-        5: dict(config=1 | (1 << 1), range=(1 << 15), az=(12 << 11) | 0x100, az_step=0x0010,
-                el=(3 << 13) | 0x100, el_step=0x0008, doppler=0x18000000, gain=0xFFFF,
-                phase=0x9A200000, phase_step=0x28000000),
+        last: dict(config=1 | (1 << 1), range=(1 << 15), az=(12 << 11) | 0x100, az_step=0x0010,
+                   el=(3 << 13) | 0x100, el_step=0x0008, doppler=0x18000000, gain=0xFFFF,
+                   phase=0x9A200000, phase_step=0x28000000),
     }
     configure(case, 13, 0, reflectors)
     start_run(case)
@@ -1085,9 +1105,9 @@ def pass_writes(case):
         boundary = 3 * sample
         last_edge = TICKS * (boundary + offset) + 10
         if offset % 2 == 0:
-            address, base, step = m.reflector_address(5, m.AZ), (12 << 11) | 0x100, 0x0010
+            address, base, step = m.reflector_address(last, m.AZ), (12 << 11) | 0x100, 0x0010
         else:
-            address, base, step = m.reflector_address(5, m.EL), (3 << 13) | 0x100, 0x0008
+            address, base, step = m.reflector_address(last, m.EL), (3 << 13) | 0x100, 0x0008
         host = base + 4 * (offset + 6)
         case.write(address, host, at=last_edge - frame_tail, during_pass=True, background=True)
         case.chirp(sample, 0)
@@ -1101,17 +1121,20 @@ def pass_writes(case):
     # edge E to 59 after it, must give the value from before the pass and then the one after.
     # Each reflector holds its own values, so a read that takes another reflector's word fails.
     steps = {0: (0x0200, 0x0021, -0x0017, 0x18000000), 1: (0x0123, -0x0045, 0x0067, 0x01010101), 2: (-0x0210, 0x0031, -0x0052, 0x0F0F0F0F),
-             3: (0x0301, 0x0013, 0x0024, 0x30000003), 4: (0x0444, -0x0024, 0x0035, 0xA0A0A0A0)}
-    for r, (range_step, az_step, el_step, phase_step) in steps.items():
+             3: (0x0301, 0x0013, 0x0024, 0x30000003), 4: (0x0444, -0x0024, 0x0035, 0xA0A0A0A0),
+             5: (-0x0123, 0x0042, -0x0031, 0x0C0C0C0C), 6: (0x0256, -0x0015, 0x0046, 0x50000005),
+             7: (-0x0333, 0x0027, -0x0019, 0x60606060)}
+    for r in range(last):
+        range_step, az_step, el_step, phase_step = steps[r]
         if r not in reflectors:
-            case.set_reflector(r, range=((20 + 37 * r) << 15) | (0x111 * r), az=((3 + 5 * r) << 11) | 0x222,
-                               el=((1 + r) << 13) | 0x333, doppler=0x01000000 * r, gain=0x1000 * r,
+            case.set_reflector(r, range=((20 + 37 * r) << 15) | (0x111 * r), az=((3 + 5 * r) % 31 << 11) | 0x222,
+                               el=((1 + r) % 7 << 13) | 0x333, doppler=0x01000000 * r, gain=0x1000 * r,
                                phase=0x0BAD0000 + r)
         case.write(m.reflector_address(r, m.RANGE_STEP), signed16(range_step))
         case.write(m.reflector_address(r, m.AZ_STEP), signed16(az_step))
         case.write(m.reflector_address(r, m.EL_STEP), signed16(el_step))
         case.write(m.reflector_address(r, m.PHASE_STEP), phase_step)
-    case.write(m.reflector_address(5, m.RANGE_STEP), signed16(-0x0155))
+    case.write(m.reflector_address(last, m.RANGE_STEP), signed16(-0x0155))
     case.chirp(case.next_sample(10), 0)
     after_pass(case)
     case.need_pass(20, 0)
@@ -1139,6 +1162,8 @@ def pass_writes(case):
 
 
 def access_rules(case):
+    # register masks on a reflector of the last lane
+    probe = case.reflectors - 2
     case.power_up()
     regs = case.regs
     case.read(m.ADDR_ID, mode=READ_ID)
@@ -1151,10 +1176,10 @@ def access_rules(case):
                     m.reflector_address(0, 11), m.reflector_address(0, 15),
                     m.SINE_BASE + 0x200 * case.lanes, m.RCS_BASE + 2048, 0x7FFF):
         case.read(address, expect=0)
-    case.write(m.reflector_address(4, 0), [0xFFFFFFFF] * 16)
+    case.write(m.reflector_address(probe, 0), [0xFFFFFFFF] * 16)
     for offset in range(13):
-        case.read(m.reflector_address(4, offset))
-    case.write(m.reflector_address(4, 0), [0] * 11)
+        case.read(m.reflector_address(probe, offset))
+    case.write(m.reflector_address(probe, 0), [0] * 11)
     for address in (m.ADDR_ID, m.ADDR_OUTPUT_SHIFT, m.ADDR_BEAT_SLOPE, m.ADDR_STATUS,
                     m.ADDR_OVERRUN_COUNT, m.ADDR_CHIRP_COUNT, m.ADDR_REFLECTOR_FLAGS,
                     m.ADDR_UPDATE_CYCLES):
@@ -1179,7 +1204,10 @@ def access_rules(case):
                 doppler=0x20000000, gain=0xC000, phase=0x70000000),
         4: dict(config=1 | (2 << 1), range=(0 << 15), az=(3 << 11), el=(3 << 13),
                 doppler=0xE0000000, gain=0xA000, phase=0x30000000),
+        7: dict(config=1 | (3 << 1), range=(2 << 15), az=(14 << 11) | 0x400, el=(5 << 13),
+                doppler=0x0C000000, gain=0xB000, phase=0x50000000, phase_step=0x01000000),
     }
+    reflectors = present(case, reflectors)
     configure(case, 13, 0, reflectors)
     start_run(case)
     lane, index = sine_words[0]
@@ -1330,7 +1358,12 @@ def resets(case):
                 gain=0xC000, phase=0x93000000, phase_step=0x20000000),
         5: dict(config=1 | (3 << 1), range=0, az=(10 << 11), el=(4 << 13), doppler=0x60000000,
                 gain=0xA000, phase=0xC4000000, phase_step=0x40000000),
+        6: dict(config=1 | (4 << 1), range=0x1000, az=(12 << 11), el=(5 << 13), doppler=0xB0000000,
+                gain=0xB000, phase=0x27000000, phase_step=0x18000000),
+        8: dict(config=1 | (5 << 1), range=0x6000, az=(14 << 11), el=(2 << 13), doppler=0x30000000,
+                gain=0x9000, phase=0xE1000000, phase_step=0x0C000000),
     }
+    reflectors = present(case, reflectors)
     configure(case, 13, 0, reflectors)
     start_run(case)
     case.read(m.sine_address(0, 0), expect=0, data_mask=0xFFFFFFFF, status=m.READY | m.REFUSED)
@@ -1391,7 +1424,10 @@ def fifo_errors(case):
                 phase=0x05000000, phase_step=0x10000000),
         4: dict(config=1 | (1 << 1), range=0, az=(6 << 11), el=(3 << 13), doppler=0x20000000,
                 gain=0xE000, phase=0x42000000),
+        8: dict(config=1 | (2 << 1), range=0, az=(8 << 11), el=(4 << 13), doppler=0x90000000,
+                gain=0xD000, phase=0x61000000, phase_step=0x08000000),
     }
+    reflectors = present(case, reflectors)
     configure(case, 13, 0, reflectors)
     start_run(case)
     case.calibrate()
@@ -1448,7 +1484,7 @@ def dr2_tables(case):
     for round_index in range(6):
         after_pass(case)
         for r in range(case.reflectors):
-            map_index, elevation = combos[(6 * round_index + r) % len(combos)]
+            map_index, elevation = combos[(case.reflectors * round_index + r) % len(combos)]
             case.write(m.reflector_address(r, m.CONFIG),
                        [1 | (map_index << 1), (r << 15), 0, 0x0400, 0x1000, (elevation << 13) | 0x1000])
         for index in range(17):
@@ -1478,14 +1514,14 @@ CASES = {
 }
 
 
-def build(name):
+def build(name, lanes=2):
     scenario, options = CASES[name]
-    probe = Case(name, **options)
+    probe = Case(name, lanes, **options)
     scenario(probe)
     probe.adc_data(max(getattr(probe, "data_from", 0), probe.epochs[0].table_from - 600), probe.epoch.end + 64)
     _, used = build_expectation(probe)
     loads = (used, probe.rcs_used)
-    case = Case(name, loads=loads, **options)
+    case = Case(name, lanes, loads=loads, **options)
     for lane, index in used:
         case.regs.sine[lane][index] = case.sine_word(lane, index)
     for index in probe.rcs_used:
@@ -1505,11 +1541,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--lanes", type=int, choices=(2, 3), default=2)
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
     for name in options.cases:
-        case, expect = build(name)
+        case, expect = build(name, options.lanes)
         path = os.path.join(options.out, name + ".txt")
         write_case(case, expect, path)
         end_us = case.t / TICKS * CYCLE_NS / 1000

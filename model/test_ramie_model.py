@@ -144,6 +144,43 @@ def test_one_sample():
     assert lanes.phase[0] == 0x7CDF5678
 
 
+def test_lane_count_address_map():
+    for lanes in (2, 3):
+        regs = m.Registers(lanes)
+        assert regs.read(m.ADDR_ID) == 0x52540100 + lanes
+        last = 3 * lanes - 1
+        regs.write(m.reflector_address(last, m.GAIN), 0x1234)
+        assert regs.read(m.reflector_address(last, m.GAIN)) == 0x1234
+        regs.write(m.reflector_address(last + 1, m.GAIN), 0x1234)
+        assert regs.read(m.reflector_address(last + 1, m.GAIN)) == 0
+        regs.write(m.sine_address(lanes - 1, 511), 0x89ABCDEF)
+        assert regs.read(m.sine_address(lanes - 1, 511)) == 0x89ABCDEF
+        regs.write(m.sine_address(lanes, 0), 0x89ABCDEF)
+        assert regs.read(m.sine_address(lanes, 0)) == 0
+
+
+def test_third_lane_pass_and_flags():
+    regs = m.Registers(3)
+    regs.set_reflector(6, range=0x000010, range_step=(-0x20) & 0xFFFF)
+    regs.set_reflector(8, config=1, az=31 << 11, gain=0xFFFF)
+    shadows = regs.update_pass()
+    assert len(shadows) == 9
+    assert all(shadow.gain == 0 for shadow in shadows)
+    assert regs.read(m.ADDR_REFLECTOR_FLAGS) == (1 << 8) | (1 << (16 + 6))
+    regs.write(m.ADDR_REFLECTOR_FLAGS, 1 << 8)
+    assert regs.read(m.ADDR_REFLECTOR_FLAGS) == 1 << (16 + 6)
+
+
+def test_third_lane_reads_its_own_table():
+    regs = m.Registers(3)
+    regs.sine[1][0] = 0
+    regs.sine[2][0] = 0x7FFF
+    lanes = m.Lanes(regs)
+    lanes.active[7] = m.Shadow(tap=0, gain=32767)
+    assert lanes.step(lambda tap: (256, 0), True, 13) == ("exact", 1024, 0)
+    assert lanes.used_words == {(2, 0)}
+
+
 def test_register_masks():
     regs = m.Registers(2)
     for address in (m.ADDR_ID, m.ADDR_CONTROL, m.ADDR_OUTPUT_SHIFT, m.ADDR_BEAT_SLOPE,
