@@ -1,4 +1,4 @@
-include = "signoff/ramie_common.toml"
+include = ["signoff/ramie.limits.toml", "signoff/ramie_common.toml"]
 design = "design.json"
 
 # the flow's build folder; a trial build elsewhere is judged with -D build=FOLDER

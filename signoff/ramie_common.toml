@@ -1,5 +1,3 @@
-include = "signoff/ramie.limits.toml"
-
 [timing]
 max_fanout = 8
 max_slew_ns = 2.5

@@ -1,4 +1,4 @@
-include = "signoff/ramie_common.toml"
+include = ["signoff/ramie.limits.toml", "signoff/ramie_common.toml"]
 name = "ramie-trig"
 design = "build/trig/src/design.json"
 
