@@ -36,6 +36,11 @@ step trig_source make trig-source
 step trig_model python3 -m pytest -q build/trig/src/model
 step trig_bench signoff run signoff/ramie_trig.toml --only lock,design,bench --out build/signoff/ci_trig
 
+# the nine-reflector derivative's copy, with LANES = 3 and cases for three lanes
+step ramie9_source make ramie9-source
+step ramie9_model python3 -m pytest -q build/ramie9/src/model
+step ramie9_bench signoff run signoff/ramie9.toml --only lock,design,bench --out build/signoff/ci_ramie9
+
 # flow through global placement and scan stitching, with its constraint, macro, supply and floorplan checks
 step flow make ci-flow
 
