@@ -24,8 +24,158 @@ mkdir -p "$out"
 # the copies must also make the same accesses in every cycle, apart from the one step that the
 # proof of survivor 2 leaves free.
 
+# signal lists that several models share, a declaration a line
+engine_inputs='logic        clk
+logic        rst_n
+logic        pass_start
+logic [15:0] beat_slope
+logic [3:0]  reflector_config
+logic [23:0] reflector_range
+logic [15:0] reflector_range_step
+logic [15:0] reflector_az
+logic [15:0] reflector_az_step
+logic [15:0] reflector_el
+logic [15:0] reflector_el_step
+logic [31:0] reflector_doppler
+logic [15:0] reflector_gain
+logic [31:0] reflector_phase
+logic [31:0] reflector_phase_step
+logic        reflector_map_error
+logic        reflector_range_error
+logic        rcs_request
+logic        rcs_write
+logic [10:0] rcs_address
+logic [15:0] rcs_write_data'
+
+engine_outputs='logic        pass_done
+logic        reflector_read
+logic [3:0]  reflector_index
+logic        writeback
+logic [3:0]  writeback_index
+logic [23:0] writeback_range
+logic [15:0] writeback_az
+logic [15:0] writeback_el
+logic [31:0] writeback_phase
+logic        writeback_map_error
+logic        writeback_range_error
+logic        shadow_write
+logic [1:0]  shadow_lane
+logic [1:0]  shadow_slot
+param_set_t  shadow_data
+logic        rcs_done
+logic [15:0] rcs_read_data'
+
+# output_clipped is read by regs from release 1.2 on
+regs_inputs='logic             request_toggle
+logic             request_write
+logic [14:0]      request_address
+logic [31:0]      request_data
+logic [3:0]       fifo_error
+logic             adc_fifo_running
+logic             dac_fifo_running
+logic [LANES-1:0] table_done
+logic [31:0]      table_read_data [LANES]
+logic             output_clipped'
+
+regs_outputs='logic             answer_toggle
+logic             answer_refused
+logic [31:0]      answer_data
+logic             run
+logic             core_reset
+logic             adc_reset
+logic             dac_reset
+logic [4:0]       output_shift
+logic [15:0]      beat_slope
+logic [3:0]       reflector_config
+logic [23:0]      reflector_range
+logic [15:0]      reflector_range_step
+logic [15:0]      reflector_az
+logic [15:0]      reflector_az_step
+logic [15:0]      reflector_el
+logic [15:0]      reflector_el_step
+logic [31:0]      reflector_doppler
+logic [15:0]      reflector_gain
+logic [31:0]      reflector_phase
+logic [31:0]      reflector_phase_step
+logic             reflector_map_error
+logic             reflector_range_error
+logic [LANES-1:0] table_request
+logic             table_write
+logic [8:0]       table_address
+logic [31:0]      table_write_data
+logic             rcs_request
+logic             rcs_write
+logic [10:0]      rcs_address
+logic [15:0]      rcs_write_data'
+
+chirp_outputs='logic       swap
+logic [1:0] swap_wait
+logic       pass_start
+logic       pass_busy
+logic       overrun
+logic       update_cycles_valid
+logic [7:0] update_cycles'
+
+lane_outputs='logic               table_done
+logic [31:0]        table_read_data
+logic               sum_valid
+logic signed [30:0] sum_re
+logic signed [30:0] sum_im'
+
+# a list as input ports, the last one without its comma
+inputs() {
+  sed 's/^/  input  /; $!s/$/,/' <<< "$1"
+}
+
+# a list as declarations, with a prefix to each name
+wires() {
+  sed -E "s/^(([a-z_]+ +)+(\[[^]]*\] *)*)/  \1${2:-}/; s/\$/;/" <<< "$1"
+}
+
+# the names of a list, each put in place of NAME in a pattern, joined by commas
+names() {
+  local pattern=$1 name text=
+  for name in $(sed -E 's/^([a-z_]+ +)+(\[[^]]*\] *)*//; s/ .*//' <<< "$2"); do
+    text+="${text:+, }${pattern//NAME/$name}"
+  done
+  echo "$text"
+}
+
+# a kit SRAM with a stand-in for each of its ports
+sram() {
+  local name=$1 high=$(($2 - 1)) width=$2 port comma
+  shift 2
+  echo "module $name ("
+  for port in "$@"; do
+    comma=,
+    [ "$port" != "${!#}" ] || comma=
+    cat <<EOF
+  input  logic        ${port}_CLK, ${port}_MEN, ${port}_WEN, ${port}_REN, ${port}_DLY,
+  input  logic [8:0]  ${port}_ADDR,
+  input  logic [$high:0] ${port}_DIN, ${port}_BM,
+  output logic [$high:0] ${port}_DOUT,
+  input  logic        ${port}_BIST_CLK, ${port}_BIST_EN, ${port}_BIST_MEN, ${port}_BIST_WEN, ${port}_BIST_REN,
+  input  logic [8:0]  ${port}_BIST_ADDR,
+  input  logic [$high:0] ${port}_BIST_DIN, ${port}_BIST_BM$comma
+EOF
+  done
+  echo ");"
+  for port in "$@"; do
+    [ "$port" = "$1" ] || echo
+    cat <<EOF
+  sram_port #(.ADDRESS(9), .DATA($width)) u_${port,,} (
+    .clk (${port}_CLK), .men (${port}_MEN), .wen (${port}_WEN), .ren (${port}_REN), .address (${port}_ADDR), .din (${port}_DIN),
+    .bm (${port}_BM), .ties ({${port}_DLY, ${port}_BIST_CLK, ${port}_BIST_EN, ${port}_BIST_MEN, ${port}_BIST_WEN, ${port}_BIST_REN}),
+    .dout (${port}_DOUT)
+  );
+EOF
+  done
+  echo "endmodule"
+}
+
 # kit cells and macros
-cat > $out/stand_ins.sv <<'EOF'
+{
+  cat <<'EOF'
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
@@ -80,112 +230,25 @@ module sram_port #(
   assign dout = loaded ? held : power_up;
 endmodule
 
-module RM_IHPSG13_1P_512x16_c2_bm_bist (
-  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
-  input  logic [8:0]  A_ADDR,
-  input  logic [15:0] A_DIN, A_BM,
-  output logic [15:0] A_DOUT,
-  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
-  input  logic [15:0] A_BIST_DIN, A_BIST_BM
-);
-  sram_port #(.ADDRESS(9), .DATA(16)) u_a (
-    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
-    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
-    .dout (A_DOUT)
-  );
-endmodule
-
-module RM_IHPSG13_1P_512x32_c2_bm_bist (
-  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
-  input  logic [8:0]  A_ADDR,
-  input  logic [31:0] A_DIN, A_BM,
-  output logic [31:0] A_DOUT,
-  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
-  input  logic [31:0] A_BIST_DIN, A_BIST_BM
-);
-  sram_port #(.ADDRESS(9), .DATA(32)) u_a (
-    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
-    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
-    .dout (A_DOUT)
-  );
-endmodule
-
-module RM_IHPSG13_2P_512x32_c2_bm_bist (
-  input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
-  input  logic [8:0]  A_ADDR,
-  input  logic [31:0] A_DIN, A_BM,
-  output logic [31:0] A_DOUT,
-  input  logic        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
-  input  logic [31:0] A_BIST_DIN, A_BIST_BM,
-  input  logic        B_CLK, B_MEN, B_WEN, B_REN, B_DLY,
-  input  logic [8:0]  B_ADDR,
-  input  logic [31:0] B_DIN, B_BM,
-  output logic [31:0] B_DOUT,
-  input  logic        B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN,
-  input  logic [8:0]  B_BIST_ADDR,
-  input  logic [31:0] B_BIST_DIN, B_BIST_BM
-);
-  sram_port #(.ADDRESS(9), .DATA(32)) u_a (
-    .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR), .din (A_DIN),
-    .bm (A_BM), .ties ({A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
-    .dout (A_DOUT)
-  );
-
-  sram_port #(.ADDRESS(9), .DATA(32)) u_b (
-    .clk (B_CLK), .men (B_MEN), .wen (B_WEN), .ren (B_REN), .address (B_ADDR), .din (B_DIN),
-    .bm (B_BM), .ties ({B_DLY, B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN}),
-    .dout (B_DOUT)
-  );
-endmodule
 EOF
+  sram RM_IHPSG13_1P_512x16_c2_bm_bist 16 A
+  echo
+  sram RM_IHPSG13_1P_512x32_c2_bm_bist 32 A
+  echo
+  sram RM_IHPSG13_2P_512x32_c2_bm_bist 32 A B
+} > $out/stand_ins.sv
 
 # update engine, one view per copy
-cat > $out/engine_view.sv <<'EOF'
+{
+  cat <<'EOF'
 module engine_view_@COPY@
   import ramie_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        pass_start,
-  input  logic [15:0] beat_slope,
-  input  logic [3:0]  reflector_config,
-  input  logic [23:0] reflector_range,
-  input  logic [15:0] reflector_range_step,
-  input  logic [15:0] reflector_az,
-  input  logic [15:0] reflector_az_step,
-  input  logic [15:0] reflector_el,
-  input  logic [15:0] reflector_el_step,
-  input  logic [31:0] reflector_doppler,
-  input  logic [15:0] reflector_gain,
-  input  logic [31:0] reflector_phase,
-  input  logic [31:0] reflector_phase_step,
-  input  logic        reflector_map_error,
-  input  logic        reflector_range_error,
-  input  logic        rcs_request,
-  input  logic        rcs_write,
-  input  logic [10:0] rcs_address,
-  input  logic [15:0] rcs_write_data
-);
-  logic        pass_done;
-  logic        reflector_read;
-  logic [3:0]  reflector_index;
-  logic        writeback;
-  logic [3:0]  writeback_index;
-  logic [23:0] writeback_range;
-  logic [15:0] writeback_az;
-  logic [15:0] writeback_el;
-  logic [31:0] writeback_phase;
-  logic        writeback_map_error;
-  logic        writeback_range_error;
-  logic        shadow_write;
-  logic [1:0]  shadow_lane;
-  logic [1:0]  shadow_slot;
-  param_set_t  shadow_data;
-  logic        rcs_done;
-  logic [15:0] rcs_read_data;
+EOF
+  inputs "$engine_inputs"
+  echo ");"
+  wires "$engine_outputs"
+  cat <<'EOF'
   logic [5:0]  step;
   logic [299:0] seen_ports;
   logic [699:0] seen_state;
@@ -273,36 +336,20 @@ module engine_view_@COPY@
       step inside {[19:35]} ? u_engine.shadow_gain : 16'd0});
 endmodule
 EOF
+} > $out/engine_view.sv
 {
   sed 's/@COPY@/gold/; s/@ENGINE@/upd_engine/' $out/engine_view.sv
   sed 's/@COPY@/mutant/; s/@ENGINE@/upd_engine_mutant/' $out/engine_view.sv
 } > $out/engine_views.sv
 
-cat > $out/engine_pair.sv <<'EOF'
+{
+  cat <<'EOF'
 module engine_pair
   import ramie_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              pass_start,
-  input  logic [15:0]       beat_slope,
-  input  logic [3:0]        reflector_config,
-  input  logic [23:0]       reflector_range,
-  input  logic [15:0]       reflector_range_step,
-  input  logic [15:0]       reflector_az,
-  input  logic [15:0]       reflector_az_step,
-  input  logic [15:0]       reflector_el,
-  input  logic [15:0]       reflector_el_step,
-  input  logic [31:0]       reflector_doppler,
-  input  logic [15:0]       reflector_gain,
-  input  logic [31:0]       reflector_phase,
-  input  logic [31:0]       reflector_phase_step,
-  input  logic              reflector_map_error,
-  input  logic              reflector_range_error,
-  input  logic              rcs_request,
-  input  logic              rcs_write,
-  input  logic [10:0]       rcs_address,
-  input  logic [15:0]       rcs_write_data,
+EOF
+  echo "$(inputs "$engine_inputs"),"
+  cat <<'EOF'
   input  logic [3:0][15:0]  fetched,
   input  logic [3:0][15:0]  power_up,
   input  logic [1:0][23:0]  partial_low,
@@ -467,13 +514,15 @@ module engine_pair
 `endif
 endmodule
 EOF
+} > $out/engine_pair.sv
 
 # The engine proof compares shadow_slot, shadow_data and rcs_read_data only while they are
 # taken. The lane and register pairs show that the readers ignore them otherwise, and the fanout
 # check below that ramie_core has no other reader.
 
 # lanes: shadow_slot and shadow_data replaced while shadow_write is low
-cat > $out/lane_pair.sv <<'EOF'
+{
+  cat <<'EOF'
 module lane_pair
   import ramie_pkg::*;
 #(
@@ -501,16 +550,10 @@ module lane_pair
 );
   logic               started = 1'b0;
   logic               reset_n;
-  logic               gold_table_done;
-  logic [31:0]        gold_table_read_data;
-  logic               gold_sum_valid;
-  logic signed [30:0] gold_sum_re;
-  logic signed [30:0] gold_sum_im;
-  logic               idle_table_done;
-  logic [31:0]        idle_table_read_data;
-  logic               idle_sum_valid;
-  logic signed [30:0] idle_sum_re;
-  logic signed [30:0] idle_sum_im;
+EOF
+  wires "$lane_outputs" gold_
+  wires "$lane_outputs" idle_
+  cat <<'EOF'
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -518,11 +561,9 @@ module lane_pair
 
   assign reset_n = rst_n & started;
 
-  `define LANE_PORTS(copy) \
-    .clk, .rst_n (reset_n), .scan_en (1'b0), .slot, .sample, .run, .shadow_write, .swap, \
-    .swap_wait, .table_request, .table_write, .table_address, .table_write_data, \
-    .table_done (copy``_table_done), .table_read_data (copy``_table_read_data), \
-    .sum_valid (copy``_sum_valid), .sum_re (copy``_sum_re), .sum_im (copy``_sum_im)
+EOF
+  echo "  \`define LANE_PORTS(copy) .*, .rst_n (reset_n), .scan_en (1'b0), $(names '.NAME (copy``_NAME)' "$lane_outputs")"
+  cat <<'EOF'
 
   lane #(.INDEX(INDEX)) gold (
     `LANE_PORTS(gold),
@@ -536,51 +577,33 @@ module lane_pair
     .shadow_data (shadow_write ? shadow_data : idle_data)
   );
 
-  assign trigger = {gold_table_done, gold_table_read_data, gold_sum_valid, gold_sum_re, gold_sum_im}
-                   != {idle_table_done, idle_table_read_data, idle_sum_valid, idle_sum_re, idle_sum_im}
+EOF
+  echo "  assign trigger = {$(names gold_NAME "$lane_outputs")}"
+  echo "                   != {$(names idle_NAME "$lane_outputs")}"
+  cat <<'EOF'
                 || gold.u_sin.u_ram.u_a.request != idle.u_sin.u_ram.u_a.request
                 || gold.u_dl.u_ram.u_a.request != idle.u_dl.u_ram.u_a.request
                 || gold.u_dl.u_ram.u_b.request != idle.u_dl.u_ram.u_b.request;
 endmodule
 EOF
+} > $out/lane_pair.sv
 
 # registers: two copies with every output compared, the second one a mutant or given
-# other read data while rcs_done is low
-cat > $out/regs_pair.in <<'EOF'
+# other read data while rcs_done is low. Every output of chirp_ctl and the update engine is a
+# free input, whether regs reads it or not.
+{
+  cat <<'EOF'
 module @PAIR@
   import ramie_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             request_toggle,
-  input  logic             request_write,
-  input  logic [14:0]      request_address,
-  input  logic [31:0]      request_data,
-  input  logic [3:0]       fifo_error,
-  input  logic             adc_fifo_running,
-  input  logic             dac_fifo_running,
-  input  logic             pass_busy,
-  input  logic             swap,
-  input  logic             overrun,
-  input  logic             update_cycles_valid,
-  input  logic [7:0]       update_cycles,
-  input  logic             reflector_read,
-  input  logic [3:0]       reflector_index,
-  input  logic             writeback,
-  input  logic [3:0]       writeback_index,
-  input  logic [23:0]      writeback_range,
-  input  logic [15:0]      writeback_az,
-  input  logic [15:0]      writeback_el,
-  input  logic [31:0]      writeback_phase,
-  input  logic             writeback_map_error,
-  input  logic             writeback_range_error,
-  input  logic [LANES-1:0] table_done,
-  input  logic [31:0]      table_read_data [LANES],
-  input  logic             rcs_done,
-  input  logic [15:0]      rcs_read_data,
+EOF
+  echo "$(inputs "$regs_inputs"),"
+  echo "$(inputs "$chirp_outputs"),"
+  echo "$(inputs "$engine_outputs"),"
+  cat <<'EOF'
   input  logic [15:0]      idle_read_data,
-  // read by regs from release 1.2 on
-  input  logic             output_clipped,
   output logic             trigger
 );
   logic started = 1'b0;
@@ -592,22 +615,11 @@ module @PAIR@
 
   assign reset_n = rst_n & started;
 
-  `define REGS_OPEN \
-    .answer_toggle (), .answer_refused (), .answer_data (), .run (), .core_reset (), \
-    .adc_reset (), .dac_reset (), .output_shift (), .beat_slope (), .reflector_config (), \
-    .reflector_range (), .reflector_range_step (), .reflector_az (), .reflector_az_step (), \
-    .reflector_el (), .reflector_el_step (), .reflector_doppler (), .reflector_gain (), \
-    .reflector_phase (), .reflector_phase_step (), .reflector_map_error (), \
-    .reflector_range_error (), .table_request (), .table_write (), .table_address (), \
-    .table_write_data (), .rcs_request (), .rcs_write (), .rcs_address (), .rcs_write_data ()
-
-  `define REGS_OUTPUTS(copy) {copy.answer_toggle, copy.answer_refused, copy.answer_data, copy.run, \
-    copy.core_reset, copy.adc_reset, copy.dac_reset, copy.output_shift, copy.beat_slope, \
-    copy.reflector_config, copy.reflector_range, copy.reflector_range_step, copy.reflector_az, \
-    copy.reflector_az_step, copy.reflector_el, copy.reflector_el_step, copy.reflector_doppler, \
-    copy.reflector_gain, copy.reflector_phase, copy.reflector_phase_step, copy.reflector_map_error, \
-    copy.reflector_range_error, copy.table_request, copy.table_write, copy.table_address, \
-    copy.table_write_data, copy.rcs_request, copy.rcs_write, copy.rcs_address, copy.rcs_write_data}
+EOF
+  echo "  \`define REGS_OPEN $(names '.NAME ()' "$regs_outputs")"
+  echo
+  echo "  \`define REGS_OUTPUTS(copy) {$(names copy.NAME "$regs_outputs")}"
+  cat <<'EOF'
 
   regs gold (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0), .rcs_read_data (rcs_read_data));
 
@@ -616,6 +628,7 @@ module @PAIR@
   assign trigger = `REGS_OUTPUTS(gold) != `REGS_OUTPUTS(second);
 endmodule
 EOF
+} > $out/regs_pair.in
 sed 's/@PAIR@/regs_pair/; s/@SECOND@/regs/; s/@READ@/rcs_done ? rcs_read_data : idle_read_data/' \
   $out/regs_pair.in > $out/regs_pair.sv
 sed 's/@PAIR@/regs_mutant_pair/; s/@SECOND@/regs_mutant/; s/@READ@/rcs_read_data/' \
@@ -625,7 +638,8 @@ sed 's/@PAIR@/regs_mutant_pair/; s/@SECOND@/regs_mutant/; s/@READ@/rcs_read_data
 # and the slot counter as in ramie_core, with a second chirp_ctl beside the first. The second
 # copy sees the same inputs and its outputs are left open, so the loop follows the first copy
 # and the comparison holds up to the first cycle in which the two differ.
-cat > $out/control_pair.in <<'EOF'
+{
+  cat <<'EOF'
 module @PAIR@
   import ramie_pkg::*;
 #(
@@ -633,20 +647,12 @@ module @PAIR@
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             request_toggle,
-  input  logic             request_write,
-  input  logic [14:0]      request_address,
-  input  logic [31:0]      request_data,
-  input  logic [3:0]       fifo_error,
-  input  logic             adc_fifo_running,
-  input  logic             dac_fifo_running,
+EOF
+  echo "$(inputs "$regs_inputs"),"
+  cat <<'EOF'
   input  logic             chirp_trig,
-  input  logic [LANES-1:0] table_done,
-  input  logic [31:0]      table_read_data [LANES],
   input  logic [3:0][15:0] fetched,
   input  logic [3:0][15:0] power_up,
-  // read by regs from release 1.2 on
-  input  logic             output_clipped,
   output logic             trigger
 );
   logic             started = 1'b0;
@@ -655,62 +661,15 @@ module @PAIR@
   logic             datapath_rst_n;
   logic [1:0]       slot;
 
-  logic             answer_toggle;
-  logic             answer_refused;
-  logic [31:0]      answer_data;
-  logic             run;
-  logic             core_reset;
-  logic             adc_reset;
-  logic             dac_reset;
+EOF
+  wires "$regs_outputs"
+  cat <<'EOF'
   // from regs to chirp_ctl from release 1.4 on
   logic             trig_falling;
-  logic [4:0]       output_shift;
-  logic [15:0]      beat_slope;
-  logic             swap;
-  logic [1:0]       swap_wait;
-  logic             pass_start;
-  logic             pass_busy;
-  logic             overrun;
-  logic             update_cycles_valid;
-  logic [7:0]       update_cycles;
-  logic             pass_done;
-  logic             reflector_read;
-  logic [3:0]       reflector_index;
-  logic [3:0]       reflector_config;
-  logic [23:0]      reflector_range;
-  logic [15:0]      reflector_range_step;
-  logic [15:0]      reflector_az;
-  logic [15:0]      reflector_az_step;
-  logic [15:0]      reflector_el;
-  logic [15:0]      reflector_el_step;
-  logic [31:0]      reflector_doppler;
-  logic [15:0]      reflector_gain;
-  logic [31:0]      reflector_phase;
-  logic [31:0]      reflector_phase_step;
-  logic             reflector_map_error;
-  logic             reflector_range_error;
-  logic             writeback;
-  logic [3:0]       writeback_index;
-  logic [23:0]      writeback_range;
-  logic [15:0]      writeback_az;
-  logic [15:0]      writeback_el;
-  logic [31:0]      writeback_phase;
-  logic             writeback_map_error;
-  logic             writeback_range_error;
-  logic             shadow_write;
-  logic [1:0]       shadow_lane;
-  logic [1:0]       shadow_slot;
-  param_set_t       shadow_data;
-  logic [LANES-1:0] table_request;
-  logic             table_write;
-  logic [8:0]       table_address;
-  logic [31:0]      table_write_data;
-  logic             rcs_request;
-  logic             rcs_write;
-  logic [10:0]      rcs_address;
-  logic [15:0]      rcs_write_data;
-  logic             rcs_done;
-  logic [15:0]      rcs_read_data;
+EOF
+  wires "$chirp_outputs"
+  wires "$engine_outputs"
+  cat <<'EOF'
 
   logic             toggle_previous = 1'b0;
   logic [7:0]       quiet = 8'(SPACING);
@@ -750,10 +709,9 @@ module @PAIR@
 
   chirp_ctl gold (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n));
 
-  @SECOND@ second (
-    .*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n), .swap (), .swap_wait (),
-    .pass_start (), .pass_busy (), .overrun (), .update_cycles_valid (), .update_cycles ()
-  );
+EOF
+  echo "  @SECOND@ second (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n), $(names '.NAME ()' "$chirp_outputs"));"
+  cat <<'EOF'
 
   // With SPACING above 1, a trace counts only while request_toggle changes at most once in
   // SPACING cycles.
@@ -769,8 +727,9 @@ module @PAIR@
 
   assign spaced = request_toggle == toggle_previous || 32'(quiet) >= SPACING;
 
-  `define CHIRP_OUTPUTS(copy) {copy.swap, copy.swap_wait, copy.pass_start, copy.pass_busy, \
-    copy.overrun, copy.update_cycles_valid, copy.update_cycles}
+EOF
+  echo "  \`define CHIRP_OUTPUTS(copy) {$(names copy.NAME "$chirp_outputs")}"
+  cat <<'EOF'
 
   `define CHIRP_STATE(copy) {copy.u_trigger_sync.stage1, copy.u_trigger_sync.stage2, \
     copy.trigger_previous, copy.run_previous, copy.run_request, copy.pending, \
@@ -783,6 +742,7 @@ module @PAIR@
   assign trigger = @TRIGGER@;
 endmodule
 EOF
+} > $out/control_pair.in
 sed 's/@PAIR@/control_pair/; s/@SECOND@/chirp_ctl_mutant/;
      s/@TRIGGER@/spaced_so_far \&\& spaced \&\& chirp_differs/' $out/control_pair.in \
   > $out/control_pair.sv
