@@ -891,7 +891,7 @@ the nets rerouted.
 
 Release 1.4 adds CONTROL.TRIG_FALLING (*Ramie interface*, Trigger and swap) as a second ECO,
 made in metal alone from spare cells that the base already holds. The RTL, model, cases and
-bench change only in a copy under ``build/trig/src``, which ``eco/trig_source.sh`` makes from
+bench change only in a copy under ``build/trig/src``, which ``eco/patched_source.sh`` makes from
 the release 1.1 sources with the two patches of release 1.2 and then ``eco/trig_rtl.patch``
 and ``eco/trig_bench.patch`` applied. In the patched RTL ``regs`` holds the bit in an
 ordinary register written with the other CONTROL bits, and ``chirp_ctl`` takes the
