@@ -83,3 +83,16 @@ cumulative ratio through Metal4 is 201.18 against 200 (Metal4 184.42, Metal2 11.
 items). It is below the 220 that ``signoff help closing`` allows in this reading, and no
 change is made for it. clip-12's nand2 is not reported on route-14, whose cells and wires differ from route-12's
 from the tree stage on.
+
+Release 1.4: trig-18 (antenna-18)
+---------------------------------
+
+The same deck, written by the same command from the kit's ``antenna.drc``, ran on the GDS
+of trig-18, ECO 2's final database in release 1.4's release run (:doc:`release_14`), with
+``-rd threads=2``: 15:11 to 15:28, exit 0. The report holds all 31 rule categories of the
+deck (Ant.a to Ant.i on each layer) and no item, so no gate of the chip reaches a ratio of
+200 without a diode in this reading. trig-18 carries the base, ECO 1's 13 cells and ECO 2's
+rewired spares, so the reading covers all three layers of the release. The clock gate copy
+that read 201.18 on route-14 is not reported, since route-18's clock gate groups differ.
+
+The derivative ramie9 has no final database yet, so the reading has not been run on it.
