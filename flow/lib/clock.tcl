@@ -85,6 +85,23 @@ proc split_clock_inverters {} {
   puts "$count shared clock inverters split, one per register"
 }
 
+# count buffers evenly from a start to an end point, each driving a net of its own
+proc buffer_chain {input start_x start_y end_x end_y count master prefix} {
+  set nets {}
+  set previous $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$start_x + ($end_x - $start_x) * $i / double($count)}]
+    set y [expr {$start_y + ($end_y - $start_y) * $i / double($count)}]
+    set buffer [new_cell $master "${prefix}_$i" $x $y]
+    set net [new_clock_net "${prefix}_$i"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    lappend nets $net
+    set previous $net
+  }
+  return $nets
+}
+
 # buffers on a line from the core pin of a clock pad to a point, every spacing um along the
 # wire's Manhattan length; the last buffer takes every load of the pad's net
 proc insert_trunk {port end_x end_y spacing master} {
@@ -98,21 +115,10 @@ proc insert_trunk {port end_x end_y spacing master} {
   set count [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $spacing])))}]
   set loads [clock_pin_loads $pad_net]
 
-  set nets {}
-  set previous $pad_net
-  for {set i 1} {$i <= $count} {incr i} {
-    set x [expr {$start_x + ($end_x - $start_x) * $i / double($count)}]
-    set y [expr {$start_y + ($end_y - $start_y) * $i / double($count)}]
-    set buffer [new_cell $master "${port}_trunk_$i" $x $y]
-    set net [new_clock_net "${port}_trunk_$i"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $net
-    lappend nets $net
-    set previous $net
-  }
+  set nets [buffer_chain $pad_net $start_x $start_y $end_x $end_y $count $master "${port}_trunk"]
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $previous
+    $iterm connect [lindex $nets end]
   }
   puts [format "%s trunk: %d x %s over %.0f um" $port $count $master [ord::dbu_to_microns $length]]
   return $nets
@@ -202,25 +208,11 @@ proc insert_branched_trunk {port regions spacing master} {
     set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
     set count [expr {max(1, int(ceil($length / [ord::microns_to_dbu $spacing])))}]
 
-    set nets {}
-    set first ""
-    set previous $pad_net
-    for {set i 1} {$i <= $count} {incr i} {
-      set x [expr {$start_x + ($end_x - $start_x) * $i / double($count)}]
-      set y [expr {$start_y + ($end_y - $start_y) * $i / double($count)}]
-      set buffer [new_cell $master "${port}_trunk_${name}_$i" $x $y]
-      set net [new_clock_net "${port}_trunk_${name}_$i"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm X] connect $net
-      if {$first eq ""} {
-        set first $buffer
-      }
-      lappend nets $net
-      set previous $net
-    }
+    set nets [buffer_chain $pad_net $start_x $start_y $end_x $end_y $count $master "${port}_trunk_${name}"]
+    set first [[ord::get_db_block] findInst "${port}_trunk_${name}_1"]
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $previous
+      $iterm connect [lindex $nets end]
     }
     set micron [ord::microns_to_dbu 1.0]
     puts [format "%s branch %s: %d sinks, %d x %s over %.0f um to (%.0f, %.0f)" $port $name [llength $loads] \
