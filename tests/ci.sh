@@ -47,6 +47,10 @@ step flow make ci-flow
 # constraints and taps on the placed database
 step early signoff run signoff/ramie.toml --early build/flow/stitch.odb --out build/signoff/early
 
+# the derivative's flow to the same point, and its constraints and taps
+step ramie9_flow make ramie9-ci-flow
+step ramie9_early signoff run signoff/ramie9.toml --early build/ramie9/flow/stitch.odb --out build/signoff/early_ramie9
+
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
