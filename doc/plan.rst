@@ -1039,10 +1039,13 @@ branches at the pad's core-side pin. Each branch runs to the sink centre of one 
 chain of ``sg13g2_buf_16`` about every 200 um on the trunk's wide rule, and the tree below
 it spans that region alone. A lane's region covers the rows of its two SRAMs up to halfway
 to the next lane, from 450 um west of the column to the east edge, and the west part takes
-every other sink. A branch whose registers arrive early on average gets buffers at its
-start, beside the pad, until its mean arrival is within 0.05 ns of the latest branch's
-(``trunk_regions``, ``trunk_lane_reach`` and ``trunk_branch_step`` in
-``flow/ramie9/setup.tcl``).
+every other sink. The tree builder's own root buffers in front of the branches are taken
+out. A branch whose latest register arrives early gets buffers at its start, beside the
+pad, until it is within one buffer's delay of the latest branch, so that balancing never
+adds to the insertion delay (``trunk_regions``, ``trunk_lane_reach`` and
+``trunk_branch_step`` in ``flow/ramie9/setup.tcl``). Below the branches, clock gate groups
+hold at most 32 registers, sinks are clustered within 100 um and tree buffers stand every
+150 um.
 
 On the global placement of ramie9-t1 the branches measure as below, counting the sinks on
 the pad's net before the clock gates are copied. The base's trunk takes 0.67 ns per mm at
@@ -1074,14 +1077,18 @@ Below the base's trunk end the tree took 1.40 to 1.87 ns at slow (register arriv
 2.478 to 2.949 ns), so a tree below a branch must be about 0.6 ns faster over its smaller
 region. The clock stage therefore runs on the trial placement before the outline and the
 lane column are fixed, and the trunk or the floorplan is changed there if insertion misses.
+The trial's clock stage (``runs/ramie9_trials.rst``) read the latest core_clk register
+3.24 ns after the pad pin with four branches, against 3.59 ns for the base's single trunk on
+the same placement, so the branched trunk stays but does not yet meet the budget.
 adc_clk keeps the base's tree and budgets over a core that is 261 um wider.
 
 Spares, scan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare modules keep the base's mix. The coarse grid is 6 x 6 at 313 um, near the base's
-323.6 um, and the fine 3 x 3 grid at a third of that pitch is centred at (420, 660) um as in
-the base. No core register is then more than about 341 um from a spare of each type
+323.6 um, and the fine 3 x 3 grid at a third of that pitch is centred at (475, 940) um, between
+``regs`` and ``chirp_ctl`` as they lie on ramie9-t1's global placement (their cell centres
+at (365, 949) and (588, 926) um). No core register is then more than about 341 um from a spare of each type
 (352 um in the base). The 45 modules
 take 8,655 um\ :sup:`2` with their ties, 0.90% of the cells at global placement.
 

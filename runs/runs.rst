@@ -752,8 +752,18 @@ clocks are propagated, and overflow and DRC only after routing.
      - routing, DRC clean, LVS 27 of 27, frozen 12 of 12, electrical clean; 0 cells added, moved, removed; checks 7 of 7
      - 792,962; 24.319 mW
      - :doc:`eco_trig`
+   * - ramie9-t1
+     - the derivative's sources (both ECO patches, LANES = 3) of this release's work
+     - clock stage, five probes of the trunk on the placed database; not routed
+     - +0.062 at placement (ideal clocks)
+     - not timed after the tree
+     - not reported
+     - not timed
+     - not routed (placer's estimate: overflow 502)
+     - 966,551 at global placement (52.0%)
+     - :doc:`ramie9_trials`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
 prove-mutants-1 to -4 (:doc:`mutant_proofs`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on
-route-8 and clip-8, antenna-8, and its runs on clip-12 and on route-14 and clip-14 (:doc:`antenna_strict`).
+route-8 and clip-8, antenna-8, and its runs on clip-12, on route-14 and clip-14 and on trig-18 (:doc:`antenna_strict`).

@@ -16,3 +16,5 @@ set trunk_branch_step 0.05
 # Gate copies of at most 32 registers keep each gated subtree to two levels, since a
 # third level put a lane's shadow registers 0.4 ns behind the ungated ones in ramie9-t1.
 set gate_cluster_size 32
+set clock_cluster_diameter 100
+set clock_buffer_distance 150

@@ -1,0 +1,112 @@
+ramie9-t1: first trial of the derivative
+========================================
+
+ramie9-t1 is the first build of the derivative ``ramie9`` (*Ramie plan*, Nine-reflector
+derivative) through global placement, placement and the clock stage, in a scratch folder
+with the flow of this commit and ``flow/ramie9/setup.tcl``. Its sources equal those of
+``make ramie9-source`` (``diff -r`` of the RTL). The clock stage was judged there before
+any routing, and the derivative was not routed.
+
+Synthesis, floorplan and placement
+----------------------------------
+
+Synthesis gave 47,648 standard cells (7,696 registers, 10 SRAMs, 780,584 um2) in 41 s.
+The floorplan's rule sized the core at 1,879.20 x 1,882.44 um and the die at 2,562 um
+(6.56 mm2 against the limit of 6.58 mm2)::
+
+  core 1879.20 x 1882.44 um for 780707 um2 of cells, 111709 um2 of scan twins and 872347 um2 of macros at 52%
+
+Global placement took 184 to 210 s at 6 and 8 threads and held 966,551 um2 of cells
+(52.0% with the macros). The arrangement is the plan's: the lanes' multipliers and NCOs
+west of the lane column, ``regs`` below the RCS cluster (the north band is too small for
+it), the update engine around the cluster, the combiner and output FIFO in the east strip
+and the input FIFO at the west edge. The placer's routing estimate read a total overflow of
+502 in 11.4% of its tiles (base: 246). Stitching put 2,425, 2,425, 2,424, 322 and 145
+registers on the five chains, and the floorplan checks of ``make ci-flow`` passed
+(utilization 52.0%, macro spacing, pad sides, chain order). ``signoff run --early`` on the
+stitched database passed (``SIGNOFF PARTIAL``, 4 passed). The placement stage read core_clk
+setup +0.062 ns at slow with ideal clocks, after 327 s.
+
+Clock stage
+-----------
+
+The figures below are register clock arrivals at slow on placement parasitics, counted
+from the pad's core-side pin (the input pad adds 0.442 ns before it), over all 7,274
+core_clk registers, before the flow pads early registers. The plan's budget is 3.2 ns of
+insertion and 0.5 ns of skew (limits 3.5 and 0.6 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - trunk
+     - min
+     - p10
+     - mean
+     - max
+   * - P3
+     - the base's single trunk, 9 x ``sg13g2_buf_16`` over 1,747 um to the sink centre
+     - 2.780
+     - 2.943
+     - 3.185
+     - 3.592
+   * - P1
+     - four branches (three lanes, west part), the tree builder's root buffers removed,
+       branches balanced on their latest register
+     - 2.353
+     - 2.660
+     - 2.840
+     - 3.236
+   * - P2
+     - eight branches (each lane's column and band, west part in two)
+     - 2.429
+     - 2.805
+     - 2.992
+     - 3.254
+   * - P4
+     - as P1, late gates advanced before the branches are balanced
+     - 2.369
+     - 2.739
+     - 3.000
+     - 3.347
+   * - P5
+     - as P1, clusters of 100 um and buffers every 150 um in the trees below the branches
+     - 2.288
+     - 2.821
+     - 2.902
+     - 3.244
+
+The branched trunk takes 0.35 ns off the latest register against the base's trunk on the
+same placement, which confirms the plan's extrapolation for the single trunk (3.3 to
+3.65 ns). More branches did not help (P2): the tree below each branch still spreads by
+0.3 to 0.8 ns, from gated subtrees and the width of each region. The lane 0 branch decides
+the insertion delay: 14 buffers over 2,661 um put its end at about 1.7 ns, and the tree
+below it adds about 1.5 ns. The first full run of the clock stage, with branches balanced
+on their mean, the root buffers kept and clock gate groups of 48, read an insertion delay
+of 3.668 ns and a skew of 0.627 ns at slow (``make clock``), and its step that pads early
+registers added 4,572 buffers in six passes (route-18: 147), since most registers lay more
+than 0.45 ns before the latest. The trace of the latest register showed where the time
+went::
+
+  u_pad_core_clk/p2c                                  0.442
+  clkbuf_1_0__f_core_clk_core/X                       0.717   tree builder's root tree
+  core_clk_trunk_lane1_1_delay_3_1/X                  1.199   five balance buffers
+  core_clk_trunk_lane1_10/X                           2.440   branch end
+  clkbuf_leaf_3_core_clk_trunk_lane1_10_net/X         3.481   tree below the branch
+  u_core/lane_slot\[2\].u_lane/shadow_bank\[0\].u_shadow_gate/u_cell/GCLK   3.671
+  clkbuf_3_3_0_u_core\/lane_slot\[2\]...entry_clk/X    4.107   gated subtree, three levels
+
+The flow was changed accordingly: the root buffers are taken out, branches are balanced on
+their latest register, and clock gate groups hold 32 registers in the derivative. P5's
+tree settings gave the tightest distribution (10% of the registers more than 0.42 ns
+before the latest) at the same insertion delay, and were kept in ``flow/ramie9/setup.tcl``.
+The insertion delay at the tree stage, 3.24 ns from the pad pin, stays 0.04 ns over the
+plan's budget, so the trunk is not yet finished and the derivative was not routed.
+
+Not run
+-------
+
+Global and detailed routing, the later stages, sign-off and the project's checks on the
+derivative; the congestion map at global routing; hold and the adc_clk groups beyond the
+first clock stage's report (east group mean 0.425 ns after the west group's at slow, against
+the plan's 0.3 ns).
