@@ -86,7 +86,7 @@ if {[llength $trunk_branches] > 1} {
 
 # late gates and inverters taken from higher up their trees
 foreach pass {1 2} {
-  foreach clock {core_clk adc_clk} {
+  foreach clock $advance_clocks {
     advance_late_sinks $clock $advance_threshold
   }
   estimate_parasitics -placement

@@ -138,6 +138,7 @@ set clock_cluster_diameter 60
 set dummy_load_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_buffer_distance 100
 set gate_cluster_size 48
+set advance_clocks {core_clk adc_clk}
 
 # a derivative's own settings over these
 if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {

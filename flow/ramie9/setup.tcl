@@ -18,3 +18,8 @@ set trunk_branch_step 0.05
 set gate_cluster_size 32
 set clock_cluster_diameter 100
 set clock_buffer_distance 150
+
+# A late gate moved up a branch's tree loads the upper nets and delays every register
+# below them (latest register 3.686 to 3.808 ns on ramie9-t1), so core_clk gates stay
+# where the tree builder put them.
+set advance_clocks {adc_clk}
