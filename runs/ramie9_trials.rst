@@ -100,13 +100,58 @@ The flow was changed accordingly: the root buffers are taken out, branches are b
 their latest register, and clock gate groups hold 32 registers in the derivative. P5's
 tree settings gave the tightest distribution (10% of the registers more than 0.42 ns
 before the latest) at the same insertion delay, and were kept in ``flow/ramie9/setup.tcl``.
-The insertion delay at the tree stage, 3.24 ns from the pad pin, stays 0.04 ns over the
-plan's budget, so the trunk is not yet finished and the derivative was not routed.
+
+The clock stage with P5's settings then moved late gates up their trees as in the base,
+and the latest register went from 3.244 to 3.366 ns, since each moved gate loads an upper
+net of its branch's tree and delays every register below it. Padding then needed 3,223
+buffers. The derivative therefore moves no core_clk gate (``advance_clocks``), and the
+stage up to the tree database (P6) gave, by ``flow/report_clock.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow min
+     - slow max
+     - slow skew
+     - fast max
+     - fast skew
+   * - core_clk, 7,274 registers
+     - 2.659
+     - 3.207
+     - 0.547
+     - 1.664
+     - 0.391
+   * - core_clk SRAM pins, 13
+     - 2.587
+     - 3.060
+     - 0.474
+     - 1.512
+     - 0.206
+   * - adc_clk capture registers, 24
+     - 1.902
+     - 2.101
+     - 0.199
+     - 1.201
+     - 0.166
+   * - adc_clk DAC launch registers, 30
+     - 2.145
+     - 2.472
+     - 0.327
+     - 1.444
+     - 0.168
+
+Padding took 492 buffers in six passes (route-18: 147). On route-18 the tree stage read
+3.017 and 0.523 ns, and the final database 2.949 and 0.470 ns, so the derivative's tree
+meets the insertion budget of 3.2 ns within about 0.01 ns at this stage and its skew stays
+under the 0.6 ns limit but over the 0.5 ns budget. The adc_clk east group's mean arrives
+0.515 ns after the west group's at slow (0.363 at fast; route-18's tree stage 0.197),
+against the plan's 0.3 ns, because the DAC launch registers sit 261 um further east than
+in the base. Sign-off's limit on port registers, 0.75 ns from the mean of all adc_clk
+registers, is not yet at risk (the latest DAC launch register 0.60 ns after that mean).
 
 Not run
 -------
 
-Global and detailed routing, the later stages, sign-off and the project's checks on the
-derivative; the congestion map at global routing; hold and the adc_clk groups beyond the
-first clock stage's report (east group mean 0.425 ns after the west group's at slow, against
-the plan's 0.3 ns).
+Detailed routing, the later stages, sign-off and the project's checks on the derivative;
+hold after the tree.
