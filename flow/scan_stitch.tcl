@@ -133,9 +133,51 @@ proc scan_link {inst net} {
   return $link
 }
 
+# ADC capture registers, two behind each adc_d pad
+set capture_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match adc_d* [$bterm getName]]} {
+    continue
+  }
+  lassign [pad_core_net [$bterm getName]] pad pad_pin
+  set count 0
+  foreach iterm [[$pad_pin getNet] getITerms] {
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      dict set capture_registers [[$iterm getInst] getName] 1
+      incr count
+    }
+  }
+  if {$count != 2} {
+    error "[$bterm getName] reaches $count capture registers, not 2"
+  }
+}
+if {[dict size $capture_registers] == 0} {
+  error "no adc_d capture registers found"
+}
+
+# The tree stage pads the clock of each early capture register with up to six sg13g2_buf_1
+# (pad_early_registers), chosen from the placement estimate, and the register before it on
+# the chain may have none. A capture register therefore takes its scan data from another
+# register through a delay cell of about six such buffers (0.25 ns at fast), so that the
+# link holds whatever the padding. On route-18 capture_i[9] had three and its link from
+# capture_i[8] held by 0.070 ns at fast.
+set capture_scan_delay sg13g2_dlygate4sd3_1
+proc scan_hold {inst net} {
+  set master [[ord::get_db] findMaster $::capture_scan_delay]
+  set cell [odb::dbInst_create [ord::get_db_block] $master "[$inst getName]_scan_link"]
+  lassign [$inst getLocation] x y
+  $cell setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $cell setPlacementStatus PLACED
+  set link [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_link_net"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $link
+  return $link
+}
+
 # stitch
 # Each SCD takes the previous register's Q. The last Q drives the scan_en gate in front of
 # the scan_out pad, whose tie cell is removed.
+set delay_cells 0
 set report [open $build_dir/reports/scan_chains.rpt w]
 foreach index [lsort -integer [dict keys $chains]] {
   lassign [pad_core_net scan_in\[$index\]] pad pad_pin
@@ -147,6 +189,10 @@ foreach index [lsort -integer [dict keys $chains]] {
   set length 0
   foreach unit [dict get $chains $index] {
     foreach inst [lindex $unit 2] {
+      if {$length > 0 && [dict exists $capture_registers [$inst getName]]} {
+        set previous [scan_hold $inst $previous]
+        incr delay_cells
+      }
       [$inst findITerm SCD] connect $previous
       set output [$inst findITerm Q]
       set previous [$output getNet]
@@ -196,6 +242,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   puts [format "scan chain %d: %d registers, %s" $index $length [$gate getName]]
 }
 close $report
+puts "$delay_cells capture registers take scan data through $capture_scan_delay"
 
 global_connect
 write_db $build_dir/stitch.odb
