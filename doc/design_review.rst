@@ -311,5 +311,6 @@ the static drop.
        with the branches balanced at their start. The budgets are 3.2 ns of insertion and
        0.5 ns of skew at slow, and the clock stage runs on the first trial placement before
        the outline and the lane column are fixed.
-     - core_clk insertion and skew of the project's checks on the trial's clock tree and on
-       the derivative's final database, at slow and fast
+     - core_clk insertion and skew on the trial's clock tree (ramie9-t1: 3.207 and 0.547 ns
+       at slow, 1.664 and 0.391 ns at fast, against 3.59 ns insertion for the base's
+       trunk), and the project's checks on the derivative's final database, not yet built

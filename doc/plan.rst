@@ -1079,7 +1079,9 @@ region. The clock stage therefore runs on the trial placement before the outline
 lane column are fixed, and the trunk or the floorplan is changed there if insertion misses.
 The trial's clock stage (``runs/ramie9_trials.rst``) read the latest core_clk register
 3.24 ns after the pad pin with four branches, against 3.59 ns for the base's single trunk on
-the same placement, so the branched trunk stays but does not yet meet the budget.
+the same placement. Late gates are not moved up the branches' trees, since each move loaded
+an upper net and made the latest register later, and the stage then read an insertion delay
+of 3.207 ns and a skew of 0.547 ns at slow.
 adc_clk keeps the base's tree and budgets over a core that is 261 um wider.
 
 Spares, scan and power grid
