@@ -448,9 +448,9 @@ skew-table: doc/skew_table.rst
 doc/skew_table.rst: $(RELEASED)/skew_table.md5
 	$(call skew_table,$(RELEASED))
 
-# $(call skew_table,folder): the table of the folder's final database
+# $(call skew_table,folder,title): the table of the folder's final database
 define skew_table
-	$(call run_in,$(1),skew_table,DB=$(1)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" $(OPENROAD) scripts/skew_table.tcl)
+	$(call run_in,$(1),skew_table,DB=$(1)/final.odb RST=$@ RUN_NAME="$(RUN_NAME)" TITLE="$(2)" $(OPENROAD) scripts/skew_table.tcl)
 	@grep -E '^(PASS|FAIL) skew_table' $(1)/logs/skew_table.log
 endef
 
@@ -468,7 +468,7 @@ $(RAMIE9)/flow/skew_table.md5: $(RAMIE9)/flow/final.odb scripts/skew_table.tcl s
   $(SDC_FILES) flow/setup.tcl flow/lib/load.tcl FORCE
 	$(stamp)
 doc/skew_table_ramie9.rst: $(RAMIE9)/flow/skew_table.md5
-	$(call skew_table,$(RAMIE9)/flow)
+	$(call skew_table,$(RAMIE9)/flow,Ramie-9 skew table)
 $(RAMIE9)/flow/chip_image.md5: $(RAMIE9)/flow/final.gds flow/chip_image.py FORCE
 	$(stamp)
 runs/ramie9_chip.png: $(RAMIE9)/flow/chip_image.md5
