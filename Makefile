@@ -199,13 +199,14 @@ SECOND ?=
 compare-builds:
 	bash scripts/compare_builds.sh $(FIRST) $(SECOND)
 
-# the base, ECO 1 and ECO 2 of two whole builds (make compare-release SECOND_ROOT=../other/build)
+# the base, ECO 1, ECO 2 and the derivative of two whole builds (make compare-release SECOND_ROOT=../other/build)
 SECOND_ROOT ?=
 compare-release:
 	@status=0; \
 	  bash scripts/compare_builds.sh build/flow $(SECOND_ROOT)/flow || status=1; \
 	  STAGES="clip_route final" bash scripts/compare_builds.sh build/clip $(SECOND_ROOT)/clip || status=1; \
 	  STAGES="edited final" bash scripts/compare_builds.sh build/trig $(SECOND_ROOT)/trig || status=1; \
+	  bash scripts/compare_builds.sh build/ramie9/flow $(SECOND_ROOT)/ramie9/flow || status=1; \
 	  exit $$status
 
 $(BUILD)/image.md5: $(BUILD)/place.odb flow/layout_boxes.tcl flow/layout_image.py FORCE
