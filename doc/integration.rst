@@ -405,6 +405,31 @@ its latency, throughput and update figures, equivalence and gate-level simulatio
 1.0 (signoff-5) also left one buffer output at 301.2 fF against the 300 fF limit, which
 release 1.1 closed. The README lists each target with its measured figure.
 
+Nine-reflector derivative
+-------------------------
+
+``ramie9`` serves nine reflectors (*Ramie interface*, Three lanes) on a die of its own,
+2,562 um square with its seal ring (core 1,879.20 x 1,882.44 um from 341.28, 340.20 um).
+Its pins, their order on each side, the pad cells, supplies, clocks, reset, bring-up and
+port timing are those above. Only the pad positions change, since the 19 slots of each
+side stand 100 um apart (86 um on the base's die). The bond pad centres, in um from the
+die's southwest corner, are:
+
+====== ============================================== ==============================
+side   first and last signal pin                      centre
+====== ============================================== ==============================
+south  core_clk, scan_out[4]                          x = 381, 2,181; y = 105
+west   adc_d[0], adc_clk, adc_d[11]                   x = 105; y = 581, 1,181, 1,781
+east   dac_d[0], dac_clk, dac_d[13]                   x = 2,457; y = 581, 1,281, 1,981
+north  spi_sck, rst_n                                 x = 581, 1,081; y = 2,457
+====== ============================================== ==============================
+
+Slot *n* of a side (from 1, west to east on south and north, south to north on west and
+east) is centred 281 + 100\ *n* um from the corner along its edge. The views are written by
+``make ramie9-views`` into ``build/ramie9/flow/views`` in the layout of the base's views,
+and the sign-off configuration is ``signoff/ramie9.toml``. The derivative is not yet
+signed off (README, Releases), so no measured port figure is given for it here.
+
 Known limits
 ------------
 
