@@ -165,3 +165,137 @@ makes, so this link's margin changes from build to build. Sign-off reads it abov
 margin of 0.05 ns, and the flow scales its extraction as sign-off does, so the hold repair
 had no cause to take it up (the flow's own reading of this link was not looked at). No file of the flow
 was changed for this section.
+
+
+Scan links into the capture registers
+-------------------------------------
+
+The link of the last section joins two rising-edge ADC capture registers at the west edge,
+``capture_i[8]`` (x 343.7 um, y 1319.2 um) and ``capture_i[9]`` (y 1406.2 um), 87 um
+apart on chain 3. The launch register hangs from ``clkbuf_leaf_31`` below the eastern half
+of the adc_clk tree, and the capture register from ``clkbuf_leaf_32`` below the western
+half and then three ``sg13g2_buf_1`` (``capture_i[9]$_DFF_PN0__clock_delay_1`` to ``_3``)
+that ``pad_early_registers`` added. On route-18's final database at fast the launch clock
+arrives at 0.853 ns, the capture leaf at 0.914 ns, and the three buffers bring the capture
+clock to 1.043 ns (0.042 to 0.044 ns each). The data path is the launch register's clock
+to ``Q`` (0.155 ns) and 2 ps of wire. Without the three buffers the link would read about
++0.199 ns, as the unpadded link from ``capture_i[7]`` into ``capture_i[8]`` does.
+
+The buffers are chosen on the tree stage's placement estimate, which read
+``clkbuf_leaf_32`` 0.236 ns before ``clkbuf_leaf_31`` at slow (2.332 against 2.568 ns in
+``clock_tree.odb``). On the routed database the two leaves differ by 0.087 ns at slow and
+0.049 ns at fast, so the padding overshoots and ``capture_i[9]`` ends 0.19 ns after its
+neighbour at fast once the derates are applied. The flow's own readings of this link at
+fast were +0.166 ns at the tree stage, +0.018 ns at global route and +0.078 ns on the
+routed database. Hold repair runs at the tree stage and in the eco rounds, where the link
+stood above the 0.05 ns margin both times, while global route has no hold repair. The same
+tree stage put an ``sg13g2_dlygate4sd3_1`` (``hold15141`` and four more) on the links from
+``u_in_fifo`` into ``capture_i[2]`` to ``[5]`` and ``[7]``, which read below the margin
+there.
+
+Fix
+~~~
+
+``flow/scan_stitch.tcl`` now gives every ADC capture register that follows another register
+on its chain an ``sg13g2_dlygate4sd3_1`` in front of its ``SCD``, named after the register
+with ``_scan_link`` and placed beside it. The capture registers are found as the two scan
+registers on the core net of each ``adc_d`` pad, and stitching stops if a pad reaches any
+other number (checked once on a copy of ``global_place.odb`` with ``capture_i[3]``
+disconnected). Chain 3 gets 23 cells, since ``capture_q[0]`` heads it from ``scan_in[3]``.
+The chain order and the rules of the scan section are unchanged, and the derivative ramie9
+is stitched by the same script.
+
+The link's slack is now the launch clock, clock to ``Q`` and the delay cell (0.262 ns at
+fast) against the capture clock, uncertainty and hold time. The cell matches about six
+padding buffers, the most that ``pad_early_registers`` can add to one register in its six
+passes, so the padding can take at most that much back. The unpadded link into
+``capture_i[8]`` reads +0.450 ns at fast on stitch-delay, and six buffers more on the
+capture side than on the launch side would leave about +0.19 ns.
+
+Run stitch-delay
+~~~~~~~~~~~~~~~~
+
+Stitch-delay takes route-18's databases up to global placement and runs stitching to the
+final database again with this change (4 threads). The tree stage padded the same
+registers with the same number of buffers as on route-18 (``capture_i[9]`` three, none on
+``capture_i[8]``), and every capture register stands at its route-18 place and hangs from
+the same leaf in the final database. All 23 delay cells remain there, and the hold repair
+no longer adds cells on these links. The link reads the same in both modes:
+
+.. list-table:: ``capture_i[8]`` into ``capture_i[9]/SCD``, hold at fast (ns)
+   :header-rows: 1
+
+   * - database, parasitics
+     - route-18
+     - stitch-delay
+   * - cts, placement estimate
+     - +0.166
+     - +0.417
+   * - grt, global routing estimate
+     - +0.018
+     - +0.325
+   * - route, the flow's extraction
+     - +0.078
+     - +0.338
+   * - final, sign-off's fast SPEF
+     - +0.070
+     - +0.318
+   * - final, sign-off's slow SPEF (slow corner)
+     - +0.256
+     - +0.864
+
+The lowest scan link into a capture register on stitch-delay's final database is the one
+from ``u_in_fifo/memory[48]`` into ``capture_i[3]`` at +0.241 ns at fast. The worst
+adc_clk hold of each stage is no longer a scan link:
+
+.. list-table:: Worst adc_clk hold in func mode, shift within 0.001 ns (ns)
+   :header-rows: 1
+
+   * - reading
+     - route-18
+     - stitch-delay
+   * - ``grt_timing.rpt``, slow
+     - +0.196
+     - +0.328
+   * - ``grt_timing.rpt``, fast
+     - +0.018
+     - +0.086 (``u_in_fifo/memory[8]`` into ``memory[43]/SCD``)
+   * - sign-off, slow
+     - +0.248
+     - +0.246
+   * - sign-off, fast
+     - +0.070
+     - +0.078 (``u_out_fifo/read_data[15]`` into ``u_dac_if/launch_rise[1]/D``)
+
+The project's checks that this change could move were run on stitch-delay's final
+database and pass:
+
+.. list-table:: Project checks (ns)
+   :header-rows: 1
+
+   * - figure, limit
+     - route-18
+     - stitch-delay
+   * - ADC lane spread, rising edge, slow and fast (0.4)
+     - 0.317, 0.114
+     - 0.318, 0.121
+   * - ADC lane spread, falling edge, slow and fast (0.4)
+     - 0.106, 0.061
+     - 0.090, 0.053
+   * - adc_clk capture skew, slow and fast (0.5)
+     - 0.318, 0.115
+     - 0.321, 0.123
+   * - adc_clk west against east group mean, slow and fast (0.3)
+     - 0.104, 0.044
+     - 0.084, 0.030
+
+The scan shift check passes on the final database (chains of 1790, 1789, 1789, 322 and 145
+registers), and the floorplan check passes its chain rules on ``place.odb``. Sign-off's
+timing group (``signoff run signoff/ramie.toml --only timing``) on stitch-delay's final
+database leaves open only the four DAC window items of the pending list (output setup
+-0.116 ns and output hold -0.078 ns at slow, setup -0.181 ns at typical and -0.171 ns at
+fast). Its worst hold at fast is +0.046 ns (route-18: +0.052 ns) on a core_clk path.
+
+The other checks of sign-off, the hand-off views and the project's four-state, views and
+fanout checks were not run on stitch-delay, and ECO 1 and ECO 2 were not made on it. The
+derivative was not built for this record.
