@@ -752,6 +752,16 @@ clocks are propagated, and overflow and DRC only after routing.
      - routing, DRC clean, LVS 27 of 27, frozen 12 of 12, electrical clean; 0 cells added, moved, removed; checks 7 of 7
      - 792,962; 24.319 mW
      - :doc:`eco_trig`
+   * - stitch-delay
+     - route-18's stage databases up to global placement with the ADC capture scan links' delay cells
+     - final database, sign-off's timing group
+     - not reported
+     - DAC window only (pending)
+     - not reported
+     - adc_clk +0.078 (fast), capture scan link +0.318 (fast)
+     - not reported
+     - not reported
+     - :doc:`adc_hold`
    * - ramie9-t1
      - the derivative's sources (both ECO patches, LANES = 3) of this release's work
      - clock stage, five probes of the trunk on the placed database; not routed
