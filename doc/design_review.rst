@@ -300,7 +300,8 @@ the static drop.
        west band.
      - the pad-facing table of *Ramie plan* (Nine-reflector derivative, Pad ring), and the
        ADC lane table and adc_clk capture skew of the project's checks on the derivative's
-       final database
+       final database (ramie9-t2: capture skew 0.171 ns at slow; the lane table fails at
+       0.684 ns from hold delay cells in some lanes only, not from the floorplan)
    * - D3
      - The farthest core_clk sinks move from about 2.9 to 3.4 mm from the corner pad. At
        the base's 0.7 ns per mm of trunk, with its trees at 2.949 to 3.301 ns, insertion
@@ -313,4 +314,6 @@ the static drop.
        the outline and the lane column are fixed.
      - core_clk insertion and skew on the trial's clock tree (ramie9-t1: 3.207 and 0.547 ns
        at slow, 1.664 and 0.391 ns at fast, against 3.59 ns insertion for the base's
-       trunk), and the project's checks on the derivative's final database, not yet built
+       trunk), and the project's checks on the derivative's final database (ramie9-t2:
+       3.168 and 0.527 ns at slow, 1.408 and 0.237 ns at fast; skew 0.027 ns over the
+       budget, under the limit)

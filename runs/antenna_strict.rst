@@ -84,8 +84,8 @@ items). It is below the 220 that ``signoff help closing`` allows in this reading
 change is made for it. clip-12's nand2 is not reported on route-14, whose cells and wires differ from route-12's
 from the tree stage on.
 
-Release 1.4: trig-18 (antenna-18)
----------------------------------
+Release 1.4 and the derivative: trig-18 and ramie9-t2 (antenna-18)
+-------------------------------------------------------------------
 
 The same deck, written by the same command from the kit's ``antenna.drc``, ran on the GDS
 of trig-18, ECO 2's final database in release 1.4's release run (:doc:`release_14`), with
@@ -95,4 +95,6 @@ deck (Ant.a to Ant.i on each layer) and no item, so no gate of the chip reaches 
 rewired spares, so the reading covers all three layers of the release. The clock gate copy
 that read 201.18 on route-14 is not reported, since route-18's clock gate groups differ.
 
-The derivative ramie9 has no final database yet, so the reading has not been run on it.
+The same deck ran on the GDS of ramie9-t2, the derivative's first final database
+(:doc:`ramie9_trials`), with ``-rd threads=2``: 18:33 to 19:07, exit 0, all 31 categories
+and no item.

@@ -1,5 +1,5 @@
-ramie9-t1: first trial of the derivative
-========================================
+Derivative trials: ramie9-t1 and ramie9-t2
+==========================================
 
 ramie9-t1 is the first build of the derivative ``ramie9`` (*Ramie plan*, Nine-reflector
 derivative) through global placement, placement and the clock stage, in a scratch folder
@@ -155,3 +155,48 @@ Not run
 
 Detailed routing, the later stages, sign-off and the project's checks on the derivative;
 hold after the tree.
+
+ramie9-t2: the derivative to GDS and sign-off
+---------------------------------------------
+
+ramie9-t2 is ``make THREADS=7 signoff-ramie9`` in the work tree's build folder at
+7a2b806, whose flow inputs are those of the closing commit of this work, from 16:45. Its
+stages took 40 s (synthesis), 207 s (global placement), 332 s (placement), 537 s (tree),
+188 s (global route), 1,262 s (detailed route), 583 s (DAC port), 1,591 and 1,633 s (the
+two eco rounds) and about 4 minutes for fill, seal ring, GDS and views, 1 h 45 min in all.
+Global routing read no overflow on any layer (Metal2 34.4%, Metal3 29.5%, Metal4 12.4%,
+Metal5 5.9% of their resources) and core_clk setup -0.590 ns at slow on its estimate
+(route-18: -0.381 ns). Detailed routing ended with no violation. The tree stage equalled
+ramie9-t1's P6 figure for figure.
+
+The make stopped at the derivative's skew table, which failed (below), so the sign-off
+command and the project's checks were then run by hand on the same database:
+``signoff run signoff/ramie9.toml`` and ``scripts/run_checks.sh``, and the picture by
+``make runs/ramie9_chip.png``.
+
+The project's checks pass 6 of 7 on the final database::
+
+  PASS clock_insertion: slow insertion 3.168 skew 0.527 capture 0.171 launch 0.329 groups 0.192; fast insertion 1.408 skew 0.237 capture 0.086 launch 0.121 groups 0.074
+  FAIL skew_table: slow rise-edge lanes spread 0.684 ns > 0.4; slow fall-edge lanes spread 0.765 ns > 0.4
+  PASS utilization: 49.9% (cells 892416 um2, macros 872347 um2, core 3537481 um2), limit 52%
+  PASS scan_shift: chains of 2425, 2425, 2424, 322, 145 registers each shift through in exactly their length
+
+core_clk insertion meets the plan's budget of 3.2 ns, and skew stays 0.027 ns over the
+0.5 ns budget and under the 0.6 ns limit. The adc_clk groups' means now lie 0.192 ns apart
+at slow on extracted parasitics.
+
+The ADC lane table fails because the tree stage's hold repair, which holds the adc_d
+inputs to the shift mode's minimum input delay of 2.0 ns, put an ``sg13g2_dlygate4sd3_1``
+in front of only some capture registers (12 cells, on one or both registers of a lane).
+Those lanes read 1.72 ns from pad to register at slow and the others 1.03 ns, so the
+offsets of data minus clock spread by 0.684 ns on the rising edge and 0.765 ns on the
+falling edge. In route-18 every lane got such a cell (17 in ``u_adc_if``), and its lanes
+read 1.720 ns alike. The derivative's capture clocks arrive 0.2 to 0.4 ns earlier than the
+base's (2.128 to 2.299 ns at slow against about 2.5 ns), which leaves each lane close to
+the repair's margin, so the repair picks lanes by small differences. Lanes that are held
+to one structure, each with the same delay cell or none, are the next change; it was not
+made in this work.
+
+Sign-off, signoff run on the final database (``build/signoff/ramie9``):
+
+SLACK_AND_DRC_PLACEHOLDER

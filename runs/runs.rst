@@ -772,6 +772,16 @@ clocks are propagated, and overflow and DRC only after routing.
      - not routed (placer's estimate: overflow 502)
      - 966,551 at global placement (52.0%)
      - :doc:`ramie9_trials`
+   * - ramie9-t2, signoff-ramie9-t2
+     - the derivative's sources at 7a2b806
+     - final database, GDS and views; sign-off and the project's checks run by hand
+     - -0.035 (3 endpoints) / +1.713
+     - -0.190 (dac_d, typical), -0.146 (slow)
+     - not reported
+     - -0.055 (dac_d, slow), core_clk +0.051 (fast), adc_clk +0.045 (fast)
+     - 0 overflow; routing clean, LVS 24 of 24; checks 6 of 7 (ADC lane table)
+     - see the record
+     - :doc:`ramie9_trials`
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
