@@ -153,8 +153,8 @@ registers, is not yet at risk (the latest DAC launch register 0.60 ns after that
 Not run
 -------
 
-Detailed routing, the later stages, sign-off and the project's checks on the derivative;
-hold after the tree.
+For ramie9-t1: detailed routing and the later stages (ramie9-t2 below goes on from the same
+settings).
 
 ramie9-t2: the derivative to GDS and sign-off
 ---------------------------------------------
@@ -199,4 +199,74 @@ made in this work.
 
 Sign-off, signoff run on the final database (``build/signoff/ramie9``):
 
-SLACK_AND_DRC_PLACEHOLDER
+::
+
+  SIGNOFF FAIL ramie9 (not signed off): 27 passed; failed: parasitics, record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+DRC (3 of 3, 54 minutes), LVS (24 of 24), routing, antennas, electrical, clocks, crossings,
+equivalence, the bench on RTL and netlists, coverage, the mutants check, power, static
+drop and the goals pass. Power reads 29.174 mW (goal 31.3 mW; clock 12.087 mW, pads
+6.645 mW) and standard-cell area 1,083,246 um2 (goal 1,095,000 um2, estimate in the plan
+1,083,656 um2), with a static drop of 0.34% (4.1 mV) on the worse rail. Three checks do not
+pass:
+
+- slack: the DAC window (output setup -0.146 ns and hold -0.055 ns at slow, setup -0.190
+  ns at typical and -0.175 ns at fast), listed as for the base, and core_clk setup at slow
+  on 3 of 16,140 endpoints, worst -0.035 ns from lane 2's ``delayed_sample[22]`` to its
+  multiplier's ``high_im[19]``. The eco rounds repair to a margin of 0.1 ns on the flow's
+  own extraction and read +0.004 ns after the first round, so they were short of sign-off
+  here.
+- parasitics: ``spare_27_tie_3_net`` (a spare module's tie cell to five spare gate
+  inputs) has no or partial parasitics at every corner, while routing and LVS pass. Its
+  wire exists from detailed routing on. The cause was not traced.
+- record: ``runs/signoff.csv`` has no row for ``ramie9``, since this run was not made with
+  ``--record``, as a release run is.
+
+Worst slack by clock (ns), signoff-ramie9-t2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core_clk setup / hold
+     - adc_clk setup / hold
+     - spi_sck setup / hold
+     - dac_clk setup / hold
+   * - func, slow
+     - -0.035 / +0.153
+     - +1.609 / +0.159
+     - +6.713 / +0.475
+     - -0.146 / -0.055
+   * - func, typical
+     - +3.063 / +0.092
+     - +1.677 / +0.091
+     - +9.647 / +0.273
+     - -0.190 / +0.127
+   * - func, fast
+     - +4.863 / +0.051
+     - +1.720 / +0.045
+     - +11.143 / +0.157
+     - -0.175 / +0.273
+   * - shift, slow
+     - +20.538 / +0.153
+     - +2.002 / +0.159
+     - +1.713 / +0.475
+     - not timed
+   * - shift, typical
+     - +24.049 / +0.092
+     - +4.744 / +0.091
+     - +4.647 / +0.273
+     - not timed
+   * - shift, fast
+     - +25.852 / +0.051
+     - +6.132 / +0.045
+     - +6.143 / +0.157
+     - not timed
+
+Utilization is 49.9% at scan insertion (the project's check) and 55.3% on the final
+database (sign-off). The plan's lane column, east strip and RCS cluster are kept, since
+global routing found no overflow and the paths that miss lie inside a lane's multiplier,
+not between regions.
+
+Not run: a release run (one ``make signoff`` from a clean checkout), ``make compare-release``
+for the derivative, and any fix of the three open items.
