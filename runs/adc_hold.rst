@@ -299,3 +299,26 @@ fast). Its worst hold at fast is +0.046 ns (route-18: +0.052 ns) on a core_clk p
 The other checks of sign-off, the hand-off views and the project's four-state, views and
 fanout checks were not run on stitch-delay, and ECO 1 and ECO 2 were not made on it. The
 derivative was not built for this record.
+
+Full build route-19
+~~~~~~~~~~~~~~~~~~~
+
+route-19 is ``make -k -j2 THREADS=6 signoff-release signoff-clip signoff-trig`` on a clean
+clone of a0c2147 with an empty build folder, the base of this change from synthesis on. Its
+sign-off run signoff-19 reads::
+
+  SIGNOFF FAIL ramie (not signed off): 28 passed; failed: record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+Slack is open only at the DAC window rows. ``record`` fails because ``runs/signoff.csv``
+holds release 1.4's row, whose excepted endpoints (12,652) differ from this build's
+(12,646) by the scan links that now pass through delay cells; a release run with
+``--record`` writes the row again. Worst slack: core_clk setup +0.272 ns at slow and hold
++0.046 ns at fast, adc_clk hold +0.078 ns at fast (on a data path, as in stitch-delay) and
++0.246 ns at slow. Power is 24.299 mW and standard-cell area 792,441 um2 (route-18: 24.294
+mW and 792,739 um2). The project's checks pass 7 of 7::
+
+  PASS clock_insertion: slow insertion 2.945 skew 0.454 capture 0.321 launch 0.087 groups 0.084; fast insertion 1.316 skew 0.226 capture 0.123 launch 0.016 groups 0.030
+  PASS skew_table: ADC lane spread slow rise 0.318; fast rise 0.121; slow fall 0.090; fast fall 0.053; slow dac_d -0.500 to -0.202; fast dac_d -0.487 to 0.192
+
+ECO 1 and ECO 2 of the same run were still in sign-off when this was written and are not
+recorded.

@@ -762,6 +762,16 @@ clocks are propagated, and overflow and DRC only after routing.
      - not reported
      - not reported
      - :doc:`adc_hold`
+   * - route-19, signoff-19
+     - c5f6981, flow of a0c2147 (capture scan link delay cells)
+     - final; SIGNOFF FAIL on record only (release 1.4's row), slack open only at the DAC window
+     - +0.272 / not reported
+     - -0.181 (dac_d, typical), -0.116 (slow)
+     - not reported
+     - -0.078 (dac_d, slow), core_clk +0.046 (fast), adc_clk +0.078 (fast)
+     - routing, DRC, LVS pass; checks 7 of 7 (core_clk skew 0.454 ns)
+     - 792,441; 24.299 mW
+     - :doc:`adc_hold`
    * - ramie9-t1
      - the derivative's sources (both ECO patches, LANES = 3) of this release's work
      - clock stage, five probes of the trunk on the placed database; not routed
