@@ -95,6 +95,9 @@ foreach pass {1 2} {
 pad_early_registers [port_registers adc_d*] 0.08 sg13g2_buf_1
 pad_early_registers [port_registers dac_*] 0.08 sg13g2_buf_1
 pad_early_registers [clock_registers core_clk] $core_clk_spread sg13g2_buf_1 1
+if {$adc_lane_delay_cell ne ""} {
+  delay_register_inputs [port_registers adc_d*] $adc_lane_delay_cell
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -139,6 +139,9 @@ set dummy_load_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg
 set clock_buffer_distance 100
 set gate_cluster_size 48
 set advance_clocks {core_clk adc_clk}
+# ADC capture lanes: a delay cell put in front of every capture register by the tree stage,
+# or none, which leaves the lanes to the hold repair
+set adc_lane_delay_cell {}
 
 # a derivative's own settings over these
 if {[info exists ::env(BLOCK_SETUP)] && $::env(BLOCK_SETUP) ne ""} {

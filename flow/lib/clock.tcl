@@ -741,6 +741,35 @@ proc clock_registers {clock} {
   return $registers
 }
 
+# One delay cell of the given master in front of the D pin of each register, beside it,
+# marked dont_touch so that no later repair removes, resizes or adds to it; the register
+# then reads its port through the same structure as every other.
+proc delay_register_inputs {registers master} {
+  set count 0
+  foreach inst $registers {
+    set pin [$inst findITerm D]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName] has no net on its D pin"
+    }
+    lassign [$inst getLocation] x y
+    set cell_master [[ord::get_db] findMaster $master]
+    set cell [new_cell $master "[$inst getName]_lane_delay" \
+      [expr {$x + [[$inst getMaster] getWidth] + [$cell_master getWidth] / 2.0}] \
+      [expr {$y + [$cell_master getHeight] / 2.0}]]
+    set delayed [odb::dbNet_create [ord::get_db_block] "[$inst getName]_lane_delay_net"]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed
+    $pin disconnect
+    $pin connect $delayed
+    $cell setDoNotTouch 1
+    incr count
+  }
+  puts "$count registers read their port through $master"
+  return $count
+}
+
+
 # Each register whose clock, counted from its own edge at the pin, arrives more than a step
 # before the latest gets a buffer in front of its clock pin, or in front of its own
 # inverter, until all of them sample within one step. A row of capture registers along a

@@ -23,3 +23,9 @@ set clock_buffer_distance 150
 # below them (latest register 3.686 to 3.808 ns on ramie9-t1), so core_clk gates stay
 # where the tree builder put them.
 set advance_clocks {adc_clk}
+
+# The derivative's capture registers are clocked 0.2 to 0.4 ns earlier than the base's,
+# which leaves each lane near the hold repair's margin: on ramie9-t2 the repair put a delay
+# cell in front of 12 of the 24 capture registers and the lane offsets spread by 0.684 ns
+# (rise) and 0.765 ns (fall) at slow. Every capture register gets the same cell instead.
+set adc_lane_delay_cell sg13g2_dlygate4sd3_1
