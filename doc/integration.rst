@@ -103,7 +103,9 @@ Their phase is free and is absorbed by the two asynchronous FIFOs, each of which
 a fixed fill after reset and keeps the latency constant from then on. A ratio that drifts,
 or an adc_clk that stops or runs fast, makes a FIFO underflow or overflow. The chip then
 sets the matching STATUS bit, restarts that FIFO and sends zeros until it has started
-again, and the latency may move by one sample period.
+again. After a stopped adc_clk the latency can differ from that of a fresh start by several
+sample periods (*Ramie interface*, FIFO errors), and writing CONTROL with ADC_RESET and
+DAC_RESET set and then clear brings the fresh-start latency back.
 
 dac_clk keeps running through every reset except rst_n, and carries zero words while the
 DAC side has no data. A DAC that needs a clock at power-up gets it as soon as adc_clk runs
@@ -436,7 +438,9 @@ Known limits
 The DAC output window is missed at every corner, as given above. A DAC whose setup and
 hold fit the measured window can be used as it is.
 
-The latency is fixed from one start of the FIFOs to the next. A reset or a FIFO restart
-may move it by one sample period, so a system that calibrates the emulated range must
-measure the latency again after either. The start of a chirp follows chirp_trig with a
-step of one core_clk cycle (8.3 ns), the sampling step of the trigger.
+The latency is fixed from one start of the FIFOs to the next. A reset may move it by one
+sample period, and a stopped adc_clk by up to three (*Ramie interface*, FIFO errors), so a
+system that calibrates the emulated range must measure the latency again after either, or
+restore the fresh-start latency by ADC_RESET and DAC_RESET after a stop. The start of a
+chirp follows chirp_trig with a step of one core_clk cycle (8.3 ns), the sampling step of
+the trigger.

@@ -18,7 +18,7 @@ pin            dir   side  function
 ============== ===== ===== ==================================================================
 core_clk       in    south core clock, 120 MHz (8.333 ns), asynchronous to all other clocks
 adc_clk        in    west  ADC clock, 40 MHz, both edges used
-adc_d[11:0]    in    west  ADC data, two's complement, I after the rising edge, Q after the falling edge
+adc_d[11:0]    in    west  ADC data, two's complement, I captured at the rising edge, Q at the falling edge
 dac_clk        out   east  forwarded DAC clock, adc_clk inverted
 dac_d[13:0]    out   east  DAC data, two's complement, I from the rising dac_clk edge, Q from the falling edge
 spi_sck        in    north SPI clock, mode 0, up to 20 MHz, low between frames
@@ -47,6 +47,9 @@ dac_d switching around each dac_clk edge within +/-1.0 ns, 8 pF load
 spi_mosi and spi_cs_n                    set up 20 ns before, held 5 ns after rising spi_sck
 spi_miso                                 valid 15 ns after falling spi_sck
 rst_n high before spi_cs_n falls         at least one spi_sck period (50 ns)
+rst_n low                                at least 20 ns
+spi_cs_n high between frames             at least 25 ns
+chirp_trig high, and low                 at least two core_clk periods (16.7 ns) each
 ======================================== ====================================================
 
 Sample stream
@@ -84,7 +87,8 @@ Latency
 The latency is measured from the rising adc_clk edge that captures I\ :sub:`n` to the rising
 dac_clk edge that starts the output word containing sample *n* through a reflector at tap 0.
 It is a whole number of sample periods plus one half, at most 16 periods, and it does not
-change from chirp to chirp. Reset or a FIFO restart may move it by one period.
+change from chirp to chirp. A reset may move it by one period. A stopped adc_clk can move
+it further (FIFO errors).
 
 Signal processing
 -----------------
@@ -99,7 +103,8 @@ Delay line
 Each lane writes every sample into its own 512-word delay line. Reflector *r* reads the
 sample ``x[n - tap_r]``, with ``tap_r`` from 0 to 511, so tap 0 is the current sample.
 The delay lines are written whether RUN is set or not, and are never cleared. A tap that
-reaches back beyond the samples written since rst_n reads an undefined word.
+reaches back beyond the samples written since rst_n, or since the end of a CORE_RESET,
+reads an undefined word.
 
 NCO and table
 ~~~~~~~~~~~~~
@@ -146,7 +151,8 @@ Each is scaled by the register OUTPUT_SHIFT (``sh``, 0 to 31):
 
 From release 1.2, STATUS.OUTPUT_CLIPPED tells the host that OUTPUT_SHIFT is too small. It is
 set by every output word whose ``v`` of I or of Q lies outside -8192 to 8191, one core_clk
-cycle after that word enters the DAC FIFO and so before it reaches dac_d. A ``v`` of exactly
+cycle after that word enters the DAC FIFO and so before it reaches dac_d. A word formed
+while the DAC side is in reset, or dropped by the DAC FIFO, sets it too. A ``v`` of exactly
 8191 or -8192 is not clipped and does not set it. Release 1.1 reads the bit as 0.
 
 While RUN is 0, every reflector contributes 0.
@@ -172,21 +178,27 @@ Trigger and swap
 
 chirp_trig is sampled at every rising core_clk edge. Let edge *E* be the first edge at
 which a rising transition is sampled high. Three edges later (*E* + 3) the trigger is
-taken, if RUN is 1, no pass is running and the core is out of reset. The swap then happens
+taken if RUN is 1 and the core is out of reset in the cycle that begins at edge *E* + 1, as
+for TRIG_FALLING, and no pass is running at *E* + 3. The core leaves reset two core_clk
+edges after the CONTROL write that clears CORE_RESET takes effect. The swap then happens
 at edge *B*, the first slot-0 edge at or after *E* + 3, and ``w = B - (E + 3)`` is 0, 1 or 2.
 At *B* every reflector's active set is replaced by its shadow set, and its phase becomes
 ``start + w * third`` (modulo 2\ :sup:`32`), so that the phase at *B* is that of an NCO
 started at *E* + 3. The sample taken at *B* is the first to use the new set. What remains is
 the one-cycle step of sampling the trigger at core_clk.
 
-A trigger taken while a pass runs, while an earlier taken trigger still waits for its swap,
-or before the first pass after RUN was set has ended, is an overrun: it is ignored, OVERRUN_COUNT counts it and STATUS.TRIGGER_OVERRUN is set.
-A trigger while RUN is 0 or the core is in reset is ignored without a count.
-A trigger that has been taken always leads to its swap at *B*, even if RUN is cleared in
-between. A pass counts as running at *E* + 3 if its last shadow write happens at that edge
-or later. The trigger synchronizer is reset by rst_n alone, so a chirp_trig level held
-across the end of a core reset is not a new edge. If RUN is cleared and set again during a
-pass, the new pass starts when the running one ends.
+A trigger taken while a pass runs, while an earlier taken trigger still waits for its
+swap, or before the first pass after RUN was set has ended, is an overrun: it is ignored,
+OVERRUN_COUNT counts it and STATUS.TRIGGER_OVERRUN is set. A trigger for which RUN is 0 or
+the core is in reset in the cycle that begins at *E* + 1 is ignored without a count. A
+trigger that has been taken leads to its swap at *B*, even if RUN is cleared in between. A
+CORE_RESET that takes effect at edge *B* - 1 or earlier drops a taken trigger, which then
+neither swaps nor counts. One that takes effect at *B* comes after the swap, which is
+counted, and the reset then clears the new active set. A pass counts as running at *E* + 3
+if its last shadow write happens at that edge or later. The trigger synchronizer is reset
+by rst_n alone, so a chirp_trig level held across the end of a core reset is not a new
+edge. If RUN is cleared and set again during a pass, the new pass starts when the running
+one ends.
 
 From release 1.4, CONTROL.TRIG_FALLING selects the polarity for radars whose trigger output
 is active low. At 0 the trigger is the rising edge of chirp_trig, as above. At 1 it is the
@@ -215,8 +227,9 @@ Update pass
 
 A pass starts in the cycle after each swap, and also when RUN is set (or the core leaves
 reset with RUN at 1). It visits reflectors 0 to 3 * LANES - 1 in order and ends with the
-last shadow write, at most 64 core cycles after edge *E* of the trigger. For reflector *r*,
-from its registers (below) as they are at the start of the pass:
+last shadow write, 39 + ``w`` core cycles after edge *E* of the trigger (two lanes, see
+Three lanes). Its length is fixed, so UPDATE_CYCLES depends only on ``w``. For reflector
+*r*, from its registers (below) as they are at the start of the pass:
 
 * Map point: ``a = AZ[15:11]``, ``fa = AZ[10:0]``, ``e = EL[15:13]``, ``fe = EL[12:0]``. The
   reflector is in the map when ``a <= 30`` and ``e <= 6``.
@@ -235,9 +248,11 @@ MAP_ERROR or RANGE_ERROR flag is set. Out of the map sets MAP_ERROR. The pass th
 back ``RANGE + sext(RANGE_STEP)`` modulo 2\ :sup:`24`, ``AZ + sext(AZ_STEP)`` and
 ``EL + sext(EL_STEP)`` modulo 2\ :sup:`16`, and ``PHASE + PHASE_STEP`` modulo 2\ :sup:`32`.
 A RANGE write-back that wraps sets RANGE_ERROR. The write-back happens for every
-reflector, muted or not. A flag set in a pass mutes the reflector from that pass on. The
-pass takes the flags as they are at its start, so a flag cleared during a pass unmutes the
-reflector only from the next pass.
+reflector, muted or not. A flag set in a pass mutes the reflector from that pass on, so a
+RANGE_ERROR set by a pass's write-back also mutes the shadow set that the same pass writes.
+The pass takes the flags as they stand after the swap cycle. A flag cleared in the swap
+cycle is seen by that pass, and one cleared later unmutes the reflector from the next
+pass.
 
 PHASE_STEP carries the carrier phase change per chirp of a moving reflector
 (4 pi times the range change per chirp over the wavelength, scaled to 2\ :sup:`32` per turn),
@@ -266,9 +281,11 @@ write       0, ADDRESS[14:0], DATA[31:0], then optionally DATA for ADDRESS+1, ..
 read        1, ADDRESS[14:0], 8 dummy bits, STATUS[7:0], DATA[31:0]                  64
 =========== ======================================================================= ====
 
-In a write frame each complete 32-bit word is applied to its address, and further words
-go to consecutive addresses (a burst). A read frame returns one word. spi_miso is 0 outside
-the STATUS and DATA fields. The read STATUS byte is:
+In a write frame each complete 32-bit word is applied to its address, and further words go
+to consecutive addresses (a burst). A register write that no pass holds takes effect at
+the fourth or fifth core_clk edge after the rising spi_sck edge of its word's last bit. A
+read frame returns one word. spi_miso is 0 outside the STATUS and DATA fields. The read
+STATUS byte is:
 
 ==== ========= ==================================================================
 bit  name      meaning
@@ -372,14 +389,15 @@ points of a cell are in four banks and are read in one access.
 Resets
 ------
 
-rst_n resets the whole chip to the values above. While it is low, dac_clk is held high and
-dac_d is 0, so the dac_clk low phase in which rst_n falls can be cut short. The DAC must
-treat a chip reset as a restart of the stream. It is synchronized into each clock domain
-(asserted at once, released by two registers of that clock). The SPI logic has no
-synchronizer because spi_sck stops between frames. Its bit counter and shift register are
-cleared while spi_cs_n is high or rst_n is low. Its frame, request and answer registers are
-cleared by rst_n alone, so a frame acts exactly once even when spi_cs_n rises right after
-the last bit.
+rst_n resets the whole chip to the values above. It leaves the sine tables and the RCS
+banks undefined, and a host loads them after every chip reset. While it is low, dac_clk is
+held high and dac_d is 0, so the dac_clk low phase in which rst_n falls can be cut short.
+The DAC must treat a chip reset as a restart of the stream. It is synchronized into each
+clock domain (asserted at once, released by two registers of that clock). The SPI logic
+has no synchronizer because spi_sck stops between frames. Its bit counter and shift
+register are cleared while spi_cs_n is high or rst_n is low. Its frame, request and answer
+registers are cleared by rst_n alone, so a frame acts exactly once even when spi_cs_n
+rises right after the last bit.
 
 Each CONTROL reset bit holds one domain in reset while it is 1. The registers, STATUS
 included, are never reset by them.
@@ -408,6 +426,15 @@ word. Either event restarts that FIFO: both pointers are cleared, as for a reset
 side, and the reader sends zeros until it observes a fill of two again. With locked clocks
 neither event occurs. A stopped or fast adc_clk causes them.
 
+A stop of one adc_clk period sets no bit. A stop of two or three periods sets ADC_UNDERFLOW
+alone, and because the DAC FIFO's writer keeps running while its reader waits for adc_clk,
+the latency grows by the stop's length. A longer stop also sets DAC_OVERFLOW and restarts
+both FIFOs, and in the first periods after adc_clk runs again either FIFO can restart once
+more. After a stop the latency is constant from chirp to chirp again, but it can lie from
+one period below to three periods above that of a fresh start, and at most at 15.5 periods.
+A host that needs the fresh-start latency back writes CONTROL with ADC_RESET and DAC_RESET
+set, and then with both clear.
+
 Test
 ----
 
@@ -432,7 +459,7 @@ reflector registers                0x0100 to 0x015A       0x0100 to 0x018A
 sine tables                        0x1000 to 0x13FF       0x1000 to 0x15FF
 REFLECTOR_FLAGS, MAP_ERROR         [5:0]                  [8:0]
 REFLECTOR_FLAGS, RANGE_ERROR       [21:16]                [24:16]
-last shadow write after edge *E*   at most 41 cycles      at most 50 cycles
+last shadow write after edge *E*   39 + ``w`` cycles        48 + ``w`` cycles
 ================================== ====================== ======================
 
 Reflector addresses beyond the last reflector (up to 0x01FF) and sine table addresses

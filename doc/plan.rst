@@ -196,8 +196,9 @@ a 17 x 9 bit multiply and its 31-bit add in one 8.333 ns stage missed setup at t
 corner. Its vertical step therefore starts three cycles after the two rows, and a
 reflector's shadow write comes *D* = 20 cycles after its start, so nine reflectors take at
 most 3 + 24 + 20 + 3 = 50 cycles after the trigger, including the cycles of edge detection.
-With two lanes the bench measures at most 41 cycles (``test=workload``). UPDATE_CYCLES
-reports the figure after each pass.
+The pass itself has a fixed length, so it ends 39 + ``w`` cycles after edge *E* with two
+lanes and 48 + ``w`` with three, where ``w`` (0 to 2) is the wait for slot 0 (*Ramie
+interface*, Trigger and swap). UPDATE_CYCLES reports the figure after each pass.
 
 A host write to a reflector register can reach ``regs`` during a pass. It is held in one
 register and applied in the cycle after the pass ends. One register is enough because a
@@ -446,9 +447,11 @@ underflow. The budget counts each stage at its worst in whole sample periods (25
 
 The total leaves three periods of margin. Measured as *Ramie interface* defines it, the
 latency is a whole number of periods plus one half, so the budget allows at most 12.5
-periods in the workload run. A reset or a FIFO restart may move the latency by
-one period, which still leaves two. Because both clocks are locked, the fill stays where
-it started, and the latency is the same from chirp to chirp.
+periods in the workload run. A reset may move the latency by one period, which still
+leaves two. A stopped adc_clk, which is outside the rated clocks, can leave it up to three
+periods longer and at most at 15.5 (*Ramie interface*, FIFO errors). Because both clocks
+are locked, the fill stays where it started, and the latency is the same from chirp to
+chirp.
 
 Test
 ----
