@@ -591,6 +591,10 @@ EOF
 # registers: two copies with every output compared, the second one a mutant or given
 # other read data while rcs_done is low. Every output of chirp_ctl and the update engine is a
 # free input, whether regs reads it or not.
+regs_compared=$regs_outputs
+if grep -q trig_falling $rtl/regs.sv; then
+  regs_compared+=$'\nlogic             trig_falling'
+fi
 {
   cat <<'EOF'
 module @PAIR@
@@ -616,9 +620,9 @@ EOF
   assign reset_n = rst_n & started;
 
 EOF
-  echo "  \`define REGS_OPEN $(names '.NAME ()' "$regs_outputs")"
+  echo "  \`define REGS_OPEN $(names '.NAME ()' "$regs_compared")"
   echo
-  echo "  \`define REGS_OUTPUTS(copy) {$(names copy.NAME "$regs_outputs")}"
+  echo "  \`define REGS_OUTPUTS(copy) {$(names copy.NAME "$regs_compared")}"
   cat <<'EOF'
 
   regs gold (.*, `REGS_OPEN, .rst_n (reset_n), .scan_en (1'b0), .rcs_read_data (rcs_read_data));
@@ -802,14 +806,20 @@ declare -A chirp_stuck=([91]="!1'b1" [91-zero]="!1'b0" [91-close]="!1'b1")
 declare -A spacing=([91]=48 [91-zero]=48 [91-close]=32)
 expected+=([91]=hidden [91-zero]=seen [91-close]=seen)
 
+lanes=$(grep -oE 'LANES = [0-9]+' $rtl/ramie_pkg.sv | grep -oE '[0-9]+') || fail "LANES not found"
 selected=("$@")
-skipped=
+skipped=()
 if [ ${#selected[@]} -eq 0 ]; then
-  selected=(93 96 100 103 2 2-four 91 91-zero 91-close)
+  if [ "$lanes" = 2 ]; then
+    selected=(93 96 100 103 2 2-four)
+  else
+    skipped+=("SKIP 93, 96, 100, 103, 2 and 2-four: their harness follows a pass of six reflectors, and $rtl has $lanes lanes")
+  fi
+  selected+=(91 91-zero 91-close)
   if grep -q status_read $rtl/regs.sv; then
     selected+=(24 24-zero)
   else
-    skipped="SKIP 24 and 24-zero: $rtl/regs.sv has no status_read, which came with release 1.2"
+    skipped+=("SKIP 24 and 24-zero: $rtl/regs.sv has no status_read, which came with release 1.2")
   fi
 fi
 
@@ -968,7 +978,6 @@ for number in "${selected[@]}"; do
   fi
   tasks+=("mutant_$number ${method[$number]:-pdr}")
 done
-lanes=$(grep -oE 'LANES = [0-9]+' $rtl/ramie_pkg.sv | grep -oE '[0-9]+') || fail "LANES not found"
 pairs=()
 for ((index = 0; index < lanes; index++)); do
   model lane_shadow_$index lane_pair \
@@ -1072,7 +1081,9 @@ else
 fi
 echo "$fanout core_fanout: ramie_core connects these outputs only as the proofs assume"
 [ $fanout = PASS ] || failed=1
-[ -z "$skipped" ] || echo "$skipped"
+for line in "${skipped[@]}"; do
+  echo "$line"
+done
 
 if [ $failed -ne 0 ]; then
   echo "FAIL prove_mutants"
