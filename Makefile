@@ -17,7 +17,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl $(BLOCK_SETUP) flow/lib/load.tcl flow/lib/timing.tcl
 
-.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig ramie9-source ramie9 ramie9-place ramie9-ci-flow ramie9-views signoff-ramie9 prove-mutants prove-mutants-clip clean-flow skew-table chip-image compare-builds compare-release FORCE
+.PHONY: all synth floorplan scan global_place stitch place cts clock grt route dac_port eco gds views timing image check-floorplan ci-flow test signoff signoff-release signoff-clip clip clip-source clip-views trig trig-source trig-views signoff-trig ramie9-source ramie9 ramie9-place ramie9-ci-flow ramie9-views signoff-ramie9 prove-mutants prove-mutants-clip prove-mutants-ramie9 clean-flow skew-table chip-image compare-builds compare-release FORCE
 all: place timing check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -383,11 +383,14 @@ ramie9-views: ramie9
 	$(RAMIE9_MAKE) $(RAMIE9)/flow/views/ramie_chip.lef
 
 # proofs that the mutants check's survivors cannot be seen at their module's ports, for
-# release 1.1 and for the patched copy of release 1.2 (outside CI, about 10 minutes each)
+# release 1.1, for the patched copy of release 1.2 and for the derivative's sources (outside
+# CI, about 10 minutes each)
 prove-mutants:
 	bash scripts/prove_mutants.sh
 prove-mutants-clip: clip-source
 	OUT=build/checks_clip/prove_mutants RTL=$(CLIP)/src/rtl bash scripts/prove_mutants.sh
+prove-mutants-ramie9: ramie9-source
+	OUT=build/checks_ramie9/prove_mutants RTL=$(RAMIE9)/src/rtl bash scripts/prove_mutants.sh
 
 # the test command that CI runs
 test:

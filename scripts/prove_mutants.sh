@@ -757,6 +757,188 @@ sed "s/@PAIR@/engine_rules/; s/@SECOND@/chirp_ctl/;
       \&\& (u_upd.phase != 2'd0 || u_upd.interval != 4'd0))/" $out/control_pair.in \
   > $out/engine_rules.sv
 
+# Each lane twice in the control loop, first as ramie_core connects it and then with the
+# shadow_write term of a mutated ramie_core. Only the shadow sets are compared, in the cycles
+# in which a swap takes them, so the rest of each lane drops out of the model. Both copies
+# load the same shadow_data, so it is a free input here and the engine's datapath and the
+# reflector registers drop out too.
+{
+  cat <<'EOF'
+module shadow_pair
+  import ramie_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+EOF
+  echo "$(inputs "$regs_inputs"),"
+  cat <<'EOF'
+  input  logic             chirp_trig,
+  input  sample_t          sample,
+  input  param_set_t       shadow_word,
+  input  logic [3:0][15:0] fetched,
+  input  logic [3:0][15:0] power_up,
+  output logic             trigger
+);
+  logic             started = 1'b0;
+  logic             reset_n;
+  logic             core_rst_n;
+  logic             datapath_rst_n;
+  logic [1:0]       slot;
+  logic [LANES-1:0] differs;
+  logic [3:0]       written;
+  logic             lane_fault;
+  logic             loop_fault;
+
+EOF
+  wires "$regs_outputs"
+  cat <<'EOF'
+  // from regs to chirp_ctl from release 1.4 on
+  logic             trig_falling;
+EOF
+  wires "$chirp_outputs"
+  wires "$engine_outputs"
+  cat <<'EOF'
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  // resets and slot counter
+  reset_sync u_core_reset (
+    .clk (clk), .rst_n (reset_n), .test_mode (1'b0), .sync_rst_n (core_rst_n)
+  );
+
+  reset_sync u_datapath_reset (
+    .clk (clk), .rst_n (reset_n & ~core_reset), .test_mode (1'b0), .sync_rst_n (datapath_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot <= 2'd0;
+    end else if (slot == 2'd2) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  regs u_regs (.*, .rst_n (core_rst_n), .scan_en (1'b0));
+
+  upd_engine u_upd (.*, .rst_n (datapath_rst_n), .scan_en (1'b0));
+
+  chirp_ctl u_chirp_ctl (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n));
+
+  // lanes, outputs open
+  `define LANE_PORTS .clk (clk), .rst_n (datapath_rst_n), .scan_en (1'b0), .slot (slot), \
+    .sample (sample), .run (run), .shadow_slot (shadow_slot), .shadow_data (shadow_word), \
+    .swap (swap), .swap_wait (swap_wait), .table_request (table_request[index]), \
+    .table_write (table_write), .table_address (table_address), \
+    .table_write_data (table_write_data), .table_done (), .table_read_data (), .sum_valid (), \
+    .sum_re (), .sum_im ()
+
+  for (genvar index = 0; index < LANES; index++) begin : lane_slot
+    lane #(.INDEX(index)) gold (`LANE_PORTS, .shadow_write (@GOLD@));
+
+    lane #(.INDEX(index)) mutant (`LANE_PORTS, .shadow_write (@MUTANT@));
+
+    assign differs[index] = gold.shadow[0] != mutant.shadow[0]
+                         || gold.shadow[1] != mutant.shadow[1]
+                         || gold.shadow[2] != mutant.shadow[2];
+  end
+
+  // Lane 2 of survivor 13 also takes the words of lanes 0 and 1. Slot k of its shadow sets
+  // may differ from the first write of slot k in a pass up to its own, and agrees at every
+  // other time. This and the invariants of the loop make the comparison inductive.
+  assign written = 4'(u_upd.shadow_lane) * 4'd3 + 4'(u_upd.shadow_slot);
+
+  always_comb begin
+    lane_fault = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (lane_slot[2].gold.shadow[k] != lane_slot[2].mutant.shadow[k]
+          && !(u_upd.active && written > 4'(k) && written <= 4'(k + 6))) begin
+        lane_fault = 1'b1;
+      end
+    end
+  end
+
+  // invariants of the loop, proved with the rest
+  assign loop_fault = u_upd.active != pass_busy
+                   || (swap || pass_start) && pass_busy
+                   || u_upd.shadow_write != (u_upd.active && u_upd.phase == 2'd2
+                                             && u_upd.interval >= 4'd6
+                                             && u_upd.interval <= 4'(REFLECTORS + 5))
+                   || u_upd.active && (u_upd.interval > 4'(REFLECTORS + 5) || u_upd.phase == 2'd3
+                                       || written != (u_upd.interval >= 4'd6
+                                                      ? u_upd.interval - 4'd6 : 4'd0));
+
+  assign trigger = swap && differs != '0 || lane_fault || loop_fault;
+endmodule
+EOF
+} > $out/shadow_pair.in
+
+# A lane whose shadow sets read free values in every cycle without a swap. The entry
+# registers have no reader but shadow, so a lane that sees the same sets in every swap cycle
+# gives the same outputs.
+{
+  cat <<'EOF'
+module lane_swap_pair
+  import ramie_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [1:0]        slot,
+  input  sample_t           sample,
+  input  logic              run,
+  input  logic              shadow_write,
+  input  logic [1:0]        shadow_slot,
+  input  param_set_t        shadow_data,
+  input  logic              swap,
+  input  logic [1:0]        swap_wait,
+  input  logic              table_request,
+  input  logic              table_write,
+  input  logic [8:0]        table_address,
+  input  logic [31:0]       table_write_data,
+  input  param_set_t [2:0]  free_shadow,
+  input  logic [2:0][31:0]  fetched,
+  input  logic [2:0][31:0]  power_up,
+  output logic              trigger
+);
+  logic               started = 1'b0;
+  logic               reset_n;
+EOF
+  wires "$lane_outputs" gold_
+  wires "$lane_outputs" loose_
+  cat <<'EOF'
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+EOF
+  echo "  \`define LANE_PORTS(copy) .*, .rst_n (reset_n), .scan_en (1'b0), $(names '.NAME (copy``_NAME)' "$lane_outputs")"
+  cat <<'EOF'
+
+  lane #(.INDEX(INDEX)) gold (`LANE_PORTS(gold));
+
+  lane_loose #(.INDEX(INDEX)) loose (`LANE_PORTS(loose));
+
+EOF
+  echo "  assign trigger = {$(names gold_NAME "$lane_outputs")}"
+  echo "                   != {$(names loose_NAME "$lane_outputs")}"
+  cat <<'EOF'
+                || gold.u_sin.u_ram.u_a.request != loose.u_sin.u_ram.u_a.request
+                || gold.u_dl.u_ram.u_a.request != loose.u_dl.u_ram.u_a.request
+                || gold.u_dl.u_ram.u_b.request != loose.u_dl.u_ram.u_b.request;
+endmodule
+EOF
+} > $out/lane_swap_pair.sv
+
 # mutants of release 1.1 as written edits: number, changed diff lines, perl substitution.
 # Signoff drops a reset by tying the register's reset pin off, so 100 and 103 move the register
 # into an always_ff without reset, where it still takes its next value while rst_n is low.
@@ -806,6 +988,17 @@ declare -A chirp_stuck=([91]="!1'b1" [91-zero]="!1'b0" [91-close]="!1'b1")
 declare -A spacing=([91]=48 [91-zero]=48 [91-close]=32)
 expected+=([91]=hidden [91-zero]=seen [91-close]=seen)
 
+# Survivor 13 of the derivative's draw (ramie9, LANES = 3) holds the shadow_lane comparison at 1
+# on lane 2's shadow_write in ramie_core, so lane 2 also takes the shadow words of lanes 0 and 1.
+# A pass writes lane 2 last, and no swap falls inside a pass. 13 must leave the shadow sets of
+# every lane as they are in each swap cycle, and lane_swap_2 shows that a lane reads them in no
+# other cycle. The control 13-one holds the comparison at 1 on lane 1 instead, so lane 1 keeps
+# the words of lane 2, and must be seen.
+core_term="shadow_lane == 2'(index)"
+declare -A lane_stuck=([13]="(index == 2 ? 1'b1 : $core_term)" [13-one]="(index == 1 ? 1'b1 : $core_term)")
+method+=([13]=scorr [13-one]=scorr)
+expected+=([13]=hidden [13-one]=seen)
+
 lanes=$(grep -oE 'LANES = [0-9]+' $rtl/ramie_pkg.sv | grep -oE '[0-9]+') || fail "LANES not found"
 selected=("$@")
 skipped=()
@@ -820,6 +1013,11 @@ if [ ${#selected[@]} -eq 0 ]; then
     selected+=(24 24-zero)
   else
     skipped+=("SKIP 24 and 24-zero: $rtl/regs.sv has no status_read, which came with release 1.2")
+  fi
+  if [ "$lanes" -ge 3 ]; then
+    selected+=(13 13-one)
+  else
+    skipped+=("SKIP 13 and 13-one: survivor 13 of the derivative mutates lane 2, and $rtl has $lanes lanes")
   fi
 fi
 
@@ -856,6 +1054,9 @@ for number in "${selected[@]}"; do
   fi
   if [ -n "${chirp_stuck[$number]:-}" ]; then
     stick $rtl/chirp_ctl.sv chirp_ctl "$chirp_term" "${chirp_stuck[$number]}" $out/chirp_ctl_$number.sv
+  fi
+  if [ -n "${lane_stuck[$number]:-}" ]; then
+    stick $rtl/ramie_core.sv ramie_core "$core_term" "${lane_stuck[$number]}" $out/ramie_core_$number.sv
   fi
 done
 
@@ -968,6 +1169,15 @@ for number in "${selected[@]}"; do
       "$sources $out/chirp_ctl_$number.sv $out/stand_ins.sv $out/control_pair.sv" \
       "$connects_control" "-G SPACING=${spacing[$number]}" \
       || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
+  elif [ -n "${lane_stuck[$number]:-}" ]; then
+    gold_write=$(perl -ne 'print "$1\n" if /^ *\.shadow_write +\((.*shadow_lane.*)\),$/' $rtl/ramie_core.sv)
+    mutant_write=$(perl -ne 'print "$1\n" if /^ *\.shadow_write +\((.*shadow_lane.*)\),$/' $out/ramie_core_$number.sv)
+    [ "$(wc -l <<< "$gold_write")" = 1 ] && [ -n "$gold_write" ] \
+      || fail "no single lane shadow_write connection in $rtl/ramie_core.sv"
+    GOLD="$gold_write" MUTANT="$mutant_write" perl -pe 's/\@GOLD\@/$ENV{GOLD}/; s/\@MUTANT\@/$ENV{MUTANT}/' \
+      $out/shadow_pair.in > $out/shadow_pair_$number.sv
+    model mutant_$number shadow_pair "$sources $out/stand_ins.sv $out/shadow_pair_$number.sv" \
+      "$connects_control" || fail "model of mutant $number failed, see $out/mutant_$number.yosys.log"
   else
     model mutant_$number engine_pair \
       "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x16.sv $rtl/upd_engine.sv
@@ -986,6 +1196,28 @@ for ((index = 0; index < lanes; index++)); do
     "$connects_lane" "-G INDEX=$index" || fail "lane model failed, see $out/lane_shadow_$index.yosys.log"
   tasks+=("lane_shadow_$index dprove")
   pairs+=(lane_shadow_$index)
+done
+
+# lane 2 with its shadow sets free outside swap cycles, for survivor 13
+for number in "${selected[@]}"; do
+  [ -n "${lane_stuck[$number]:-}" ] || continue
+  perl -0pe 's/^module lane$/module lane_loose/m;
+    s/^(  input  logic \[1:0\]         swap_wait,\n)/$1  input  param_set_t [2:0]   free_shadow,\n/m;
+    s/^    assign shadow\[k\] = entry;\n/    assign shadow[k] = swap ? entry : free_shadow[k];\n/m' \
+    $rtl/lane.sv > $out/lane_loose.sv || fail "edit of lane_loose failed"
+  changed=$(diff $rtl/lane.sv $out/lane_loose.sv | grep -c '^[<>]')
+  [ "$changed" = 5 ] || fail "edit of lane_loose changes $changed lines, not 5"
+  [ "$(grep -cw entry $rtl/lane.sv)" = 4 ] \
+    || fail "entry of $rtl/lane.sv is named on other lines than its declaration, reset, load and read"
+  model lane_swap_2 lane_swap_pair \
+    "$rtl/ramie_pkg.sv $rtl/clock_gate.sv $rtl/ram_sp512x32.sv $rtl/ram_dp512x32.sv $rtl/complex_mac.sv
+     $rtl/signed_mult.sv $rtl/gated_register.sv $rtl/lane.sv $out/lane_loose.sv $out/stand_ins.sv
+     $out/lane_swap_pair.sv" \
+    "$(shared_reads loose 32 u_sin.u_ram.u_a u_dl.u_ram.u_a u_dl.u_ram.u_b)" "-G INDEX=2" \
+    || fail "lane model failed, see $out/lane_swap_2.yosys.log"
+  tasks+=("lane_swap_2 dprove")
+  pairs+=(lane_swap_2)
+  break
 done
 model regs_rcs regs_pair "$sources $out/stand_ins.sv $out/regs_pair.sv" "" \
   || fail "regs model failed, see $out/regs_rcs.yosys.log"
@@ -1044,6 +1276,9 @@ for number in "${selected[@]}"; do
   elif [ -n "${engine_options[$number]:-}" ]; then
     where="the ports of upd_engine while its inputs keep its rules"
     bench=
+  elif [ -n "${lane_stuck[$number]:-}" ]; then
+    where="the shadow sets of any lane in a swap cycle of the control loop"
+    bench=" at a swap"
   fi
   if [ "${expected[$number]}" = hidden ] && [ "$result" = proved ]; then
     engine=${method[$number]:-pdr}
