@@ -232,6 +232,123 @@ The runs below were made by hand while the proofs were written, on the RTL of 04
   1.4 (91 in 49 s), where regs hands trig_falling to chirp_ctl.
 - A limit of ``PROOF_SECONDS=30`` left 2 and 91 undecided, and the script failed.
 
+Survivor 13 of the derivative
+-----------------------------
+
+The derivative's sources (``make ramie9-source``, three lanes with both ECO patches) leave
+one survivor that the base does not have. Survivor 13 holds ``shadow_lane == 2'(index)`` in
+the shadow_write connection of ramie_core at 1 for lane 2, so lane 2 also loads the shadow
+words that the update engine sends to lanes 0 and 1. A pass writes the three slots of lane 0,
+then of lane 1, then of lane 2, so lane 2's own words arrive last, and chirp_ctl starts no
+swap while a pass runs.
+
+The proof has two parts. The first puts two copies of every lane into the model of
+engine_rules, one with the connection of ramie_core and one with the mutated term, and
+compares their shadow sets in every cycle in which swap is high. Both copies load the same
+shadow_data, so the model takes it as a free input, and the engine's datapath and the
+reflector registers drop out. Slot k of lane 2 may differ from the first write of slot k in a
+pass up to its own write, and the model also compares it at every other time. Four
+invariants of the loop are proved with it: the engine is active exactly while pass_busy is
+high, no swap or pass start comes while pass_busy is high, shadow_write is high in phase 2 of
+intervals 6 to 14 alone, and the engine's shadow lane and slot count the writes of the pass.
+With these the property is inductive, and scorr and then pdr prove it. The second part,
+lane_swap_2, compares lane 2 with a copy whose shadow sets give free values in every cycle
+without a swap, every output and SRAM access in every cycle (dprove). The script also checks
+that the shadow entry is named in lane.sv only where it is declared, reset, loaded and read.
+Together the two parts show that lane 2 gives the same outputs with the mutant as without it,
+for every input sequence from reset with scan_en low.
+
+The control 13-one holds the same term at 1 for lane 1 instead. Lane 1 then keeps the words
+of lane 2, which the model sees at a swap.
+
+prove-mutants-5 ran ``make prove-mutants-ramie9`` and then ``make prove-mutants`` on b4304e8,
+each on 4 threads while other jobs ran on the machine. Both printed PASS prove_mutants, after
+511 s and 444 s. On the derivative the script skips the six proofs of the update engine,
+whose harness follows a pass of six reflectors. On ``rtl/`` it skips 13 and 24, and every
+AIGER model it writes is the same as that of the script at d289865. The times are pdr's own,
+after scorr for 13 and 2, and dprove's for the side proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - proof
+     - model
+     - prove-mutants-5, ramie9
+     - prove-mutants-5, 1.1
+   * - 13
+     - control loop, every lane twice
+     - proved, 28 s
+     - skipped
+   * - 13 on lane 1 (control)
+     - control loop, every lane twice
+     - seen in cycle 54
+     - skipped
+   * - lane_swap_2
+     - lane
+     - proved, 138 s
+     - skipped
+   * - 93, 96, 100
+     - upd_engine
+     - skipped
+     - proved, 167, 255 and 153 s
+   * - 103 (control)
+     - upd_engine
+     - skipped
+     - seen in cycle 0
+   * - 2
+     - upd_engine with its rules
+     - skipped
+     - proved, 260 s
+   * - 2 with bit 1 inverted (control)
+     - upd_engine with its rules
+     - skipped
+     - seen in cycle 16
+   * - 91
+     - control loop, 48 cycles
+     - proved, 288 s
+     - proved, 62 s
+   * - 91 with run_go at 0 (control)
+     - control loop, 48 cycles
+     - seen in cycle 8
+     - seen in cycle 8
+   * - 91 (control)
+     - control loop, 32 cycles
+     - seen in cycle 103
+     - seen in cycle 101
+   * - 24
+     - regs
+     - proved, 460 s
+     - skipped
+   * - 24 at 0 (control)
+     - regs
+     - seen in cycle 5
+     - skipped
+   * - engine_rules
+     - control loop
+     - proved, 0.05 s
+     - proved, 0.09 s
+   * - engine_rules with the unlocked regs (control)
+     - control loop
+     - seen in cycle 10
+     - seen in cycle 10
+   * - lane_shadow_0 to 2, regs_rcs
+     - lane, regs
+     - proved, 153, 152, 148 and 18 s
+     - proved, 160 and 161 s (two lanes), 8 s
+
+The runs below were made by hand on the derivative's sources while the proof was written:
+
+- With shadow_data from the engine and neither lane 2's window nor the loop's invariants,
+  pdr had not finished after 500 s. With shadow_data free and lane 2's window but not the
+  loop's invariants, pdr had not finished after 97 s, nor scorr and pdr after 67 s. These
+  runs were stopped.
+- Lane 2's term held at 0, so that lane 2 never loads a shadow set, failed 13 in cycle 50.
+  A lane copy that reads the free values also at a swap failed lane_swap_2 in cycle 3.
+- ``PROOF_SECONDS=10`` left 13 undecided, and the script failed.
+- Survivor 93's harness on three lanes failed in cycle 20, which is why the engine proofs are
+  skipped there.
+
 Not covered
 -----------
 
@@ -242,7 +359,10 @@ Not covered
   proves, and not for any inputs at the engine's ports.
 - The proof of survivor 91 rests on the spacing of host requests, which follows from
   spi_slave and the clock rates and is not proved.
-- The script stops on the patched copy of release 1.4, because the regs harness of the side
-  proof regs_rcs has no connection for the trig_falling output of regs.
+- Survivors 3 and 20 of the derivative (4 and 20 here) still rest on the reasons given in
+  ``signoff/pending``, and its survivors 97 and 102 (96 and 100 here) are proved on two lanes
+  only, since the engine harness follows a pass of six reflectors.
+- The proof of survivor 13 holds for lane 2 inside the core's control loop, with the lanes
+  connected in the model as in ramie_core.
 - The script runs outside CI and outside ``make signoff``, since a run takes 7 to 10 minutes
-  on 3 threads.
+  on 3 or 4 threads.

@@ -96,7 +96,9 @@ DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and
 in its control draw on the base in signoff-18 (26 of 30 and 17 of 20 on the patched copies
 of both ECOs), and each survivor is described in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
 at their module's ports by `make prove-mutants`, and since release 1.4 survivors 2 and 91
-too, under stated rules on their inputs (`runs/mutant_proofs.rst`).
+too, under stated rules on their inputs (`runs/mutant_proofs.rst`). On the derivative,
+`make prove-mutants-ramie9` proves that survivor 13, in which lane 2 also takes the shadow
+words of lanes 0 and 1, leaves every output of lane 2 unchanged.
 
 The chip is placed and routed on a 1,618.08 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
@@ -297,7 +299,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in pla
 | `make trig-source` | the patched copy of release 1.4 under `build/trig/src`, ECO 1's copy with CONTROL.TRIG_FALLING |
 | `make trig` | ECO 2 in metal alone on ECO 1's final database: the patched synthesis's new gates mapped onto spare types and placed on free spares, dead gates tied, the changed nets routed with every other net held, the check on extracted parasitics, fill, seal ring and GDS under `build/trig/` |
 | `make trig-views` | the hand-off views of the ECO 2 database (`build/trig/views`), the product's |
-| `make prove-mutants`, `make prove-mutants-clip` | the proofs that the mutants check's survivors 2, 91, 93, 96 and 100, and 24 of release 1.2, cannot be seen at their module's ports, 2 and 91 under stated input rules (`runs/mutant_proofs.rst`; outside CI, about 10 minutes each) |
+| `make prove-mutants`, `make prove-mutants-clip`, `make prove-mutants-ramie9` | the proofs that the mutants check's survivors 2, 91, 93, 96 and 100, 24 of release 1.2 and 13 of the derivative cannot be seen at their module's ports, 2 and 91 under stated input rules and 13 in the core's control loop (`runs/mutant_proofs.rst`; outside CI, about 10 minutes each) |
 | `make ramie9-source` | the derivative's sources under `build/ramie9/src`: main's RTL, bench, model and cases with both ECOs' patches, `LANES` = 3 and cases for three lanes |
 | `make ramie9-place`, `make ramie9`, `make ramie9-views` | the derivative's stages in `build/ramie9/flow` with `flow/ramie9/setup.tcl` over the base's settings: to placement with its timing and floorplan checks, to GDS, and its hand-off views |
 | `make -j3 signoff` | everything from a clean checkout to the four GDS, then `signoff run` on `ramie`, `ramie-clip`, `ramie-trig` and `ramie9` and the project's checks on each database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); with `-j3` each sign-off runs while the next ECO is built |
