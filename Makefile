@@ -137,10 +137,19 @@ $(BUILD)/eco_1.md5: $(BUILD)/dac_port.odb $(ECO_INPUTS) FORCE
 $(BUILD)/eco_1.odb: $(BUILD)/eco_1.md5
 	$(call run,eco_1,ECO_SOURCE=dac_port ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/eco_2.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
+# The derivative's second round starts from a middle round of its own (ECO_2_SOURCE), since
+# its repair, which sizes gates but cannot rebuffer on extracted parasitics, left core_clk
+# short at sign-off after two rounds (ramie9-t2).
+ECO_2_SOURCE ?= eco_1
+$(BUILD)/eco_middle.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/eco_middle.odb: $(BUILD)/eco_middle.md5
+	$(call run,eco_middle,ECO_SOURCE=eco_1 ECO_TARGET=eco_middle TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/eco_2.md5: $(BUILD)/$(ECO_2_SOURCE).odb $(ECO_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/eco_2.odb: $(BUILD)/eco_2.md5
-	$(call run,eco_2,ECO_SOURCE=eco_1 ECO_TARGET=eco_2 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_2,ECO_SOURCE=$(ECO_2_SOURCE) ECO_TARGET=eco_2 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
@@ -206,7 +215,8 @@ compare-release:
 	  bash scripts/compare_builds.sh build/flow $(SECOND_ROOT)/flow || status=1; \
 	  STAGES="clip_route final" bash scripts/compare_builds.sh build/clip $(SECOND_ROOT)/clip || status=1; \
 	  STAGES="edited final" bash scripts/compare_builds.sh build/trig $(SECOND_ROOT)/trig || status=1; \
-	  bash scripts/compare_builds.sh build/ramie9/flow $(SECOND_ROOT)/ramie9/flow || status=1; \
+	  STAGES="floorplan scan global_place stitch place clock_tree cts grt route dac_port eco_1 eco_middle eco_2 open_nets final" \
+	    bash scripts/compare_builds.sh build/ramie9/flow $(SECOND_ROOT)/ramie9/flow || status=1; \
 	  exit $$status
 
 $(BUILD)/image.md5: $(BUILD)/place.odb flow/layout_boxes.tcl flow/layout_image.py FORCE
@@ -371,7 +381,7 @@ ramie9-source: $(RAMIE9)/src.md5
 
 # the derivative's stages are the base's, run by a make of their own on its sources in
 # its own folder, with its settings over the base's
-RAMIE9_MAKE = $(MAKE) --no-print-directory BUILD=$(RAMIE9)/flow BLOCK_SETUP=flow/ramie9/setup.tcl \
+RAMIE9_MAKE = $(MAKE) --no-print-directory BUILD=$(RAMIE9)/flow BLOCK_SETUP=flow/ramie9/setup.tcl ECO_2_SOURCE=eco_middle \
   RTL_FILES="$$(ls $(RAMIE9)/src/rtl/*.sv | sort | tr '\n' ' ')"
 ramie9-place: ramie9-source
 	$(RAMIE9_MAKE) place timing check-floorplan
