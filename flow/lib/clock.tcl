@@ -743,7 +743,8 @@ proc clock_registers {clock} {
 
 # One delay cell of the given master in front of the D pin of each register, beside it,
 # marked dont_touch so that no later repair removes, resizes or adds to it; the register
-# then reads its port through the same structure as every other.
+# then reads its port through the same structure as every other. global_connect skips a
+# dont_touch cell, so its supply pins take the register's nets here.
 proc delay_register_inputs {registers master} {
   set count 0
   foreach inst $registers {
@@ -762,6 +763,15 @@ proc delay_register_inputs {registers master} {
     [$cell findITerm X] connect $delayed
     $pin disconnect
     $pin connect $delayed
+    foreach supply [$cell getITerms] {
+      if {[[$supply getMTerm] getSigType] in {POWER GROUND}} {
+        set register_supply [$inst findITerm [[$supply getMTerm] getName]]
+        if {$register_supply eq "NULL" || [$register_supply getNet] eq "NULL"} {
+          error "[$inst getName] has no net on [[$supply getMTerm] getName]"
+        }
+        $supply connect [$register_supply getNet]
+      }
+    }
     $cell setDoNotTouch 1
     incr count
   }
