@@ -137,9 +137,8 @@ $(BUILD)/eco_1.md5: $(BUILD)/dac_port.odb $(ECO_INPUTS) FORCE
 $(BUILD)/eco_1.odb: $(BUILD)/eco_1.md5
 	$(call run,eco_1,ECO_SOURCE=dac_port ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
-# The derivative's second round starts from a middle round of its own (ECO_2_SOURCE), since
-# its repair, which sizes gates but cannot rebuffer on extracted parasitics, left core_clk
-# short at sign-off after two rounds (ramie9-t2).
+# ECO_2_SOURCE=eco_middle puts a third round between the two, for a repair that sizes gates
+# but cannot rebuffer on extracted parasitics and stops short of its margin
 ECO_2_SOURCE ?= eco_1
 $(BUILD)/eco_middle.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
 	$(stamp)
@@ -381,7 +380,7 @@ ramie9-source: $(RAMIE9)/src.md5
 
 # the derivative's stages are the base's, run by a make of their own on its sources in
 # its own folder, with its settings over the base's
-RAMIE9_MAKE = $(MAKE) --no-print-directory BUILD=$(RAMIE9)/flow BLOCK_SETUP=flow/ramie9/setup.tcl ECO_2_SOURCE=eco_middle \
+RAMIE9_MAKE = $(MAKE) --no-print-directory BUILD=$(RAMIE9)/flow BLOCK_SETUP=flow/ramie9/setup.tcl \
   RTL_FILES="$$(ls $(RAMIE9)/src/rtl/*.sv | sort | tr '\n' ' ')"
 ramie9-place: ramie9-source
 	$(RAMIE9_MAKE) place timing check-floorplan
