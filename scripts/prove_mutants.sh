@@ -141,6 +141,41 @@ names() {
   echo "$text"
 }
 
+# the core's control loop: resets, slot counter, regs and the update engine
+control_loop() {
+  cat <<'EOF'
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign reset_n = rst_n & started;
+
+  // resets and slot counter
+  reset_sync u_core_reset (
+    .clk (clk), .rst_n (reset_n), .test_mode (1'b0), .sync_rst_n (core_rst_n)
+  );
+
+  reset_sync u_datapath_reset (
+    .clk (clk), .rst_n (reset_n & ~core_reset), .test_mode (1'b0), .sync_rst_n (datapath_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot <= 2'd0;
+    end else if (slot == 2'd2) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  regs u_regs (.*, .rst_n (core_rst_n), .scan_en (1'b0));
+
+  upd_engine u_upd (.*, .rst_n (datapath_rst_n), .scan_en (1'b0));
+EOF
+}
+
 # a kit SRAM with a stand-in for each of its ports
 sram() {
   local name=$1 high=$(($2 - 1)) width=$2 port comma
@@ -681,35 +716,9 @@ EOF
   logic             spaced_so_far = 1'b1;
   logic             helper_fault;
   logic             chirp_differs;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  assign reset_n = rst_n & started;
-
-  // resets and slot counter
-  reset_sync u_core_reset (
-    .clk (clk), .rst_n (reset_n), .test_mode (1'b0), .sync_rst_n (core_rst_n)
-  );
-
-  reset_sync u_datapath_reset (
-    .clk (clk), .rst_n (reset_n & ~core_reset), .test_mode (1'b0), .sync_rst_n (datapath_rst_n)
-  );
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot <= 2'd0;
-    end else if (slot == 2'd2) begin
-      slot <= 2'd0;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
-
-  regs u_regs (.*, .rst_n (core_rst_n), .scan_en (1'b0));
-
-  upd_engine u_upd (.*, .rst_n (datapath_rst_n), .scan_en (1'b0));
+EOF
+  control_loop
+  cat <<'EOF'
 
   chirp_ctl gold (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n));
 
@@ -797,36 +806,8 @@ EOF
 EOF
   wires "$chirp_outputs"
   wires "$engine_outputs"
+  control_loop
   cat <<'EOF'
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  assign reset_n = rst_n & started;
-
-  // resets and slot counter
-  reset_sync u_core_reset (
-    .clk (clk), .rst_n (reset_n), .test_mode (1'b0), .sync_rst_n (core_rst_n)
-  );
-
-  reset_sync u_datapath_reset (
-    .clk (clk), .rst_n (reset_n & ~core_reset), .test_mode (1'b0), .sync_rst_n (datapath_rst_n)
-  );
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot <= 2'd0;
-    end else if (slot == 2'd2) begin
-      slot <= 2'd0;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
-
-  regs u_regs (.*, .rst_n (core_rst_n), .scan_en (1'b0));
-
-  upd_engine u_upd (.*, .rst_n (datapath_rst_n), .scan_en (1'b0));
 
   chirp_ctl u_chirp_ctl (.*, .rst_n (core_rst_n), .core_rst_n (datapath_rst_n));
 
