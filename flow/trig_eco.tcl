@@ -49,8 +49,9 @@ proc high_wiring {net} {
 
 # A gate of the change that reads a net with wiring above Metal4 reads a copy of it behind
 # buffers instead, the nearest with a load to spare and no such wiring, so that the net
-# keeps its wiring.
-proc buffered_copy {net x y} {
+# keeps its wiring. With full set, the nearest copy without such wiring is taken whatever
+# its loads.
+proc buffered_copy {net x y {full 0}} {
   set seen [list [$net getName]]
   set frontier [list $net]
   set best ""
@@ -74,7 +75,7 @@ proc buffered_copy {net x y} {
         }
         lappend seen [$other getName]
         lappend next $other
-        if {[high_wiring $other] || [net_loads $other] >= $::max_fanout} {
+        if {[high_wiring $other] || (!$full && [net_loads $other] >= $::max_fanout)} {
           continue
         }
         foreach iterm [$other getITerms] {
@@ -463,8 +464,19 @@ foreach cell $cells {
         held_pin $net [$inst getName]/$pin "moved to the buffered copy [$copy getName]"
         set net $copy
       } else {
-        dict set notes [$inst getName]/$pin "no buffered copy with a load to spare"
-        puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
+        # every copy without such wiring is full (clip-20's u_core/net11596), so the nearest
+        # gives a load to a spare buffer, as a full net does below
+        set full_copy [buffered_copy $net $sx $sy 1]
+        if {$full_copy ne ""} {
+          set copy [split_load $full_copy $sx $sy]
+          puts $report "gate $name reads [$copy getName], behind a spare buffer on [$full_copy getName],\
+            a full buffered copy of [$net getName]"
+          held_pin $net [$inst getName]/$pin "moved behind a spare buffer on the full copy [$full_copy getName]"
+          set net $copy
+        } else {
+          dict set notes [$inst getName]/$pin "no buffered copy without wiring above Metal4"
+          puts $report "gate $name reads [$net getName], which has wiring above Metal4 and no buffered copy"
+        }
       }
     } elseif {$input && [net_loads $net] >= $max_fanout} {
       set copy [buffered_copy $net $sx $sy]
