@@ -793,6 +793,57 @@ clocks are propagated, and overflow and DRC only after routing.
      - see the record
      - :doc:`ramie9_trials`
 
+   * - route-20, signoff-20
+     - c5f6981, flow of 893774b
+     - ``make -k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean clone of 893774b; release 1.5's release run, SIGNOFF OPEN
+     - +0.272 / +21.309
+     - -0.181 (dac_d, typical), -0.116 (slow)
+     - not reported
+     - -0.078 (dac_d, slow), core_clk +0.046 (fast), adc_clk +0.078 (fast)
+     - routing, DRC clean, LVS 27 of 27, electrical clean; checks 7 of 7 (core_clk skew 0.454 ns)
+     - 792,441; 24.299 mW
+     - :doc:`release_15`
+   * - clip-20, signoff-clip-20
+     - c5f6981 with eco/clip_rtl.patch
+     - ECO 1 of the same run (13 cells added, 58 nets rerouted); SIGNOFF OPEN
+     - +0.264 / +21.308
+     - -0.175 (dac_d, typical), -0.106 (slow)
+     - not reported
+     - -0.089 (dac_d, slow), core_clk +0.045 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 5 of 5, electrical clean; checks 7 of 7
+     - 792,670; 24.314 mW
+     - :doc:`release_15`
+   * - trig-20
+     - c5f6981 with both ECO patches
+     - ECO 2 of the same run; stopped by its check of nets above Metal4 (``u_core/net11596``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`release_15`
+   * - ramie9-20
+     - the derivative's sources of 893774b
+     - the derivative in the same run; stopped in eco_2, its 24 ADC lane delay cells without supply nets
+     - -0.394 at dac_port (extracted)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`release_15`
+   * - trig-20b, signoff-trig-20b
+     - c5f6981 with both ECO patches
+     - ECO 2 built again in the release clone with flow/trig_eco.tcl of 7759b28 (40 spare gates, 2 spare buffers, 1 spare register, 120 nets); SIGNOFF OPEN
+     - +0.255 / +21.308
+     - -0.175 (dac_d, typical), -0.106 (slow)
+     - not reported
+     - -0.089 (dac_d, slow), core_clk +0.045 (fast)
+     - routing, DRC clean, LVS 27 of 27, frozen 12 of 12, electrical clean; 0 cells added, moved, removed; checks 7 of 7
+     - 792,670; 24.320 mW
+     - :doc:`release_15`
+RAMIE9ROW
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
 prove-mutants-1 to -5 (:doc:`mutant_proofs`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on
