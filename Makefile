@@ -137,18 +137,10 @@ $(BUILD)/eco_1.md5: $(BUILD)/dac_port.odb $(ECO_INPUTS) FORCE
 $(BUILD)/eco_1.odb: $(BUILD)/eco_1.md5
 	$(call run,eco_1,ECO_SOURCE=dac_port ECO_TARGET=eco_1 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
-# ECO_2_SOURCE=eco_middle puts a third round between the two, for a repair that sizes gates
-# but cannot rebuffer on extracted parasitics and stops short of its margin
-ECO_2_SOURCE ?= eco_1
-$(BUILD)/eco_middle.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
-	$(stamp)
-$(BUILD)/eco_middle.odb: $(BUILD)/eco_middle.md5
-	$(call run,eco_middle,ECO_SOURCE=eco_1 ECO_TARGET=eco_middle TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
-
-$(BUILD)/eco_2.md5: $(BUILD)/$(ECO_2_SOURCE).odb $(ECO_INPUTS) FORCE
+$(BUILD)/eco_2.md5: $(BUILD)/eco_1.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/eco_2.odb: $(BUILD)/eco_2.md5
-	$(call run,eco_2,ECO_SOURCE=$(ECO_2_SOURCE) ECO_TARGET=eco_2 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_2,ECO_SOURCE=eco_1 ECO_TARGET=eco_2 TEST_PINS_FREE=1 $(OPENROAD) flow/eco.tcl)
 
 # final database, then the GDS with the kit's cells, its seal ring and a tiled fill
 # The kit's filler.py had not finished its Activ and GatPoly step on this die after five
@@ -214,8 +206,7 @@ compare-release:
 	  bash scripts/compare_builds.sh build/flow $(SECOND_ROOT)/flow || status=1; \
 	  STAGES="clip_route final" bash scripts/compare_builds.sh build/clip $(SECOND_ROOT)/clip || status=1; \
 	  STAGES="edited final" bash scripts/compare_builds.sh build/trig $(SECOND_ROOT)/trig || status=1; \
-	  STAGES="floorplan scan global_place stitch place clock_tree cts grt route dac_port eco_1 eco_middle eco_2 open_nets final" \
-	    bash scripts/compare_builds.sh build/ramie9/flow $(SECOND_ROOT)/ramie9/flow || status=1; \
+	  bash scripts/compare_builds.sh build/ramie9/flow $(SECOND_ROOT)/ramie9/flow || status=1; \
 	  exit $$status
 
 $(BUILD)/image.md5: $(BUILD)/place.odb flow/layout_boxes.tcl flow/layout_image.py FORCE
