@@ -9,53 +9,55 @@ swaps in each reflector's next range, velocity and gain, and an SPI slave loads 
 registers and tables. The core runs at 120 MHz with two lanes of three reflectors, eight
 SRAMs and about 35,000 standard cells inside a pad ring.
 
-![routed chip of trig-18, ECO 2 on clip-18 in release 1.4's release run, drawn from its GDS](runs/ramie_chip.png)
+![routed chip of trig-20b, ECO 2 on clip-20 in release 1.5's release run, drawn from its GDS](runs/ramie_chip.png)
 
 The chip is **not signed off**: the DAC output window stays open after three attempts.
-Every other check of the sign-off command passes on release 1.4's base, on ECO 1 and on
-ECO 2, in the release run of c52f74a (see Releases).
+Every other check of the sign-off command passes on release 1.5's base, on ECO 1 and on
+ECO 2, in the release run of 893774b and ECO 2's build after it (see Releases). The
+derivative `ramie9` is not signed off either (its table below).
 
 ## Targets and results
 
-Figures come from the release run of release 1.4, recorded in `runs/release_14.rst`: `make
--k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of c52f74a with an empty
-build folder. It builds route-18 (the base with spare cells), ECO 1 on it (clip-18) and
-ECO 2 on ECO 1 (trig-18), runs the sign-off command on all three (signoff-18 for `ramie`,
-signoff-clip-18 for `ramie-clip`, signoff-trig-18 for `ramie-trig`) and then the project's
-checks (`scripts/run_checks.sh`) on each final database. Where three figures are given,
-they are route-18's, clip-18's and trig-18's. CI repeats the bench figures on every
-landing.
+Figures come from the release run of release 1.5, recorded in `runs/release_15.rst`: `make
+-k -j3 THREADS=7 signoff SIGNOFF_ARGS=--record` on a clean clone of 893774b with an empty
+build folder. It builds route-20 (the base with spare cells and delay cells on the ADC
+capture scan links) and ECO 1 on it (clip-20), and runs the sign-off command and the
+project's checks on both (signoff-20 for `ramie`, signoff-clip-20 for `ramie-clip`). ECO 2
+stopped there at its check of nets above Metal4 and was built again in the same clone with
+the spare stage of 7759b28 (trig-20b, signoff-trig-20b for `ramie-trig`). Where three
+figures are given, they are route-20's, clip-20's and trig-20b's. CI repeats the bench
+figures on every landing.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with ECO 1, 35,344 with ECO 2 (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-18, -clip-18, -trig-18 | chosen |
-| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 54.8% after the trees, spare cells, routing and eco rounds | signoff-18 checks, signoff-18 | yes |
-| power, typical corner, workload activity (release 1.3's goal) | 24.5 mW | 24.294, 24.311 and 24.319 mW | signoff-18, -clip-18, -trig-18 | yes |
-| standard-cell area (release 1.3's goal) | 801,000 um2 | 792,739, 792,962 and 792,962 um2 (spare cells and their ties 6,539 um2) | signoff-18, -clip-18, -trig-18 | yes |
-| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.261 ns on all three, shift +0.919 ns (spi_sck); DAC pins -0.114, -0.106 and -0.106 ns | signoff-18, -clip-18, -trig-18 | no (DAC pins) |
-| hold, both modes, slow and fast | 0 | core_clk +0.052, +0.052 and +0.051 ns at fast, adc_clk +0.070 ns at fast; DAC pins -0.086, -0.094 and -0.094 ns at slow | signoff-18, -clip-18, -trig-18 | no (DAC pins) |
-| core_clk setup after placement (a flow target) | -0.42 ns | +0.110 func | route-18 place | yes |
-| core_clk insertion from the pad's core pin | 3.5 ns | 2.949 slow, 1.335 fast (1.334 with either ECO; sign-off's extraction scaling) | signoff-18 checks, -clip-18, -trig-18 | yes |
-| core_clk skew | 0.6 ns | 0.470 slow, 0.245 fast (0.469 and 0.244 with either ECO) | signoff-18 checks, -clip-18, -trig-18 | yes |
-| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.318 slow, 0.115 fast | signoff-18 checks | yes |
-| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.098 slow, 0.023 fast | signoff-18 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.317 rise and 0.106 fall at slow, 0.114 and 0.061 at fast | signoff-18 checks | yes |
-| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.114 ns and hold -0.086 ns at slow, setup -0.181 ns at typical and -0.171 ns at fast on the base; -0.106, -0.094, -0.176 and -0.169 ns with the ECOs (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-18, -clip-18, -trig-18, `runs/dac_window.rst` | no |
-| static IR drop per rail | 3% | 0.26% (3.12 mV) on the worse rail | signoff-18, -clip-18, -trig-18 | yes |
+| standard cells at first synthesis | about 31,000 | 35,299 in the synthesized netlist, 35,316 with ECO 1, 35,344 with ECO 2 (Booth multipliers, `LANES` = 2; 35,106 at the first full-size synthesis, `runs/lanes.rst`) | signoff-20, -clip-20, -trig-20b | chosen |
+| utilization at RTL freeze | 52% | 50.0% at scan insertion (665,794 um2 of cells and 641,977 um2 of SRAMs over 2,617,795 um2), 54.8% after the trees, spare cells, routing and eco rounds | signoff-20 checks, signoff-20 | yes |
+| power, typical corner, workload activity (release 1.3's goal) | 24.5 mW | 24.299, 24.314 and 24.320 mW | signoff-20, -clip-20, -trig-20b | yes |
+| standard-cell area (release 1.3's goal) | 801,000 um2 | 792,441, 792,670 and 792,670 um2 (spare cells and their ties 6,539 um2) | signoff-20, -clip-20, -trig-20b | yes |
+| setup, both modes, slow, 5% OCV | 0 | func core_clk +0.272, +0.264 and +0.255 ns, shift +1.815 ns (adc_clk); DAC pins -0.116, -0.106 and -0.106 ns | signoff-20, -clip-20, -trig-20b | no (DAC pins) |
+| hold, both modes, slow and fast | 0 | core_clk +0.046, +0.045 and +0.045 ns at fast, adc_clk +0.078 ns at fast; DAC pins -0.078, -0.089 and -0.089 ns at slow | signoff-20, -clip-20, -trig-20b | no (DAC pins) |
+| core_clk setup after placement (a flow target) | -0.42 ns | +0.110 func | route-20 place | yes |
+| core_clk insertion from the pad's core pin | 3.5 ns | 2.945 slow, 1.316 fast (2.947 and 1.314 with either ECO; sign-off's extraction scaling) | signoff-20 checks, -clip-20, -trig-20b | yes |
+| core_clk skew | 0.6 ns | 0.454 slow, 0.226 fast (0.455 and 0.224 with either ECO) | signoff-20 checks, -clip-20, -trig-20b | yes |
+| adc_clk skew, capture registers (from the adc_clk pin) | 0.5 ns | 0.321 slow, 0.123 fast | signoff-20 checks | yes |
+| adc_clk skew, DAC launch registers (from the adc_clk pin) | 0.5 ns | 0.087 slow, 0.016 fast | signoff-20 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.318 rise and 0.090 fall at slow, 0.121 and 0.053 at fast | signoff-20 checks | yes |
+| DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.116 ns and hold -0.078 ns at slow, setup -0.181 ns at typical and -0.171 ns at fast on the base; -0.106, -0.089, -0.175 and -0.168 ns with the ECOs (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-20, -clip-20, -trig-20b, `runs/dac_window.rst` | no |
+| static IR drop per rail | 3% | 0.26% (3.16 mV) on the worse rail | signoff-20, -clip-20, -trig-20b | yes |
 | latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
 | reflectors | 6 | 6 | bench `test=workload` | yes |
-| scan shift through every chain | exact length | 1790, 1789, 1789, 322, 145 registers with the 34 spare registers (1790, 1789, 1791, 322, 145 with ECO 1 and with ECO 2) | signoff-18 checks, -clip-18, -trig-18 | yes |
-| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on all three netlists | signoff-18 checks, -clip-18, -trig-18 | yes |
-| datapath reset tree insertion (a flow target) | 8.333 ns | 3.139 ns at slow on the final database, 6 levels for 3,543 sinks (scan_en 11 levels, 5.747 ns) | signoff-18 checks | yes |
-| DRC with fill | clean | clean, every deck | signoff-18, -clip-18, -trig-18 | yes |
-| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-18, -clip-18, -trig-18 | yes |
-| antennas | clean | clean; the stricter reading without diode credit reports no item on trig-18 (`runs/antenna_strict.rst`) | signoff-18, -clip-18, -trig-18, antenna-18 | yes |
-| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-18, -clip-18, -trig-18 | yes |
-| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-18 checks, -clip-18, -trig-18 | yes |
-| ECO 2 in metal alone (release 1.4's goal) | no cell added, moved or removed; Metal5 and above unchanged | 0, 0, 0; 122 nets rerouted (goal 150); frozen 12 of 12, layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 among them | signoff-trig-18 | yes |
+| scan shift through every chain | exact length | 1790, 1789, 1789, 322, 145 registers with the 34 spare registers (1790, 1789, 1791, 322, 145 with ECO 1 and with ECO 2) | signoff-20 checks, -clip-20, -trig-20b | yes |
+| no unknown control output after reset (Icarus) | none | none in 13,610 samples, on all three netlists | signoff-20 checks, -clip-20, -trig-20b | yes |
+| datapath reset tree insertion (a flow target) | 8.333 ns | 3.186 ns at slow on the final database, 6 levels for 3,541 sinks (scan_en 11 levels, 5.747 ns) | signoff-20 checks | yes |
+| DRC with fill | clean | clean, every deck | signoff-20, -clip-20, -trig-20b | yes |
+| LVS, routing, equivalence, crossings | clean | clean (27 of 27), routing, crossings and equivalence pass | signoff-20, -clip-20, -trig-20b | yes |
+| antennas | clean | clean; the stricter reading without diode credit reported no item on trig-18 (`runs/antenna_strict.rst`), and was not run on trig-20b | signoff-20, -clip-20, -trig-20b, antenna-18 | yes |
+| slew, capacitance, fanout | within limits | no pin over any limit in either mode at any corner | signoff-20, -clip-20, -trig-20b | yes |
+| hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-20 checks, -clip-20, -trig-20b | yes |
+| ECO 2 in metal alone (release 1.4's goal) | no cell added, moved or removed; Metal5 and above unchanged | 0, 0, 0; 120 nets rerouted (goal 150); frozen 12 of 12, layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 among them | signoff-trig-20b | yes |
 
 ### The derivative ramie9 (release 1.5, not released)
 
@@ -93,7 +95,7 @@ to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second s
 gain multiplier and form the range and phase advances behind the late-read registers
 (`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
 DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 17 of 20
-in its control draw on the base in signoff-18 (26 of 30 and 17 of 20 on the patched copies
+in its control draw on the base in signoff-20 (26 of 30 and 17 of 20 on the patched copies
 of both ECOs), and each survivor is described in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
 at their module's ports by `make prove-mutants`, and since release 1.4 survivors 2 and 91
 too, under stated rules on their inputs (`runs/mutant_proofs.rst`). On the derivative,
@@ -123,7 +125,10 @@ against 300 fF in signoff-5) is closed by the eco rounds' 20% capacitance margin
 its slow-corner limit.
 
 The chip is one flat sign-off level, so flat timing across a hierarchy does not apply.
-`signoff` measures everything it can on this design; no `tool:` row was needed.
+`signoff` measures everything it can on the base and both ECOs. On the derivative one
+`tool:` row stands (`ramie9:parasitics`): sign-off's extraction splits the network of one
+spare tie net whose routed wiring is whole, and its routing and LVS items stand in for it
+(`runs/release_15.rst`).
 
 ## Releases
 
@@ -199,10 +204,11 @@ run, the pending list's text, documents and run records. The earlier runs of rel
 none of which released, and their causes are in `runs/release_13.rst`.
 
 Each release is built from its commit on a clean clone with an empty build folder: release
-1.4 by `make -k -j3 THREADS=7 signoff` at c52f74a, release 1.3 by `make -j2 THREADS=7 signoff` at cdc6d83, release 1.2 by `make -j2 THREADS=8 signoff`
+1.5's base and ECO 1 by `make -k -j3 THREADS=7 signoff` at 893774b, and its ECO 2 and
+derivative by the later makes that `runs/release_15.rst` describes, release 1.4 by `make -k -j3 THREADS=7 signoff` at c52f74a, release 1.3 by `make -j2 THREADS=7 signoff` at cdc6d83, release 1.2 by `make -j2 THREADS=8 signoff`
 at d6df315, release 1.1 by `make` and then `make signoff` at f05431d, release 1.0 likewise
-at 6010dc3. The databases of each release's figures are named below: route-18, clip-18 and
-trig-18 for release 1.4, route-14 and clip-14 for release 1.3, route-8 and clip-8 for release 1.2, route-6 for release 1.1, route-5 for
+at 6010dc3. The databases of each release's figures are named below: route-20, clip-20,
+trig-20b and ramie9-21 for release 1.5, route-18, clip-18 and trig-18 for release 1.4, route-14 and clip-14 for release 1.3, route-8 and clip-8 for release 1.2, route-6 for release 1.1, route-5 for
 release 1.0.
 
 Release 1.2 adds STATUS bit 6, OUTPUT_CLIPPED, which tells the host that the sum of the
@@ -259,8 +265,8 @@ constraints and every other flow script are the same. The hand-off is
 made by `make views` (GDS with seal ring and fill, LEF, Liberty at three corners, netlist,
 SPEF per corner, SDC of both modes), `make doc/skew_table.rst` (the skew table of every
 converter lane and both converter clocks at slow and fast; the committed table is from
-trig-18, made by release 1.4's release run, whose converter ports ECO 2 leaves as clip-18
-has them) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
+trig-20b, made after release 1.5's release run, whose converter ports ECO 2 leaves as
+clip-20 has them) and the bench's `LATENCY` lines. `doc/integration.rst` describes the views, the
 port timing as measured, the latency and what is and is not signed off.
 
 ## Layout of the repository
