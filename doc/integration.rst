@@ -7,16 +7,16 @@ replaces: ADC on the west side, DAC on the east, control on the north and test o
 south. Its function, pins, registers and timing at the pins are specified in *Ramie
 interface*, and its structure, floorplan and clocking in *Ramie plan*. This note gives what
 the board and the system around the chip must provide, and what was measured at the
-converter ports and in simulation. The measured figures are from release 1.4's release
-run: the base route-18, ECO 1 on it (clip-18) and ECO 2 on ECO 1 (trig-18), with their
-sign-off runs signoff-18, signoff-clip-18 and signoff-trig-18, recorded in
-``runs/release_14.rst``. Release 1.2 added
+converter ports and in simulation. The measured figures are from release 1.5's release
+run: the base route-20, ECO 1 on it (clip-20) and ECO 2 on ECO 1 (trig-20b), with their
+sign-off runs signoff-20, signoff-clip-20 and signoff-trig-20b, recorded in
+``runs/release_15.rst``. Release 1.2 added
 STATUS.OUTPUT_CLIPPED (*Ramie interface*, Output) by an ECO that leaves the pins, the pad
 ring, the placement of every base cell and the port timing as they are; release 1.3
 rebuilds the base at lower power and makes the same ECO on it. Release 1.4 adds spare cells to the base and CONTROL.TRIG_FALLING
 (*Ramie interface*, Trigger and swap) by a second ECO in metal alone on ECO 1's database
 (``runs/eco_trig.rst``). The product is ECO 2's final database, ``build/trig/final.odb``
-(trig-18), and its views are written by ``make trig-views``.
+(trig-20b in release 1.5), and its views are written by ``make trig-views``.
 
 Pad ring and pinout
 -------------------
@@ -164,9 +164,10 @@ Converter port timing
 
 The ADC port is captured on both adc_clk edges, and the DAC port is launched on both edges
 of adc_clk and sent with dac_clk, which is adc_clk inverted. The delays of every lane at
-the slow and fast corners are given in *Ramie skew table*, written from trig-18 of release
-1.4's release run. The figures below are from that table and, for the DAC window, from
-sign-off's port budget (signoff-trig-18; signoff-18 on the base reads within 0.008 ns).
+the slow and fast corners are given in *Ramie skew table*, written from trig-20b of release
+1.5. The figures below are from that table, the project's clock check and, for the DAC
+window, sign-off's port budget (signoff-trig-20b; signoff-20 on the base reads within
+0.011 ns).
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +178,27 @@ sign-off's port budget (signoff-trig-18; signoff-18 on the base reads within 0.0
      - fast (ns)
      - limit
    * - ADC lane offset spread, rising edge
-     - 0.317
-     - 0.114
+     - 0.314
+     - 0.120
      - 0.4 ns
    * - ADC lane offset spread, falling edge
-     - 0.106
-     - 0.061
+     - 0.090
+     - 0.052
      - 0.4 ns
    * - adc_clk skew, 24 capture registers
      - 0.318
-     - 0.115
+     - 0.121
      - 0.5 ns
    * - adc_clk skew, 30 DAC launch registers
-     - 0.098
-     - 0.023
+     - 0.086
+     - 0.016
      - 0.5 ns
-   * - DAC output setup slack (typical: -0.176)
+   * - DAC output setup slack (typical: -0.175)
      - -0.106
-     - -0.169
+     - -0.168
      - 0
    * - DAC output hold slack
-     - -0.094
+     - -0.089
      - +0.265
      - 0
 
@@ -381,8 +382,8 @@ made the same ECO on it. Release 1.4 adds spare cells to the base and makes
 CONTROL.TRIG_FALLING in metal alone on ECO 1's final database, signed off as
 ``ramie-trig``.
 
-The chip is not signed off. In release 1.4's release run signoff-18 (``ramie``),
-signoff-clip-18 (``ramie-clip``) and signoff-trig-18 (``ramie-trig``) passed every check of
+The chip is not signed off. In release 1.5, signoff-20 (``ramie``), signoff-clip-20
+(``ramie-clip``) and signoff-trig-20b (``ramie-trig``) passed every check of
 the sign-off command except slack, whose only open items are the DAC window, listed in
 ``signoff/pending``. ramie-clip and ramie-trig also passed frozen and their goals:
 
@@ -394,9 +395,9 @@ the sign-off command except slack, whose only open items are the DAC window, lis
      - open item
      - cause
    * - slack
-     - DAC output setup -0.114 ns and hold -0.086 ns at slow, setup -0.181 ns at typical
-       and -0.171 ns at fast (signoff-18; signoff-clip-18 and signoff-trig-18: -0.106,
-       -0.094, -0.176 and -0.169 ns)
+     - DAC output setup -0.116 ns and hold -0.078 ns at slow, setup -0.181 ns at typical
+       and -0.171 ns at fast (signoff-20; signoff-clip-20 and signoff-trig-20b: -0.106,
+       -0.089, -0.175 and -0.168 ns)
      - pad variation and rise-fall difference (1.10 of 1.20 ns at slow); three attempts
        recorded in ``runs/dac_window.rst``
 
@@ -429,8 +430,12 @@ north  spi_sck, rst_n                                 x = 581, 1,081; y = 2,457
 Slot *n* of a side (from 1, west to east on south and north, south to north on west and
 east) is centred 281 + 100\ *n* um from the corner along its edge. The views are written by
 ``make ramie9-views`` into ``build/ramie9/flow/views`` in the layout of the base's views,
-and the sign-off configuration is ``signoff/ramie9.toml``. The derivative is not yet
-signed off (README, Releases), so no measured port figure is given for it here.
+and the sign-off configuration is ``signoff/ramie9.toml``. The derivative is not signed
+off: in release 1.5 (ramie9-21) core_clk setup misses at slow by 0.167 ns inside one
+lane's multiplier, besides the DAC window (README, Releases). Its converter ports were
+measured on ramie9-21 (``doc/skew_table_ramie9.rst``): ADC lane offsets spread 0.148 ns
+(rise) and 0.072 ns (fall) at slow, and the DAC window reads -0.153 ns setup and -0.061 ns
+hold at slow, -0.194 ns setup at typical and -0.177 ns at fast.
 
 Known limits
 ------------
