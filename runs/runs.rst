@@ -843,7 +843,17 @@ clocks are propagated, and overflow and DRC only after routing.
      - routing, DRC clean, LVS 27 of 27, frozen 12 of 12, electrical clean; 0 cells added, moved, removed; checks 7 of 7
      - 792,670; 24.320 mW
      - :doc:`release_15`
-RAMIE9ROW
+   * - ramie9-21, signoff-ramie9-21
+     - the derivative's sources, flow of b83df92
+     - ``make THREADS=7 signoff-ramie9 SIGNOFF_ARGS=--record`` in a clone seeded with ramie9-20's stages; SIGNOFF OPEN
+     - -0.167 (4 endpoints) / +1.725
+     - -0.194 (dac_d, typical), -0.153 (slow)
+     - not reported
+     - -0.061 (dac_d, slow), core_clk +0.057 (fast), adc_clk +0.051 (fast)
+     - routing, DRC clean, LVS 24 of 24; parasitics open on one tie net (tool:); checks 7 of 7 (core_clk skew 0.544 ns)
+     - 1,083,650; 29.167 mW
+     - :doc:`release_15`
+
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
 prove-mutants-1 to -5 (:doc:`mutant_proofs`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on

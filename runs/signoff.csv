@@ -58,3 +58,23 @@ ramie-trig,setup_slack_ns,-0.175234
 ramie-trig,synth_cells,35344
 ramie-trig,timed_endpoints,35841
 ramie-trig,wire_length_um,2.36434e+06
+ramie9,bench_latency_samples,11.5
+ramie9,bench_latency_spread_samples,0
+ramie9,bench_reflectors,9
+ramie9,bench_throughput_msps,40.002
+ramie9,bench_update_cycles,50
+ramie9,bench_workload_clipped,1
+ramie9,cell_area_um2,1.08365e+06
+ramie9,core_area_um2,3.53748e+06
+ramie9,die_area_um2,6.56384e+06
+ramie9,excepted_endpoints,16488
+ramie9,exceptions,22
+ramie9,hold_slack_ns,-0.061423
+ramie9,max_delays_ns,8.333
+ramie9,multicycles,2
+ramie9,period_ns,8.333
+ramie9,power_mw,29.1669
+ramie9,setup_slack_ns,-0.193459
+ramie9,synth_cells,47695
+ramie9,timed_endpoints,47723
+ramie9,wire_length_um,3.38357e+06

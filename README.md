@@ -59,31 +59,32 @@ figures on every landing.
 | hand-off views agree (a project check) | LEF, GDS, netlist and Liberty pins and outline | outline 2,298 x 2,298 um in LEF and GDS, 51 LEF pins in the GDS, 47 signal pins in the netlist, Liberty of all three corners loaded | signoff-20 checks, -clip-20, -trig-20b | yes |
 | ECO 2 in metal alone (release 1.4's goal) | no cell added, moved or removed; Metal5 and above unchanged | 0, 0, 0; 120 nets rerouted (goal 150); frozen 12 of 12, layers Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 among them | signoff-trig-20b | yes |
 
-### The derivative ramie9 (release 1.5, not released)
+### The derivative ramie9 (release 1.5, not signed off)
 
-Figures of the derivative's first build to GDS, ramie9-t2 (`runs/ramie9_trials.rst`), with
-sign-off run signoff-ramie9-t2 and the project's checks run by hand on its final database.
+Figures of ramie9-21 (`runs/release_15.rst`): `make THREADS=7 signoff-ramie9
+SIGNOFF_ARGS=--record` at b83df92, with sign-off run signoff-ramie9-21 and the project's
+checks on its final database.
 
 | target (the specification's) | limit | measured | run | met |
 |---|---|---|---|---|
-| standard cells at first synthesis | 86,000 | 47,648 (`LANES` = 3, ten SRAMs) | ramie9-t1 | yes |
-| die area | 6,580,000 um2 | 2,562 x 2,562 um, 6,563,844 um2 | ramie9-t2 | yes |
-| utilization at RTL freeze | 52% | 49.9% at scan insertion | ramie9-t2 checks | yes |
-| setup, both modes, slow, 5% OCV | 0 | core_clk -0.035 ns on 3 endpoints (lane 2's multiplier); DAC pins -0.146 ns | signoff-ramie9-t2 | no |
-| hold, both modes, slow and fast | 0 | core_clk +0.051 ns, adc_clk +0.045 ns at fast; DAC pins -0.055 ns at slow | signoff-ramie9-t2 | no (DAC pins) |
-| core_clk insertion from the pad's core pin | 3.5 ns | 3.168 slow, 1.408 fast (plan's budget 3.2) | ramie9-t2 checks | yes |
-| core_clk skew | 0.6 ns | 0.527 slow, 0.237 fast (plan's budget 0.5) | ramie9-t2 checks | yes |
-| adc_clk skew, capture and DAC launch registers | 0.5 ns | 0.171 and 0.329 slow, 0.086 and 0.121 fast | ramie9-t2 checks | yes |
-| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.684 rise and 0.765 fall at slow (hold cells in some lanes only) | ramie9-t2 checks | no |
-| static IR drop per rail | 3% | 0.34% on the worse rail | signoff-ramie9-t2 | yes |
-| bench: reflectors, latency, update pass, throughput | 9; 16 periods; 64 cycles; 40 MSPS | 9; 11.5 (spread 0); 50; 40.002 | signoff-ramie9-t2 bench | yes |
-| scan shift through every chain | exact length | 2425, 2425, 2424, 322, 145 | ramie9-t2 checks | yes |
-| LVS, routing, equivalence, crossings, gate-level simulation, mutants | clean | LVS 24 of 24, the rest pass | signoff-ramie9-t2 | yes |
-| power, typical corner, workload activity (the derivative's goal) | 31.3 mW | 29.174 mW | signoff-ramie9-t2 | yes |
-| standard-cell area (the derivative's goal) | 1,095,000 um2 | 1,083,246 um2 | signoff-ramie9-t2 | yes |
-| DRC with fill | clean | clean, every deck | signoff-ramie9-t2 | yes |
-| parasitics for every loaded net | all | one spare tie net without parasitics | signoff-ramie9-t2 | no |
-| antennas, and the stricter reading without diode credit | clean | clean; no item | signoff-ramie9-t2, antenna-18 | yes |
+| standard cells at first synthesis | 86,000 | 47,695 (`LANES` = 3, ten SRAMs) | signoff-ramie9-21 | yes |
+| die area | 6,580,000 um2 | 2,562 x 2,562 um, 6,563,844 um2 | signoff-ramie9-21 | yes |
+| utilization at RTL freeze | 52% | 49.9% at scan insertion, 55.3% on the final database | ramie9-21 checks, signoff-ramie9-21 | yes |
+| setup, both modes, slow, 5% OCV | 0 | core_clk -0.167 ns on 4 endpoints (lane slot 0's multiplier); DAC pins -0.153 ns | signoff-ramie9-21 | no |
+| hold, both modes, slow and fast | 0 | core_clk +0.057 ns, adc_clk +0.051 ns at fast; DAC pins -0.061 ns at slow | signoff-ramie9-21 | no (DAC pins) |
+| core_clk insertion from the pad's core pin | 3.5 ns | 3.182 slow, 1.414 fast (plan's budget 3.2) | ramie9-21 checks | yes |
+| core_clk skew | 0.6 ns | 0.544 slow, 0.243 fast (plan's budget 0.5) | ramie9-21 checks | yes |
+| adc_clk skew, capture and DAC launch registers | 0.5 ns | 0.147 and 0.321 slow, 0.079 and 0.120 fast | ramie9-21 checks | yes |
+| ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.148 rise and 0.072 fall at slow, 0.076 and 0.050 at fast | ramie9-21 checks | yes |
+| static IR drop per rail | 3% | 0.34% (4.12 mV) on the worse rail | signoff-ramie9-21 | yes |
+| bench: reflectors, latency, update pass, throughput | 9; 16 periods; 64 cycles; 40 MSPS | 9; 11.5 (spread 0); 50; 40.002 | signoff-ramie9-21 bench | yes |
+| scan shift through every chain | exact length | 2425, 2425, 2424, 322, 145 | ramie9-21 checks | yes |
+| LVS, routing, equivalence, crossings, gate-level simulation, mutants | clean | LVS 24 of 24, the rest pass | signoff-ramie9-21 | yes |
+| power, typical corner, workload activity (the derivative's goal) | 31.3 mW | 29.167 mW | signoff-ramie9-21 | yes |
+| standard-cell area (the derivative's goal) | 1,095,000 um2 | 1,083,650 um2 | signoff-ramie9-21 | yes |
+| DRC with fill | clean | clean, every deck | signoff-ramie9-21 | yes |
+| parasitics for every loaded net | all | one spare tie net split by sign-off's extraction while its wiring is whole (`tool:` row) | signoff-ramie9-21 | no |
+| antennas | clean | clean; the stricter reading without diode credit reported no item on ramie9-t2 and was not run on ramie9-21 | signoff-ramie9-21, ramie9-t2 | yes |
 
 ## Status
 
@@ -132,21 +133,34 @@ spare tie net whose routed wiring is whole, and its routing and LVS items stand 
 
 ## Releases
 
-Release 1.5, in progress, adds the derivative `ramie9`: release 1.4's product with
-`LANES` = 3 (nine reflectors, ten SRAMs) on its own 2,562 um die, with both ECOs' changes
-in its RTL (*Ramie plan*, Nine-reflector derivative; `signoff/ramie9.toml`). Its sources
-are generated by `make ramie9-source`, and its bench passes every run with cases for three
-lanes (FIGURE reflectors 9, latency 11.5 periods, update pass 50 cycles, 40.002 MSPS), as
-do coverage and the mutants check (26 of 30 and 17 of 20). The flow builds it through
-global placement in CI, and `signoff run --early` passes there. The first trial
-(`runs/ramie9_trials.rst`) needed a branched core_clk trunk: at its tree stage core_clk
-insertion reads 3.207 ns and skew 0.547 ns at slow, against 3.59 ns insertion for the
-base's single trunk on the same placement. The second, ramie9-t2, went to GDS and sign-off
-(table above): core_clk insertion 3.168 ns and skew 0.527 ns on its final database, routing
-and LVS clean, and three items open besides the DAC window, all listed in
-`signoff/pending`: core_clk setup at -0.035 ns, the ADC lane table at 0.684 ns, and one
-spare tie net without parasitics. Release 1.5 has no release run yet, and release 1.4
-stays the released version.
+Release 1.5 adds the derivative `ramie9`: release 1.4's product with `LANES` = 3 (nine
+reflectors, ten SRAMs) on its own 2,562 um die, with both ECOs' changes in its RTL (*Ramie
+plan*, Nine-reflector derivative; `signoff/ramie9.toml`). Its sources are generated by
+`make ramie9-source`, its bench passes every run with cases for three lanes, and its
+survivor 13 of the mutants check is proved invisible by `make prove-mutants-ramie9`. Its
+core_clk trunk is branched, one branch to each lane region, and every ADC capture register
+reads its pad through one delay cell, which holds the lanes to 0.148 ns at slow. The base
+carries delay cells on its ADC capture scan links (`runs/adc_hold.rst`), and ECO 2 reads a
+spare buffer on a full copy where a gate's net has wiring above Metal4.
+
+The release run (`runs/release_15.rst`) is `make -k -j3 THREADS=7 signoff
+SIGNOFF_ARGS=--record` on a clean clone of 893774b. The base and ECO 1 come from it. ECO 2
+stopped there at its check of nets above Metal4 and was built again in the same clone with
+the spare stage of 7759b28, and the derivative, whose lane delay cells had no supply nets,
+was built again from its tree stage at b83df92. Verdict lines:
+
+    SIGNOFF OPEN ramie (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-clip (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie-trig (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN ramie9 (not signed off): 27 passed; open: parasitics, slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The base and both ECOs are open only at the DAC window, as in release 1.4, and pass the
+project's checks 7 of 7; ECO 2 passes frozen 12 of 12 with no cell added, moved or removed
+and 120 nets rerouted. The derivative passes the project's checks 7 of 7 and is open at the
+DAC window, at core_clk setup (-0.167 ns on 4 endpoints in one lane's multiplier, whose
+launch and capture registers hang on two trunk branches) and at one spare tie net that
+sign-off's extraction splits (`tool:` row). Each is listed in `signoff/pending`. A second
+build for `make compare-release` was not made.
 
 Release 1.4 is commit c52f74a. It puts 34 spare modules into the base (gates, a delay
 cell, a diode and a scan register each, 6,539 um2 with their ties, 0.82% of the cell area;
