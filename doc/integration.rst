@@ -444,7 +444,7 @@ The DAC output window is missed at every corner, as given above. A DAC whose set
 hold fit the measured window can be used as it is.
 
 The latency is fixed from one start of the FIFOs to the next. A reset may move it by one
-sample period, and a stopped adc_clk by up to three (*Ramie interface*, FIFO errors), so a
+sample period, and a stopped adc_clk by more (*Ramie interface*, FIFO errors), so a
 system that calibrates the emulated range must measure the latency again after either, or
 restore the fresh-start latency by ADC_RESET and DAC_RESET after a stop. The start of a
 chirp follows chirp_trig with a step of one core_clk cycle (8.3 ns), the sampling step of

@@ -426,14 +426,23 @@ word. Either event restarts that FIFO: both pointers are cleared, as for a reset
 side, and the reader sends zeros until it observes a fill of two again. With locked clocks
 neither event occurs. A stopped or fast adc_clk causes them.
 
-A stop of one adc_clk period sets no bit. A stop of two or three periods sets ADC_UNDERFLOW
-alone, and because the DAC FIFO's writer keeps running while its reader waits for adc_clk,
-the latency grows by the stop's length. A longer stop also sets DAC_OVERFLOW and restarts
+Each stopped adc_clk period leaves the ADC FIFO one sample emptier and the DAC FIFO one word
+fuller, because the core keeps reading the one and writing the other. These fills stay until
+that FIFO restarts.
+
+The first stop after rst_n, or after ADC_RESET with DAC_RESET, has these effects. A stop of
+one period sets no bit. A stop of two or three periods sets ADC_UNDERFLOW alone and makes
+the latency longer by the stop's length. A longer stop also sets DAC_OVERFLOW and restarts
 both FIFOs, and in the first periods after adc_clk runs again either FIFO can restart once
-more. After a stop the latency is constant from chirp to chirp again, but it can lie from
-one period below to three periods above that of a fresh start, and at most at 15.5 periods.
-A host that needs the fresh-start latency back writes CONTROL with ADC_RESET and DAC_RESET
-set, and then with both clear.
+more. After a CORE_RESET that has moved the latency one period down (Latency), a first stop
+of four periods sets ADC_UNDERFLOW alone and makes the latency four periods longer.
+
+Later stops add to the fills that earlier ones left, so a stop of any length can then set
+either bit or both, and can make the latency longer or shorter. After any stop, on the old
+edge grid or at a new phase, the latency is constant from chirp to chirp again and lies
+between 10.5 and 15.5 periods. Writing CONTROL with ADC_RESET and DAC_RESET set, and then
+with both clear, restarts both FIFOs and brings back the latency of a fresh start at the
+present adc_clk phase.
 
 Test
 ----

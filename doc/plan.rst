@@ -448,8 +448,8 @@ underflow. The budget counts each stage at its worst in whole sample periods (25
 The total leaves three periods of margin. Measured as *Ramie interface* defines it, the
 latency is a whole number of periods plus one half, so the budget allows at most 12.5
 periods in the workload run. A reset may move the latency by one period, which still
-leaves two. A stopped adc_clk, which is outside the rated clocks, can leave it up to three
-periods longer and at most at 15.5 (*Ramie interface*, FIFO errors). Because both clocks
+leaves two. A stopped adc_clk, which is outside the rated clocks, can move it further but
+keeps it within the limit (*Ramie interface*, FIFO errors). Because both clocks
 are locked, the fill stays where it started, and the latency is the same from chirp to
 chirp.
 

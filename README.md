@@ -94,7 +94,7 @@ check, gate-level simulation, equivalence and the RTL comparison. It was frozen 
 setup at -0.148 ns in the update engine's interpolation multiply, and the three commits up
 to c5f6981 pipeline that multiply over three stages, add DOPPLER in the second stage of the
 gain multiplier and form the range and phase advances behind the late-read registers
-(`runs/update_engine.rst`). The pass now takes 41 core cycles of the 64 allowed, and the
+(`runs/update_engine.rst`). The pass now takes at most 41 core cycles of the 64 allowed, and the
 DAC words are unchanged. The mutants check catches 27 of 30 in its full draw and 17 of 20
 in its control draw on the base in signoff-20 (26 of 30 and 17 of 20 on the patched copies
 of both ECOs), and each survivor is described in `signoff/pending`. Survivors 93, 96 and 100, and 24 of release 1.2, are proved invisible
