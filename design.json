@@ -40,6 +40,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=moving +seed=2",
+      "+test=interpolation +seed=12",
       "+test=dr1_taps +seed=3",
       "+test=dr2_tables +seed=4",
       "+test=dr8_trigger_step +seed=5",

@@ -217,7 +217,9 @@ The latency from an ADC sample at the pins to its DAC word at the pins is measur
 testbench at zero delay, from the adc_clk edge that captures the I half to the dac_clk edge
 that sends it. Each bench run has its own adc_clk phase against core_clk and prints a
 ``LATENCY`` line. The figures below are from the bench runs of the whole sign-off run
-signoff-6, whose nine ``LATENCY`` lines equal those of signoff-5.
+signoff-6, whose nine ``LATENCY`` lines equal those of signoff-5, and the row of
+``test=interpolation`` from run bench-interpolation (``runs/interpolation.rst``), whose
+other nine lines give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +240,11 @@ signoff-6, whose nine ``LATENCY`` lines equal those of signoff-5.
      - 13.5, 337.5
      - 13.5 (1 start)
      - 0 over 13 chirps
+   * - ``test=interpolation``
+     - 10.435
+     - 11.5, 287.5
+     - 11.5 (1 start)
+     - 0 over 9 chirps
    * - ``test=dr1_taps``
      - 21.245
      - 12.5, 312.5

@@ -736,6 +736,12 @@ Q by the dac_clk pin and checks every DAC word against the model.
      - chirp sequences with range, angle and phase steps, the carrier phase across chirps,
        map edges, range wrap, muting and flag clears, OUTPUT_SHIFT at 0, 20 and 13, with the
        tables loaded while adc_clk is held
+   * - ``test=interpolation``
+     - the RCS interpolation at the truncation boundaries of its three steps: every reflector
+       on a map point where one unit more below the shift of the top row's, the bottom
+       row's or the elevation step carries into *v*, with a difference of either sign and a
+       GAIN at which *v* + 1 gives another gain word; four rounds of points, one for each
+       bank parity of P00
    * - ``test=dr1_taps``
      - a reflector in each slot of both lanes at taps 0, 1, 510 and 511
    * - ``test=dr2_tables``

@@ -1459,6 +1459,91 @@ def fifo_errors(case):
     case.finish()
 
 
+# The interpolation truncates three times: each row's azimuth step (>>> 11) and the
+# elevation step (>>> 13). A point sits on a boundary of a step when the bits of the
+# product below that step's shift are all ones, so that one unit more there carries out of
+# them. The run places every reflector on a boundary where that carry reaches v, with a
+# gain at which v + 1 gives another gain word.
+INTERPOLATION_KINDS = (("elevation", 1), ("elevation", -1), ("top", 1), ("top", -1),
+                       ("bottom", 1), ("bottom", -1))
+
+
+def interpolate_carry(p00, p10, p01, p11, fa, fe, stage):
+    # v with one unit added below the truncation of one step ("top", "bottom", "elevation")
+    top = p00 + (((p10 - p00) * fa + (stage == "top")) >> 11)
+    bottom = p01 + (((p11 - p01) * fa + (stage == "bottom")) >> 11)
+    return top + (((bottom - top) * fe + (stage == "elevation")) >> 13)
+
+
+def boundary_point(case, rng, kind, parity):
+    # a map point and gain on the boundary of one step whose difference has the given sign
+    stage, sign = kind
+    while True:
+        map_index = rng.randrange(8)
+        a = 2 * rng.randrange(15) + parity[0]
+        e = 2 * rng.randrange(3) + parity[1]
+        p00, p10, p01, p11 = (case.rcs_value(m.rcs_address(map_index, a + da, e + de) - m.RCS_BASE)
+                              for de in (0, 1) for da in (0, 1))
+        if stage == "elevation":
+            fa = rng.randrange(1, 2048)
+            top = p00 + (((p10 - p00) * fa) >> 11)
+            bottom = p01 + (((p11 - p01) * fa) >> 11)
+            difference = bottom - top
+            if difference * sign <= 0 or difference % 2 == 0:
+                continue
+            fe = -pow(difference, -1, 8192) % 8192
+        else:
+            difference = p10 - p00 if stage == "top" else p11 - p01
+            if difference * sign <= 0 or difference % 2 == 0:
+                continue
+            fa = -pow(difference, -1, 2048) % 2048
+            fe = rng.randrange(1, 8192)
+        value = m.interpolate(p00, p10, p01, p11, fa, fe)
+        if interpolate_carry(p00, p10, p01, p11, fa, fe, stage) != value + 1:
+            continue
+        gain = rng.randrange(0x8000, 0x10000)
+        if (value + 1) * gain >> 17 == value * gain >> 17:
+            continue
+        return dict(config=1 | (map_index << 1), az=(a << 11) | fa, el=(e << 13) | fe, gain=gain)
+
+
+def interpolation(case):
+    rng = random.Random(31)
+    case.power_up()
+    case.load_tables()
+    rounds = []
+    for round_index in range(4):
+        parity = (round_index & 1, round_index >> 1)
+        points = {}
+        for r in range(case.reflectors):
+            kind = INTERPOLATION_KINDS[(r + round_index) % len(INTERPOLATION_KINDS)]
+            points[r] = boundary_point(case, rng, kind, parity)
+        rounds.append(points)
+    # Doppler at an odd multiple of an eighth of a turn per sample, and no beat, so that each
+    # reflector uses few sine words and the table load stays short
+    reflectors = {}
+    for r in range(case.reflectors):
+        reflectors[r] = dict(rounds[0][r], range=((3 + 5 * r) << 15) | rng.randrange(1 << 15),
+                             doppler=rng.choice((1, 3, 5, 7)) << 29, phase=rng.randrange(1 << 32))
+    configure(case, 13, 0, reflectors)
+    start_run(case)
+    case.calibrate()
+    for round_index, points in enumerate(rounds):
+        after_pass(case)
+        if round_index:
+            for r, point in points.items():
+                case.write(m.reflector_address(r, m.CONFIG), point["config"])
+                case.write(m.reflector_address(r, m.AZ), point["az"])
+                case.write(m.reflector_address(r, m.EL), point["el"])
+                case.write(m.reflector_address(r, m.GAIN), point["gain"])
+        for index in range(2):
+            if index:
+                after_pass(case)
+            case.chirp(case.next_sample(60), (round_index + index) % 3)
+    after_pass(case)
+    case.finish()
+
+
 def dr2_tables(case):
     case.power_up()
     case.adc_hold()
@@ -1504,6 +1589,7 @@ def dr2_sine_word(lane, index):
 CASES = {
     "workload": (workload, {"rcs_value": random_rcs(21)}),
     "moving": (moving, {"rcs_value": random_rcs(22)}),
+    "interpolation": (interpolation, {"rcs_value": random_rcs(32, 0, 65535)}),
     "dr1_taps": (dr1_taps, {"rcs_value": random_rcs(23)}),
     "dr8_trigger_step": (dr8_trigger_step, {"rcs_value": random_rcs(24)}),
     "pass_writes": (pass_writes, {"rcs_value": lambda i: 30000 if 256 <= i < 512 else random_rcs(25)(i)}),

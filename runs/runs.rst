@@ -856,5 +856,5 @@ clocks are propagated, and overflow and DRC only after routing.
 
 Runs that are not flow runs have records of their own: the reset tree's growth between
 signoff-5 and signoff-6 (:doc:`reset_tree`), the proofs of the mutant survivors
-prove-mutants-1 to -5 (:doc:`mutant_proofs`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on
+prove-mutants-1 to -5 (:doc:`mutant_proofs`), the bench run that adds ``test=interpolation`` and its fault runs (:doc:`interpolation`), flow against sign-off slack on clip-14 (:doc:`flow_signoff_slack`), the adc_clk hold path at fast (:doc:`adc_hold`), and the antenna deck without diode credit on
 route-8 and clip-8, antenna-8, and its runs on clip-12, on route-14 and clip-14 and on trig-18 (:doc:`antenna_strict`).

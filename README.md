@@ -44,7 +44,7 @@ figures on every landing.
 | ADC lane data minus clock delay, lane to lane | 0.4 ns | 0.318 rise and 0.090 fall at slow, 0.121 and 0.053 at fast | signoff-20 checks | yes |
 | DAC pins within +/-1.0 ns of dac_clk | 0 slack | output setup -0.116 ns and hold -0.078 ns at slow, setup -0.181 ns at typical and -0.171 ns at fast on the base; -0.106, -0.089, -0.175 and -0.168 ns with the ECOs (the pads alone take 1.10 of the 1.20 ns window at slow) | signoff-20, -clip-20, -trig-20b, `runs/dac_window.rst` | no |
 | static IR drop per rail | 3% | 0.26% (3.16 mV) on the worse rail | signoff-20, -clip-20, -trig-20b | yes |
-| latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the nine bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
+| latency ADC pin to DAC pin | 16 periods | 11.5 in the workload run; 11.5 to 13.5 over the ten bench runs and their FIFO starts | bench, `LATENCY` lines, `doc/integration.rst` | yes |
 | latency spread over chirps | 0 | 0 in every bench run | bench | yes |
 | update pass after a trigger | 64 cycles | 41 | bench `test=workload` | yes |
 | throughput | 40 MSPS | 40.002 | bench `test=workload` | yes |
@@ -102,6 +102,9 @@ at their module's ports by `make prove-mutants`, and since release 1.4 survivors
 too, under stated rules on their inputs (`runs/mutant_proofs.rst`). On the derivative,
 `make prove-mutants-ramie9` proves that survivor 13, in which lane 2 also takes the shadow
 words of lanes 0 and 1, leaves every output of lane 2 unchanged.
+A fault that adds one unit below a truncation of the interpolation changes *v* at most
+at one fraction in 2,048 or 8,192; `test=interpolation` places every reflector on such a point
+and fails on each of the three faults of that kind tried (`runs/interpolation.rst`).
 
 The chip is placed and routed on a 1,618.08 x 1,617.84 um core (die 2,298 um square with
 its seal ring, 5.28 mm2) with its pad ring, eight SRAMs, power grid, five stitched scan
