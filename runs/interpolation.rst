@@ -68,8 +68,9 @@ periods in each). The faults were not run on the ECO copies.
 Run time
 --------
 
-In the CI dry run of this commit (``.ci/run`` on a clean clone), ``test=interpolation`` took
-0.8 s of wall time on the base, in a bench of 18 s, and 1.7 s on the derivative, whose
-twelve runs took 42.2 s together (40.5 s without it; ``test=dr2_tables`` alone took 13.9 s).
-``signoff`` notes that the derivative's runs are over the 40 s it advises, which makes its
-gate-level and mutant checks slower. The derivative's bench is not shortened here.
+In the CI dry run of commit 4031202 (``.ci/run`` on a clean clone),
+``test=interpolation`` took 0.9 s of wall time on the base, whose ten runs took 20.3 s, and
+1.7 s on the derivative, whose twelve runs took 42.2 s together (40.5 s without it;
+``test=dr2_tables`` alone took 13.9 s). ``signoff`` notes that the derivative's runs are
+over the 40 s it advises, which makes its gate-level and mutant checks slower. The
+derivative's bench is not shortened here.
